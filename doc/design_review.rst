@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, and a second time later by reading alone. Each finding below is a failing case
+that the review worked through, the fix that the specification now carries, and the test
+or run that covers it. A serious finding is covered by a test or run that fails if the fix
+is missing. Runs named ``top:NAME`` are runs of the top bench (``+test=NAME``), and
+``lane:NAME`` runs of the lane bench (``+case=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - One field region for all colors: the first step of color 1 overwrote color 0's
+       finished hologram, so a frame kept only its last color.
+     - A field base register for each color (FIELD0 to FIELD2), used by phase A's reads
+       and phase D's writes.
+     - Long regression ``top:frame3`` (steps 3, 7 and 11, each color's field checked after
+       ``done``); outside the sign-off bench because it runs 3.75 million cycles.
+   * - R2
+     - serious
+     - The band limit only zeroed evanescent bins, which needs a pitch under 0.71
+       wavelengths, so it never acted and about 70% of the bins carried an aliased chirp.
+     - The top derives ``k_limit`` from DZ each step and the lane zeroes every bin with
+       ``abs(k1)`` or ``abs(k2)`` above it.
+     - ``lane:rot_dz50`` and ``lane:rot_dz10``, rows at ``k_limit`` and ``k_limit + 1``
+       against the model; ``top:workload`` checks phase B's output.
+   * - R3
+     - serious
+     - Corner-turn returns arrived one a cycle into four banks that take half a beat a
+       cycle, and the return has no ready, so beats were lost.
+     - Each tile spreads over all eight banks, sample (r, c) in bank (r + c) mod 8, so a
+       row or column beat takes one cycle; returns come before the drain.
+     - ``top:ct_burst`` (latency 16 then 1 during the part of CT1 that runs alone).
+   * - R4
+     - serious
+     - With ``fmr_rsp_valid`` registered the credit loop took 18 cycles and the step lost
+       most of its margin.
+     - ``fmr_rsp_valid`` feeds the credit logic from its pin, a loop of 17 cycles at latency
+       16.
+     - ``top:workload`` prints ``step_cycles`` at latency 16 (goal at most 1,350,000); the
+       placed timing report of the path from ``fmr_rsp_valid`` to ``fmr_req_valid``.
+   * - R5
+     - serious
+     - A return in a staging read cycle took the single port, the staging read slipped and
+       all lanes stalled.
+     - A one-beat skid register for a return that meets a staging read; lane requests
+       alternate between lanes.
+     - ``top:workload`` cycle count; ``top:random_latency``.
+   * - R6
+     - serious
+     - The row index was sampled at ``in_first`` but the row leaves about 1,050 steps later,
+       and indices were read unsigned.
+     - The row index travels with its row; bit-reversed positions are read as two's
+       complement.
+     - ``lane:rot_dz50``, ``lane:rot_dz10`` and ``lane:inv_rows`` (changing row indices,
+       bin by bin).
+   * - R7
+     - minor
+     - ``A * sqrt(1 - B K)`` with ``A`` near 10^5 needed a 25-bit root and a 43-bit ``B``.
+     - ``frac(A) - frac(C K / (1 + sqrt(1 - B K)))`` with ``C = A B``.
+     - The model's phase accuracy check (``make model-check``) and the lane rotation cases.
+   * - R8
+     - serious
+     - After a short clk reset, reads accepted before it still returned and filled new
+       slots with old data, or a fixed drop window dropped a new read.
+     - For 20 cycles after a clk reset the engine issues nothing and drops every return; a
+       frame_sync in that window waits.
+     - ``top:clk_reset_16`` and ``top:clk_reset_1``.
+   * - R9
+     - serious
+     - An AHB write during a clk reset was accepted while the logic behind it was in reset.
+     - hclk sees ``rst_n`` through its own synchronizer; new and waiting transfers get
+       ERROR.
+     - ``top:clk_reset_16`` (accesses during the reset and in the first hclk cycle after).
+   * - R10
+     - serious
+     - A trailing corner turn could read rows that the lanes had not written yet, for
+       example while ``fmw_ready`` was low.
+     - A tile row starts only after every write to it has been accepted, counted per tile
+       row.
+     - ``top:write_stall`` (``fmw_ready`` low for 600-cycle stretches).
+   * - R11
+     - minor
+     - An hclk reset during a handshake cleared the holding registers while the clk side
+       sampled them.
+     - The holding registers have no reset and load only while request and acknowledge
+       are low.
+     - ``top:hclk_reset``.
+   * - R12
+     - minor
+     - Beside a macro column the nearest spare cluster was over 25 um away for some types.
+     - Clusters at most 26 um apart along macro edges; coverage measured per type on the
+       placed spares.
+     - The spare coverage script on both placed levels (not written yet; listed in
+       signoff/pending).
+   * - R13
+     - minor
+     - Synthesis would merge the saturation clamp and fold the reserved address decode, so
+       the respin would have to rebuild them from spare gates.
+     - Kept nets ``sat_event`` in the lane and ``reserved_read`` / ``reserved_write`` at
+       the top.
+     - The respin scripts and their equivalence runs (not built yet).
+   * - R14
+     - serious
+     - A 48 um band had no room for the strip of pin registers and buffers, and three
+       256-bit buses crossed a staging macro on M6 alone.
+     - A band of about 62 um with a 15 um strip of cells along the pins.
+     - Placement and global route of the top without overflow; the floorplan check script.
+   * - R15
+     - serious
+     - The spare lane ports carried no timed path, so hold repair never saw them, and the
+       respin could add no cell.
+     - Each spare port is a registered path in the base with a flip-flop beside the pin on
+       each side.
+     - Base timing at both corners, and the flat timing script at FF (not built yet).
+   * - R16
+     - minor
+     - The top's mesh would drop 2.1 to 4.4% against a 2.0% share.
+     - Shares of 0.5% in the lane and 2.5% at the top, fed at M9 strap segments at most
+       40 um apart.
+     - The ir check of both levels (first full run).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - The hclk view of the clk reset is asserted asynchronously, and the AHB state
+       machine, not itself in reset, sampled it as data, so a bit could miss it or go
+       metastable and give a one-cycle ERROR, a false OKAY or a hang.
+     - Two more hclk flip-flops after the synchronizer before the AHB logic uses it;
+       transfers accepted meanwhile wait and end with ERROR.
+     - ``top:clk_reset_16`` and ``top:clk_reset_1``; the crossings check.
+   * - S2
+     - serious
+     - Settings written during a frame applied from the next step, so a frame could mix
+       two frames' settings.
+     - Step settings are locked from the start of a frame until ``done``; a write to them
+       gets ERROR and changes nothing.
+     - ``top:workload`` (a write while busy) and ``top:regs``.
+   * - S3
+     - serious
+     - A tied credit limit makes the comparator paths through its bit 3 constant, so base
+       timing never sees paths that the 24-credit respin makes live.
+     - The limit comes from kept flip-flops with tied D inputs, so every comparator path
+       is timed and repaired in the base.
+     - Base timing reports of the credit loop (first full run).
+   * - S4
+     - serious
+     - A frame_sync before ``done`` had no defined result.
+     - It is held once and starts the next frame after ``done``, and sets STATUS.late;
+       further ones are ignored.
+     - ``top:workload`` (second frame_sync while busy).
+   * - S5
+     - serious
+     - The top's IR-drop analysis had no current for the four lanes.
+     - Each lane counts at the top with its own run's power, drawn at its M6 pins, which
+       is what sign-off does for a hardened block by default; the top's configuration
+       states it.
+     - The ir check of the top (first full run).

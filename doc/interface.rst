@@ -1,0 +1,279 @@
+Interface
+=========
+
+Zvolen-ASP is driven over AHB-Lite and started by ``frame_sync``. It reads and writes its
+frames through the frame-memory bridge on two 256-bit ports and raises ``done`` when a frame
+is complete. This page gives every port and register of ``asp_top`` and of the lane
+partition ``asp_lane``, with what you see at them, and settles every case where two requests
+meet on one address or resource.
+
+Top-level ports
+---------------
+
+All ports except ``hclk``'s AHB-Lite group and ``hresetn`` belong to ``clk``.
+
+==================  =====  ====  ===========================================================
+port                bits   dir   function
+==================  =====  ====  ===========================================================
+clk                 1      in    core clock, 1.0 GHz
+rst_n               1      in    core reset, active low, asynchronous at the pin
+hclk                1      in    AHB-Lite clock, 400 MHz, asynchronous to ``clk``
+hresetn             1      in    AHB-Lite reset, active low, asynchronous at the pin
+frame_sync          1      in    start of frame, a rising edge is one event
+done                1      out   one-cycle pulse when a frame is complete
+fmr_req_valid       1      out   read request valid
+fmr_req_ready       1      in    read request accepted when both are high
+fmr_req_addr        24     out   beat address of the read
+fmr_rsp_valid       1      in    read data valid, one beat per accepted request
+fmr_rsp_data        256    in    read data
+fmw_valid           1      out   write valid
+fmw_ready           1      in    write accepted when both are high
+fmw_addr            24     out   beat address of the write
+fmw_data            256    out   write data
+hsel                1      in    AHB-Lite slave select
+haddr               12     in    byte address
+htrans              2      in    transfer type
+hwrite              1      in    write when high
+hsize               3      in    transfer size
+hburst              3      in    burst type (not used, every beat is taken alone)
+hprot               4      in    protection (not used)
+hwdata              32     in    write data
+hready              1      in    previous transfer complete on the bus
+hreadyout           1      out   this slave's transfer complete
+hresp               1      out   0 OKAY, 1 ERROR
+hrdata              32     out   read data
+scan_en             1      in    scan shift enable
+scan_in             N      in    scan chain inputs (``N`` in the plan)
+scan_out            N      out   scan chain outputs
+==================  =====  ====  ===========================================================
+
+Frame memory
+------------
+
+Addresses count 256-bit beats. A beat carries eight samples or sixteen layer pixels; element
+``j`` of a beat lies in bits ``32*j+31:32*j`` (samples) or ``16*j+15:16*j`` (pixels).
+
+===========  ====================================  ============================================
+region       size                                  row ``r``, element ``e``
+===========  ====================================  ============================================
+field F0-F2  131,072 beats (1024 rows of 128)      beat ``base + 128*r + e//8``
+scratch P, Q 131,072 beats                         beat ``base + 128*r + e//8``
+layer        65,536 beats (1024 rows of 64)        beat ``base + 64*r + e//16``
+===========  ====================================  ============================================
+
+A sample has I in bits 31:16 and Q in bits 15:0. A layer pixel has its amplitude in bits
+15:8 (unsigned), its phase in bits 7:1 (unsigned, in 1/128 cycle) and the silhouette bit in
+bit 0.
+
+Read port. A request is accepted in a cycle with ``fmr_req_valid`` and ``fmr_req_ready``
+both high. ``fmr_req_valid`` never waits for ``fmr_req_ready``, and once high it stays high
+with the same address until accepted. Each accepted request returns exactly one beat with
+``fmr_rsp_valid`` high, 1 to 16 cycles after the cycle of acceptance, and beats return in
+the order of the requests. The read port has no ready on the return side, so the engine
+never has more than 16 requests outstanding (the read credits) and takes a returned beat in
+every cycle. The engine relies on two properties of the memory: a read accepted after a
+write to the same address was accepted returns the written data, and returns are in request
+order.
+
+Write port. A write is accepted in a cycle with ``fmw_valid`` and ``fmw_ready`` both high.
+Once high, ``fmw_valid`` stays high with the same address and data until accepted.
+``fmw_ready`` may stay low for any time. Writes are issued in the order in which the lanes
+and the corner turn produce them, and two writes to one address are never outstanding
+together.
+
+Registers
+---------
+
+The registers are 32 bits wide and lie at word addresses in a 4 KiB window. Only word
+transfers (``hsize`` = 2) are supported. Fields not listed read 0 and ignore writes.
+
+======  ============  ====  ==================================================================
+offset  name          type  fields
+======  ============  ====  ==================================================================
+0x000   ID            RO    0x41535031
+0x004   STATUS        RO    [0] busy, a frame is running; [1] held, a frame_sync is held;
+                            [2] late, a frame_sync arrived while busy (write 1 to clear);
+                            [7:4] step of the running frame; [10:8] phase (0 A, 1 CT1,
+                            2 B, 3 C, 4 CT2, 5 D, 7 idle)
+0x008   SCALE         RW    [2:0] forward shift ``f``; [6:4] inverse shift ``i``
+0x00C   PITCH         RW    [19:0] pixel pitch in 1/16 nm
+0x010   WAVELENGTH0   RW    [15:0] wavelength of color 0 in 1/16 nm
+0x014   WAVELENGTH1   RW    color 1
+0x018   WAVELENGTH2   RW    color 2
+0x020   DZ0           RW    [31:0] propagation distance of layer 0 in nm
+0x024   DZ1           RW    layer 1
+0x028   DZ2           RW    layer 2
+0x02C   DZ3           RW    layer 3
+0x030   FIELD0        RW    [23:0] base beat of field region F0
+0x034   FIELD1        RW    F1
+0x038   FIELD2        RW    F2
+0x03C   SCRATCHP      RW    [23:0] base beat of scratch P
+0x040   SCRATCHQ      RW    [23:0] base beat of scratch Q
+0x044   STEPS         RW    [11:0] steps that a frame runs, one bit a step; resets to 0xFFF
+0x080   LAYER0        RW    [23:0] base beat of the layer image of step 0
+...     ...           RW    one word a step
+0x0AC   LAYER11       RW    step 11
+0x0F0   SATURATION    RO    reserved, reads 0
+======  ============  ====  ==================================================================
+
+Every RW register but STEPS resets to 0 on ``rst_n``. STATUS bit ``late`` is cleared by writing 1 to
+it; the other STATUS bits ignore writes. A transfer to an address that is not listed
+completes with OKAY, reads 0 and changes nothing. A transfer with ``hsize`` other than 2
+gets an ERROR response and changes nothing.
+
+Settings are locked during a frame. From the cycle in which a frame starts until the cycle
+of its ``done``, a write to SCALE, PITCH, WAVELENGTH, DZ, FIELD, SCRATCH, STEPS or LAYER registers
+gets an ERROR response and leaves the register unchanged. Reads are always allowed. So every
+step of a frame uses the settings that stood when the frame started.
+
+The registers live on ``clk``. An AHB transfer is carried to them by a request and
+acknowledge handshake, so every transfer to the slave takes wait states: ``hreadyout`` is
+low for about six ``hclk`` cycles and then high for one cycle with the response. An ERROR
+response takes two cycles as AHB-Lite requires: ``hreadyout`` low with ``hresp`` high, then
+both high.
+
+Operation
+---------
+
+A frame is twelve steps, three colors of four layers. Step ``s`` has color ``c = s // 4`` and
+layer ``l = s % 4`` and uses WAVELENGTH ``c``, DZ ``l``, LAYER ``s`` and FIELD ``c``. The
+frame runs, in order, the steps whose bit is set in STEPS, so software can render one color
+or fewer layers; a frame with no step set raises ``done`` in the cycle after it starts. A step
+runs these phases, each row transform on all 1024 rows, four rows at a time:
+
+=====  ===========================================  ============  ============
+phase  operation                                    reads         writes
+=====  ===========================================  ============  ============
+A      mask and add the layer, forward transform     F\ ``c``, layer  P
+CT1    tile transpose, 32 x 32 tiles                 P             Q
+B      forward transform, rotation and band limit    Q             Q in place
+C      inverse transform                             Q             Q in place
+CT2    tile transpose                                Q             P
+D      inverse transform                             P             F\ ``c``
+=====  ===========================================  ============  ============
+
+Mask and add. For a field sample ``(i, q)`` and the layer pixel of the same row and column
+with amplitude ``a``, phase ``h`` and silhouette ``m``, the lane input is
+``sat_16((m ? 0 : i) + a * c7(h))`` for I and ``sat_16((m ? 0 : q) + a * s7(h))`` for Q, where ``c7(h) = floor(127 * cos(2*pi*h/128) + 0.5)`` and
+``s7(h) = floor(127 * sin(2*pi*h/128) + 0.5)``. The first step of a color (``l = 0``) takes a
+zero field and reads nothing from F\ ``c``.
+
+Per-step constants. At the start of each step the top derives the lane constants from the
+registers, with ``lam`` the wavelength register, ``p`` the pitch register and ``z`` the DZ
+register, all unsigned integers:
+
+===========  =========================================================================
+constant     derivation
+===========  =========================================================================
+A16          ``(z * 2**20) // lam``, and ``frac_a = A16 mod 2**16``
+R            ``(lam * 2**32) // p``, which must be below ``2**33`` (pitch above half a wavelength)
+coef_b       ``min(2**32 - 1, (R * R) >> 34)``
+coef_c       ``min(2**32 - 1, (A16 * coef_b) >> 32)``
+G            ``min(2**32 - 1, (z * z * 2**16) // (1024 * p * p))``, the square of ``z / (512 * pitch)`` times ``2**16``
+k_limit      the largest ``k`` in 0 to 511 with ``k*k * coef_b * (2**16 + G) <= 2**66``
+===========  =========================================================================
+
+``k_limit`` is the band limit of the angular-spectrum method,
+``k <= 1024 * pitch / (lam * sqrt(1 + (z / (512 * pitch))**2))``, on the bin grid. A
+register value of zero in PITCH or WAVELENGTH gives all-zero constants.
+
+The frame's result. After ``done``, region F\ ``c`` holds the hologram of color ``c``:
+the field after all four layers of that color, each masked and added and then propagated
+by its DZ. The reference model computes it bit for bit.
+
+Ordering
+--------
+
+These rules settle every case where requests meet on one address or resource.
+
+- A phase, and each tile row of a corner turn, starts only after every write that it reads
+  has been accepted. The sequencer counts accepted writes for each tile row (32 rows) of P
+  and Q. Phases B and C work in place on Q, and each row is read in full before its first
+  write is issued.
+- Lane reads have priority over corner-turn reads. Writes from the lanes and from the corner
+  turn are merged one beat a cycle; the lanes have priority.
+- Reads return in request order, so each returned beat goes to the destination reserved for
+  it when the request was issued. Every destination takes a beat in any cycle.
+- A frame_sync while idle starts a frame in the next cycle. A frame_sync while busy is held
+  (STATUS.held) and sets STATUS.late; the held frame starts in the cycle after ``done``.
+  Further frame_sync events while one is held are ignored.
+- An AHB write to a step setting during a frame gets ERROR (see Registers). An AHB read of
+  STATUS returns the state at the cycle in which the clk side answered the handshake.
+
+Resets
+------
+
+``rst_n`` resets every register on ``clk``, and ``hresetn`` every register on ``hclk``. Each
+is asynchronous at its pin and synchronized in its own domain; the flip-flops behind the
+synchronizer use a synchronous reset.
+
+Reset of ``clk`` alone. All traffic ends. During the reset ``fmr_req_valid``,
+``fmw_valid`` and ``done`` are low, and ``frame_sync`` and returned beats are ignored. For
+20 cycles after the synchronized reset is released the read engine issues nothing and drops
+every returned beat, because reads accepted before the reset may still return for up to 16
+cycles. A frame_sync in that window is held and starts the frame when the window ends. The
+registers return to 0, so software must program them again. On the AHB side, ``hclk`` sees
+``rst_n`` through its own synchronizer, asserted at once and released after two ``hclk``
+edges, followed by two more ``hclk`` flip-flops before the slave logic uses it. While that
+signal shows the clk side in reset, a new transfer gets ERROR, and a transfer that is
+waiting for the handshake ends with ERROR. Such a write may or may not have taken effect.
+The first transfer after the signal clears is served normally.
+
+Reset of ``hclk`` alone. The AHB transfer in progress ends; during ``hresetn``,
+``hreadyout`` is high and ``hresp`` is OKAY, and no transfer is accepted. A write whose
+request had already reached the clk side may or may not take effect. The address and data
+holding registers have no reset and load only while the request and the acknowledge are
+both low, so a register never takes a value that no master sent. After the reset the slave
+waits for the acknowledge to fall before it starts a new handshake; a transfer in that time
+waits. The clk side keeps running, and a frame in progress is not disturbed.
+
+First cycle after a reset. A transfer presented in the first ``hclk`` cycle after either
+reset ends is accepted as an ordinary transfer and answered as above. A frame_sync in the
+first ``clk`` cycle after ``rst_n`` ends is held for the 20-cycle window.
+
+Lane partition ``asp_lane``
+---------------------------
+
+Four copies (``u_lane0`` to ``u_lane3``) of one hardened partition. Every port is registered
+inside the lane next to its pin and is driven from, or read by, a register at the top.
+
+=============  =====  ====  ================================================================
+port           bits   dir   function
+=============  =====  ====  ================================================================
+clk            1      in    core clock
+rst_n          1      in    synchronous reset, active low, from a top register
+in_valid       1      in    advance: the lane takes one step in each cycle in which it is high
+in_first       1      in    the sample is position 0 of a row
+in_data        32     in    sample, I in 31:16, Q in 15:0
+row_index      10     in    row index, sampled with ``in_first``
+out_valid      1      out   the output sample belongs to a row
+out_first      1      out   the output sample is position 0 of a row
+out_data       32     out   sample
+inverse        1      in    0 forward transform, 1 inverse transform
+rotate         1      in    apply rotation and band limit to the forward output
+scale          3      in    shift of the pass (``f`` or ``i`` of SCALE)
+frac_a         16     in    phase constant
+coef_b         32     in    phase constant
+coef_c         32     in    phase constant
+k_limit        10     in    band limit
+scan_en        1      in    scan shift enable
+scan_in        4      in    scan chain inputs
+scan_out       4      out   scan chain outputs
+spare_in       2      in    spare inputs, each registered at both ends
+spare_out      2      out   spare outputs, each registered at both ends
+=============  =====  ====  ================================================================
+
+The lane is data driven. Every internal register that carries data or position advances
+only in a step, a cycle in which the registered ``in_valid`` is high. ``in_first`` may come
+on any step at least 1024 steps after the previous one; the top sends rows back to back
+and ends a pass with steps of zero samples and ``in_first`` low until the last row is out
+(the flush). Each row leaves as 1024 consecutive steps with ``out_valid`` high, position 0
+marked by ``out_first``; other steps have ``out_valid`` low. With ``in_valid`` held high the
+first sample of a row leaves at most 1,100 cycles after it enters (the bench's figure
+``lane_latency_cycles``). Output pins change only in the cycle after a step, so the top
+sees ``out_valid`` for exactly one cycle per output sample.
+
+The static inputs (``inverse``, ``rotate``, ``scale``, ``frac_a``, ``coef_b``, ``coef_c``,
+``k_limit``) must be stable from 8 cycles before the first ``in_first`` of a pass until the
+last ``out_valid`` of the pass. A reset clears every position and valid register; delay-line
+contents are not cleared and never reach ``out_data`` with ``out_valid`` high.

@@ -1,0 +1,260 @@
+Zvolen-ASP specification
+========================
+
+Zvolen-ASP is the angular-spectrum propagation engine of a holographic head-up display
+processor. It builds a 1024 x 1024 complex hologram back to front, one depth layer at a
+time, in ASAP7 at 1.0 GHz. For each layer it masks the running field with the layer's
+silhouette and adds the layer, takes a 2-D FFT, rotates each bin by
+``2*pi*dz*sqrt(1/lambda**2 - fx**2 - fy**2)`` with the bins outside the band limit set to
+zero, and takes the inverse 2-D FFT. The field lives in the neighboring frame memory. Four
+identical FFT lanes stream it one row at a time, and a tile corner turn transposes it
+between the row and the column transforms, in the order of "FPGA-based design of
+two-dimensional fast Fourier transformation via block transposing" (Yao et al.),
+sections 2.3 and 2.4: row transform, tile transpose, row transform.
+
+The ports, registers and ordering rules are in :doc:`interface`, the lane's arithmetic in
+:doc:`arithmetic`, and the tests in :doc:`verification`.
+
+Levels
+------
+
+=========  ==================================================  =========================
+level      contents                                            configuration
+=========  ==================================================  =========================
+asp_lane   FFT pipeline, phase generator, port registers        signoff/asp_lane.toml
+asp_top    four lanes (u_lane0 to u_lane3), read engine,        signoff/asp_top.toml
+           staging, corner turn, layer unpack, write path,
+           step sequencer, register block
+=========  ==================================================  =========================
+
+``asp_lane`` is hardened once and placed four times. Its RTL stays in the top's source
+list, so the top's bench simulates all four copies.
+
+The layer step
+--------------
+
+A step runs four lane passes and two corner turns over the whole frame.
+
+=====  =====================================  ==========  ==========  ======================
+phase  lanes                                  reads       writes      starts when
+=====  =====================================  ==========  ==========  ======================
+A      mask and add, forward FFT on rows      F, layer    P           the step starts
+CT1    (tile transpose, trails A)             P           Q           its tile row of P is written
+B      forward FFT on columns, rotation       Q           Q           CT1 is complete
+C      inverse FFT on columns                 Q           Q           B's writes are accepted
+CT2    (tile transpose, trails C)             Q           P           its tile row of Q is written
+D      inverse FFT on rows                    P           F           CT2 is complete
+=====  =====================================  ==========  ==========  ======================
+
+The forward FFT takes natural order and gives bit-reversed order, and the inverse takes
+bit-reversed order and gives natural order, so no pass reorders samples. B and C share the
+column orientation and need no turn between them. Lanes take rows ``4n + k`` (lane ``k``)
+and advance in lockstep on one advance enable. Each pass ends with a flush of about 1,100
+steps that pushes the last rows out of the pipelines.
+
+Cycle budget of a step
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pass moves four samples a cycle, half a beat, in each direction, so it takes
+1024 x 1024 / 4 = 262,144 cycles. Phase A also reads the layer, a quarter beat a cycle.
+The read port is bounded by its credits: ``fmr_rsp_valid`` feeds the credit logic from its
+pin and ``fmr_req_valid`` leaves a register, so a credit returns one cycle after its data
+and 16 credits at a latency of 16 give 16/17 = 0.94 beat a cycle. The corner turn shares
+its banks between filling and draining, so it moves half a beat a cycle each way when it
+runs alone. Lanes have priority on the read port.
+
+=================  ====================  ====================  =========
+phase              read beats a cycle    write beats a cycle   cycles
+=================  ====================  ====================  =========
+A with CT1         0.75 + 0.19           0.5 + 0.19            262,144
+rest of CT1        0.5                   0.5                   161,900
+B                  0.5                   0.5                   262,144
+C with CT2         0.5 + 0.44            0.5 + 0.44            262,144
+rest of CT2        0.5                   0.5                   30,800
+D                  0.5                   0.5                   262,144
+flushes, start-up                                              about 5,000
+total                                                          about 1,246,000
+=================  ====================  ====================  =========
+
+The requirement is at most 1,350,000 cycles, which carries four layers in three colors at
+60 frames a second (12 x 1,350,000 cycles is 16.2 ms of the 16.7 ms frame period). The plan
+holds 7.7% in hand at the memory's full latency. A step that ran its corner turns after its
+passes would need about 1,570,000 cycles, so the overlap of CT1 with A and of CT2 with C is
+a requirement of the design. The 24 credits of the respin restore a full beat a cycle.
+
+The lane
+--------
+
+The lane is a 1024-point radix-2^4 single-delay-feedback pipeline that runs forward
+(decimation in frequency, stage 0 first) or inverse (decimation in time, stage 9 first)
+through the same stage hardware, followed by the phase generator and rotator of phase B.
+
+=====  =====  ========================  ===============================================
+stage  span   delay line                factor after the stage (forward)
+=====  =====  ========================  ===============================================
+0      512    fakeram_256x64            ``-j``
+1      256    fakeram7_128x64           ``W16`` constant
+2      128    fakeregfile_64x64         ``-j``
+3      64     fakeregfile_64x64         ``W1024`` multiplier
+4      32     fakeregfile_32x46         ``-j``
+5      16     flip-flops                ``W16`` constant
+6      8      flip-flops                ``-j``
+7      4      flip-flops                ``W64`` multiplier
+8      2      flip-flops                ``-j``
+9      1      flip-flops                none
+=====  =====  ========================  ===============================================
+
+Each SRAM to butterfly to SRAM loop has a register after the SRAM read and one after the
+butterfly, and its delay line is shortened by the same count. The single-port macros of
+the 512 and 256 lines read a pair of samples on one step and write a pair on the next.
+
+Latency budget. A single-delay-feedback pipeline of spans 512 down to 1 holds 1,023 samples,
+so the first output of a row leaves 1,023 steps after its first input plus the pipeline
+registers of the forward path. The staging at the top is sized for at most 1,100, which
+leaves 77 cycles for the port registers, the butterfly and multiplier registers and the
+rotator.
+
+Phase generator. The phase of a bin is computed as
+``frac(A) - frac(C*K / (1 + sqrt(1 - B*K)))`` with ``K = k1**2 + k2**2``, which needs only
+moderate word lengths although ``A = dz/lambda`` reaches 10^5. The formats and the accuracy
+are in :doc:`arithmetic`. The top derives ``frac(A)``, ``B``, ``C`` and ``k_limit`` from
+the registers at the start of each step, and they are static at the lanes during the step.
+
+Top units
+---------
+
+===================  =========================================================  ==================
+unit                 function                                                   memories
+===================  =========================================================  ==================
+read engine          request register at the pins, credit counter, tag queue,    none
+                     return routing
+staging              read-ahead of field and layer beats, one buffer a lane,     4 fakeram7_64x256
+                     skid register for a return that meets a staging read
+layer unpack         8-bit amplitude and 7-bit phase to I and Q, silhouette      none
+                     mask, add (four copies)
+corner turn          32 x 32 tiles, ping-pong of two tiles over eight banks,     8 fakeram7_256x32
+                     sample (r, c) in bank (r + c) mod 8
+write path           packs eight lane samples a beat, merges lane and            none
+                     corner-turn beats
+step sequencer       frame, steps, phases, tile-row write counts, flushes,       none
+                     frame_sync and done, post-reset window
+register block       AHB-Lite slave on hclk, registers on clk, request and        none
+                     acknowledge handshake
+derivation           frac(A), B, C and k_limit for each step, iterative          none
+===================  =========================================================  ==================
+
+Clocks, resets and modes
+------------------------
+
+======  ======  ================  ============  =====================================
+clock   port    functional        shift         domain
+======  ======  ================  ============  =====================================
+clk     clk     1.0 ns            10 ns         lanes, datapath, registers, sequencer
+hclk    hclk    2.5 ns, async     10 ns         AHB-Lite slave
+======  ======  ================  ============  =====================================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at
+100 MHz. ``rst_n`` and ``hresetn`` are asynchronous at their pins and synchronized in their
+own domains. Every other flip-flop has a synchronous reset, because ASAP7's scan
+flip-flops have none. The clk reset reaches the lanes through top registers.
+
+The only crossings are the register handshake (request to clk, acknowledge to hclk), the
+clk reset seen from hclk, and the read data and error flag of the handshake, which are held
+stable while the acknowledge is high. Each synchronized signal passes a two-flop
+synchronizer; the clk reset seen from hclk passes two more hclk flip-flops before the AHB
+logic uses it.
+
+Timing budgets
+--------------
+
+All paths are timed at SS, 0.63 V, 100 C with 5% OCV, 30 ps setup and 8 ps hold
+uncertainty, and hold also at FF.
+
+=====================  ===========  ================  ====================================
+interface              outside      inside            note
+=====================  ===========  ================  ====================================
+frame-memory ports     400 ps       570 ps            pin to register or register to pin
+AHB-Lite               1.25 ns      1.22 ns           against hclk
+frame_sync, done       500 ps       470 ps
+lane ports             600 ps       370 ps            registered on both sides of the pin
+=====================  ===========  ================  ====================================
+
+The credit loop is the tightest of these paths: ``fmr_rsp_valid`` arrives 400 ps into the
+cycle, and the count update, the compare with the limit and the issue decision must reach
+the request register in the remaining 570 ps. The limit comes from kept flip-flops with tied
+inputs, so the comparator paths that the 24-credit respin needs are timed in the base.
+
+A lane port is driven by a top register and taken by a lane register beside the pin. The
+600 ps outside budget of the lane's constraints covers the top register's clock-to-output,
+the top's wire and buffers and the clock skew between the levels.
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle. The four lanes stand side by side north of a band along the
+south edge, with channels of at most 12 um. The band has a row of macros and, under it, a
+strip of cells along the pins. Each lane's staging macro stands directly south of the lane,
+and the eight corner-turn banks stand near the middle, next to the frame-memory data pins.
+The strip holds the port registers, the credit logic beside ``fmr_rsp_valid`` and
+``fmr_req_valid``, and the write-beat packing beside the write pins, so that only the
+32-bit lane streams and the read bus run along the band. The AHB block sits at the
+south-west corner.
+
+Inside a lane the pipeline runs in a U. The macros stand in stage order up the west side
+(512 at the south, 32 at the north), mirrored so that their pins face the logic, and the
+flip-flop stages run down the east side to the output and the phase generator at the
+south-east. Both ends of the pipeline are then at the lane's south edge, as forward and
+inverse passes need.
+
+First estimate, before synthesis: at about 0.13 um2 a cell, a lane has 3,900 um2 of cells
+and 1,633 um2 of macros, so 54% utilization gives a lane of about 66.5 x 154 um. The band is
+about 62 um high (46.8 um for a fakeram7_64x256 and about 15 um for the strip). The die is
+then about 302 x 216 um. The outline is corrected from the first synthesis and frozen at
+RTL freeze; ``runs/`` keeps the figures.
+
+Signal routing is M1 to M6 in the lanes and M1 to M7 at the top. The lane's grid has M1 and
+M2 rails with M5 and M6 straps and its power pins on M6. The top adds M7 to M9 over the die
+and is fed at M9 strap segments at most 40 um apart.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 3% of the supply is shared between the levels, since their
+drops add: 0.5% inside a lane, measured from its M6 pins, and 2.5% at the top, measured from
+the M9 feed points. Every SRAM macro counts 2 mW. At the top each lane draws its own run's
+power (logic and macros under the workload) at its M6 pins.
+
+Test, spares and the respin
+---------------------------
+
+Scan uses SDFH flip-flops in chains by clock domain: four in each lane and four at the top
+(three on clk and one on hclk), 20 chains in all on the west edge. The chains of lane ``k``
+are chains ``4k`` to ``4k + 3`` of the top. Clock gates are ICG cells with their test enable
+on ``scan_en``. SLVT cells stay at or below 28% at each level.
+
+Spare cells take 2 to 3% of the cell area at each level, in clusters on a grid of at most
+35 um (26 um along macro edges), so that every point of a level is within 25 um of each
+spare gate type and of a spare scan flip-flop. Spare flip-flops hang on clock-tree leaves
+and sit in the scan chains; near the register block some are on hclk.
+
+Two changes come as a metal-only respin: read credits from 16 to 24 (one tie
+reconnection on the credit-limit flip-flops, with the tag queue and the staging sized for
+24), and a sticky saturation flag in each lane on its inverse output, read and cleared over
+AHB-Lite through the spare lane ports and the reserved SATURATION address. The saturation
+event (``sat_event``) and the reserved address decode (``reserved_read``,
+``reserved_write``) are kept nets in the base.
+
+Changes to the plan
+-------------------
+
+- STEPS register. A frame runs the steps whose bit is set, so software can render one
+  color or fewer layers. It also lets the bench run one full step with field reads.
+- Settings are locked from the start of a frame until ``done``; writes to them get ERROR.
+- A frame_sync while busy is held once and sets STATUS.late.
+- The clk reset seen from hclk passes two more hclk flip-flops before the AHB logic.
+- The credit limit comes from kept flip-flops with tied inputs instead of bare tie cells.
+
+Status
+------
+
+The RTL is not frozen. The figures of each build are in ``runs/``.

@@ -1,0 +1,76 @@
+Verification
+============
+
+Two self-checking benches test the design against the reference model (``model/``): the
+lane bench (``tb/asp_lane_tb.sv``, top ``asp_lane``) and the top bench
+(``tb/asp_top_tb.sv``, top ``asp_top``). The model writes the expected data into
+``tests/cases/`` with ``make vectors``; the files there are generated and are not edited by
+hand.
+
+Test data
+---------
+
+The benches and the model build their input images from the same formulas, so only the
+expected results are stored. ``mix32`` is the 32-bit mixing function below, with every
+operation modulo ``2**32``::
+
+    x ^= x >> 16;  x *= 0x7feb352d;  x ^= x >> 15;  x *= 0x846ca68b;  x ^= x >> 16
+
+Field sample of color ``c``, row ``r``, column ``e`` (all unsigned):
+``h = mix32(0x9e3779b9 * (c + 1) + r * 1024 + e)``. I is bits 11:0 of ``h`` and Q is bits
+27:16, each sign-extended from 12 to 16 bits.
+
+Layer pixel of step ``s``, row ``r``, column ``e``:
+``h = mix32(0x85ebca6b * (s + 1) + r * 1024 + e)``. The silhouette bit ``m`` is 1 when
+``(r - 512)**2 + (e - 512)**2 < (100 + 50 * (s % 4))**2``. The amplitude is bits 7:2 of
+``h`` where ``m`` is 1 and 0 elsewhere, and the phase is bits 14:8.
+
+Row hash. A region row of 1024 samples (or 1024 pixels, each zero-extended to 32 bits) is
+checked by its 64-bit FNV-1a hash over 32-bit words in column order:
+``h = 0xcbf29ce484222325``, then for each word ``h = ((h ^ word) * 0x100000001b3) mod 2**64``.
+
+Bench memory map
+----------------
+
+=========  ==============  =========================================
+region     base beat       register
+=========  ==============  =========================================
+F0         0x000000        FIELD0
+F1         0x020000        FIELD1
+F2         0x040000        FIELD2
+P          0x060000        SCRATCHP
+Q          0x080000        SCRATCHQ
+layer s    0x0A0000 + s * 0x10000  LAYERs
+=========  ==============  =========================================
+
+Bench settings: SCALE ``f = 2``, ``i = 2``; PITCH 59840 (3.74 um); WAVELENGTH 8512,
+8320 and 7200 (532, 520 and 450 nm); DZ 50,000,000, 20,000,000, 10,000,000 and
+5,000,000 nm.
+
+Vector files
+------------
+
+Lane case ``NAME`` in ``tests/cases/lane/``, each value one hexadecimal number a line:
+
+==============  =================================================================
+file            contents
+==============  =================================================================
+NAME.cfg        inverse, rotate, scale, frac_a, coef_b, coef_c, k_limit, row count
+NAME.rows       the row index of each row
+NAME.in         the input samples, row after row, 1024 a row
+NAME.out        the expected output samples in the same order
+==============  =================================================================
+
+Top case ``NAME`` in ``tests/cases/top/NAME/``: one file for each checkpoint, with the
+expected row hashes of a region, 1024 lines:
+
+=================  ===============================================
+file               region and moment
+=================  ===============================================
+sSTEP_a_p.hash     P after phase A of step STEP
+sSTEP_ct1_q.hash   Q after CT1
+sSTEP_b_q.hash     Q after B
+sSTEP_c_q.hash     Q after C
+sSTEP_ct2_p.hash   P after CT2
+sSTEP_d_f.hash     the step's field region after D
+=================  ===============================================

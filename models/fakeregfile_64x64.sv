@@ -1,0 +1,33 @@
+// fakeregfile_64x64 simulation model
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [5:0] raddr_in,
+  input  logic ren_in,
+  input  logic [63:0] wdata_in,
+  input  logic [5:0] waddr_in,
+  input  logic wen_in,
+  input  logic [63:0] wmask_in,
+  input  logic rclk,
+  input  logic wclk
+);
+
+  logic [63:0] mem [0:63];
+
+  // write the bits that the mask selects
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read with one cycle of latency
+  // A read of the word written in the same cycle returns the old word.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule

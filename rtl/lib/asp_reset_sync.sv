@@ -1,0 +1,22 @@
+// Reset synchronizer
+module asp_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  output logic sync_rst_n
+);
+
+  logic meta;
+
+  // assert at once, release after two edges
+  // These two flip-flops keep their asynchronous clear, so they stay out of the scan chains.
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      meta <= 1'b0;
+      sync_rst_n <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      sync_rst_n <= meta;
+    end
+  end
+
+endmodule
