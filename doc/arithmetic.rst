@@ -26,8 +26,8 @@ takes the row in natural order and gives the spectrum in bit-reversed order: out
 
 1. Butterfly. For every ``p`` with ``p & L == 0``: ``a = x[p]``, ``b = x[p+L]``,
    ``x[p] = a + b``, ``x[p+L] = a - b``, for I and Q alike.
-2. Stages 0, 1 and 2 then halve every result as ``(v + 1) >> 1``, which cannot overflow 16
-   bits. Stages 3 to 9 keep the full result, so the width after stage ``s`` is 16 for
+2. Stages 0, 1 and 2 then halve every result as ``sat_16((v + 1) >> 1)``. Only
+   ``a - b = 65535`` reaches 32768, and it is clamped. Stages 3 to 9 keep the full result, so the width after stage ``s`` is 16 for
    ``s <= 2`` and ``s + 14`` after that (23 bits after stage 9).
 3. Rotation ``M_s``, applied to every element after the butterfly of stage ``s``. With
    ``b(w) = (p // w) & 1`` for the element's position ``p``:

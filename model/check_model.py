@@ -1,0 +1,280 @@
+# Reference model checks
+
+import argparse
+import math
+import time
+
+import numpy as np
+
+import asp_model as model
+
+PITCH = 59840
+WAVELENGTHS = (8512, 8320, 7200)
+DISTANCES = (50_000_000, 20_000_000, 10_000_000, 5_000_000)
+PHASE_LIMIT = 2.0**-8
+BIT_REVERSED = model.bit_reverse(model.POSITIONS)
+
+outcomes = []
+
+
+def report(name, passed, detail):
+    print("%s  %-34s %s" % ("PASS" if passed else "FAIL", name, detail), flush=True)
+    outcomes.append(passed)
+
+
+def random_rows(generator, rows, amplitude):
+    i = generator.integers(-amplitude, amplitude, (rows, model.SIZE))
+    q = generator.integers(-amplitude, amplitude, (rows, model.SIZE))
+    return i, q
+
+
+def error_figures(i, q, reference):
+    error = np.abs(np.stack((i - reference.real, q - reference.imag)))
+    return error.max(), math.sqrt((error**2).mean())
+
+
+def check_forward(generator, amplitude, shift, max_limit, rms_limit):
+    i, q = random_rows(generator, 256, amplitude)
+    out_i, out_q, saturated = model.forward_transform(i, q, shift)
+    reference = np.fft.fft(i + 1j * q, axis=1)[:, BIT_REVERSED] * 2.0 ** -(shift + 3)
+    largest, rms = error_figures(out_i, out_q, reference)
+    passed = largest <= max_limit and rms <= rms_limit and not saturated.any()
+    detail = "f=%d input +-%d: max %.2f LSB (limit %d), rms %.3f LSB (limit %.1f)" % (shift, amplitude, largest, max_limit, rms, rms_limit)
+    report("forward against numpy.fft.fft", passed, detail)
+
+
+def check_inverse(generator, amplitude, shift, max_limit, rms_limit):
+    i, q = random_rows(generator, 256, amplitude)
+    out_i, out_q, saturated = model.inverse_transform(i, q, shift)
+    spectrum = np.empty(i.shape, dtype=complex)
+    spectrum[:, BIT_REVERSED] = i + 1j * q
+    reference = np.fft.ifft(spectrum, axis=1) * model.SIZE * 2.0 ** -(shift + 3)
+    largest, rms = error_figures(out_i, out_q, reference)
+    passed = largest <= max_limit and rms <= rms_limit and not saturated.any()
+    detail = "i=%d input +-%d: max %.2f LSB (limit %d), rms %.3f LSB (limit %.1f)" % (shift, amplitude, largest, max_limit, rms, rms_limit)
+    report("inverse against numpy.fft.ifft", passed, detail)
+
+
+def check_round_trip(generator, amplitude, forward_shift, inverse_shift, max_limit, rms_limit):
+    i, q = random_rows(generator, 256, amplitude)
+    spectrum_i, spectrum_q, _ = model.forward_transform(i, q, forward_shift)
+    out_i, out_q, saturated = model.inverse_transform(spectrum_i, spectrum_q, inverse_shift)
+    largest, rms = error_figures(out_i, out_q, i + 1j * q)
+    passed = largest <= max_limit and rms <= rms_limit and not saturated.any()
+    detail = "f=%d i=%d input +-%d: max %.2f LSB (limit %d), rms %.3f LSB (limit %.1f)" % (forward_shift, inverse_shift, amplitude, largest, max_limit, rms, rms_limit)
+    report("forward then inverse", passed, detail)
+
+
+def check_floor_sqrt(generator):
+    roots = generator.integers(0, 2**24, 20000)
+    values = np.concatenate((roots * roots, roots * roots - 1, roots * roots + 1, generator.integers(0, 2**48, 20000), [0, 2**48]))
+    values = np.maximum(values, 0)
+    expected = np.array([math.isqrt(int(value)) for value in values])
+    mismatches = int((model.floor_sqrt(values) != expected).sum())
+    report("floor square root", mismatches == 0, "%d values up to 2**48, %d mismatches" % (values.size, mismatches))
+
+
+def exact_phase(k1, k2, wavelength, dz):
+    ratio = (wavelength / 16) / (1024 * PITCH / 16)
+    distance = dz / (wavelength / 16)
+    cycles = distance * np.sqrt(1 - ratio**2 * (k1 * k1 + k2 * k2))
+    return cycles - np.floor(cycles)
+
+
+def check_phase(wavelength, dz):
+    constants = model.step_constants(wavelength, PITCH, dz)
+    limit = constants["k_limit"]
+    band = np.arange(-limit, limit + 1, dtype=np.int64)
+    k1 = band[None, :]
+    k2 = band[:, None]
+    ph = model.bin_phase(k1, k2, constants["frac_a"], constants["coef_b"], constants["coef_c"])
+    error = ph / 2.0**16 - exact_phase(k1.astype(float), k2.astype(float), wavelength, dz)
+    error = np.abs(error - np.round(error)).max()
+    name = "phase %d nm %d mm" % (wavelength // 16, dz // 1_000_000)
+    report(name, error <= PHASE_LIMIT, "max error %.3g cycle (%.4f of 2**-8) over %d bins, k_limit %d" % (error, error / PHASE_LIMIT, band.size**2, limit))
+
+
+def check_band_limit(wavelength, dz):
+    constants = model.step_constants(wavelength, PITCH, dz)
+    pitch = PITCH / 16
+    bound = 1024 * pitch / ((wavelength / 16) * math.sqrt(1 + (dz / (512 * pitch)) ** 2))
+    expected = min(511, math.floor(bound))
+    name = "k_limit %d nm %d mm" % (wavelength // 16, dz // 1_000_000)
+    report(name, constants["k_limit"] == expected, "k_limit %d, bound %.3f" % (constants["k_limit"], bound))
+
+
+def check_bench_limit():
+    limit = model.step_constants(8512, PITCH, 50_000_000)["k_limit"]
+    report("k_limit at 50 mm 532 nm 3.74 um", limit == 275, "k_limit %d, expected 275" % limit)
+
+
+def scalar_mix32(value):
+    x = value % 2**32
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) % 2**32
+    x ^= x >> 15
+    x = (x * 0x846CA68B) % 2**32
+    x ^= x >> 16
+    return x
+
+
+def scalar_sign_extend12(value):
+    value &= 0xFFF
+    return value - 4096 if value & 0x800 else value
+
+
+def check_test_data():
+    points = [(0, 0), (0, 1), (1, 0), (511, 600), (512, 512), (1023, 1023), (700, 300)]
+    mismatches = 0
+    for colour in range(3):
+        field_i, field_q = model.field_samples(colour)
+        for row, column in points:
+            h = scalar_mix32(0x9E3779B9 * (colour + 1) + row * 1024 + column)
+            expected = (scalar_sign_extend12(h), scalar_sign_extend12(h >> 16))
+            mismatches += (int(field_i[row, column]), int(field_q[row, column])) != expected
+    for step in (0, 5, 11):
+        pixels = model.layer_pixels(step)
+        for row, column in points:
+            h = scalar_mix32(0x85EBCA6B * (step + 1) + row * 1024 + column)
+            silhouette = int((row - 512) ** 2 + (column - 512) ** 2 < (100 + 50 * (step % 4)) ** 2)
+            amplitude = (h >> 2) & 0x3F if silhouette else 0
+            expected = (amplitude << 8) | (((h >> 8) & 0x7F) << 1) | silhouette
+            mismatches += int(pixels[row, column]) != expected
+    report("field and layer formulas", mismatches == 0, "%d points, %d mismatches" % (len(points) * 6, mismatches))
+
+
+def check_row_hash(generator):
+    words = generator.integers(0, 2**32, (4, model.SIZE)).astype(np.uint32)
+    hashes = model.row_hash(words)
+    mismatches = 0
+    for row in range(words.shape[0]):
+        h = 0xCBF29CE484222325
+        for word in words[row]:
+            h = ((h ^ int(word)) * 0x100000001B3) % 2**64
+        mismatches += int(hashes[row]) != h
+    report("row hash", mismatches == 0, "4 rows, %d mismatches" % mismatches)
+
+
+def check_step(wavelength, dz, step, rms_limit):
+    colour = WAVELENGTHS.index(wavelength)
+    constants = model.step_constants(wavelength, PITCH, dz)
+    field_i, field_q = model.field_samples(colour)
+    pixels = model.layer_pixels(step)
+    start = time.time()
+    out_i, out_q, _, saturation = model.run_step(field_i, field_q, pixels, constants, 2, 2)
+    elapsed = time.time() - start
+
+    # Propagate the lane input in floating point
+    in_i, in_q = model.mask_and_add(field_i, field_q, pixels)
+    band = model.signed_index(np.arange(model.SIZE))
+    ky = band[:, None].astype(float)
+    kx = band[None, :].astype(float)
+    transfer = np.exp(2j * np.pi * exact_phase(kx, ky, wavelength, dz))
+    limit = constants["k_limit"]
+    transfer[(np.abs(kx) > limit) | (np.abs(ky) > limit)] = 0
+    reference = np.fft.ifft2(np.fft.fft2(in_i + 1j * in_q) * transfer)
+
+    largest, rms = error_figures(out_i, out_q, reference)
+    signal = math.sqrt((np.abs(reference) ** 2).mean())
+    saturated = int(saturation["c"].sum() + saturation["d"].sum())
+    name = "step %d nm %d mm against float" % (wavelength // 16, dz // 1_000_000)
+    detail = "rms %.2f LSB (limit %.1f), max %.1f LSB, signal rms %.0f, %d saturated, %.1f s" % (rms, rms_limit, largest, signal, saturated, elapsed)
+    report(name, rms <= rms_limit, detail)
+
+
+def inject_twiddle():
+    cosine, sine = model.STAGE_FACTORS[1][1]
+    model.STAGE_FACTORS[1] = ("coefficient", (cosine, -sine))
+
+
+def inject_narrowing():
+    original = model.round_shift
+    model.round_shift = lambda values, shift: original(values, shift + 1)
+
+
+def inject_phase():
+    original = model.step_constants
+
+    def shifted(wavelength, pitch, dz):
+        constants = dict(original(wavelength, pitch, dz))
+        constants["frac_a"] = (constants["frac_a"] + 1024) % 2**16
+        return constants
+
+    model.step_constants = shifted
+
+
+def inject_limit():
+    original = model.step_constants
+
+    def widened(wavelength, pitch, dz):
+        constants = dict(original(wavelength, pitch, dz))
+        constants["k_limit"] += 1
+        return constants
+
+    model.step_constants = widened
+
+
+def inject_sqrt():
+    model.floor_sqrt = lambda values: np.floor(np.sqrt(np.asarray(values, dtype=np.float64))).astype(np.int64) + 1
+
+
+def inject_data():
+    original = model.mix32
+    model.mix32 = lambda values: original(values) ^ np.uint32(1)
+    model.FNV_OFFSET ^= 1
+
+
+FAULTS = {
+    "twiddle": inject_twiddle,
+    "narrowing": inject_narrowing,
+    "phase": inject_phase,
+    "limit": inject_limit,
+    "sqrt": inject_sqrt,
+    "data": inject_data,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--inject", choices=sorted(FAULTS), help="perturb the model to show that the checks fail")
+    arguments = parser.parse_args()
+    if arguments.inject:
+        print("injecting fault: %s" % arguments.inject, flush=True)
+        FAULTS[arguments.inject]()
+    start = time.time()
+    generator = np.random.default_rng(20261221)
+
+    # Transforms
+    check_forward(generator, 2**13, 2, 32, 2.5)
+    check_forward(generator, 2**11, 0, 128, 10.0)
+    check_inverse(generator, 2**11, 2, 4, 1.0)
+    check_inverse(generator, 2**9, 0, 6, 1.0)
+    check_round_trip(generator, 2**11, 2, 2, 16, 3.0)
+    check_round_trip(generator, 2**11, 1, 3, 16, 3.0)
+
+    # Phase generator
+    check_floor_sqrt(generator)
+    for wavelength in WAVELENGTHS:
+        for dz in DISTANCES:
+            check_phase(wavelength, dz)
+    for wavelength in WAVELENGTHS:
+        for dz in DISTANCES:
+            check_band_limit(wavelength, dz)
+    check_bench_limit()
+
+    # Test data
+    check_test_data()
+    check_row_hash(generator)
+
+    # Layer steps
+    check_step(8512, 20_000_000, 1, 6.0)
+    check_step(7200, 50_000_000, 11, 6.0)
+
+    print("elapsed %.1f s" % (time.time() - start))
+    passed = sum(outcomes)
+    print("%d passed, %d failed" % (passed, len(outcomes) - passed))
+    return 0 if passed == len(outcomes) else 1
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
