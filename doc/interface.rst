@@ -270,8 +270,11 @@ and ends a pass with steps of zero samples and ``in_first`` low until the last r
 (the flush). Each row leaves as 1024 consecutive steps with ``out_valid`` high, position 0
 marked by ``out_first``; other steps have ``out_valid`` low. With ``in_valid`` held high the
 first sample of a row leaves at most 1,100 cycles after it enters (the bench's figure
-``lane_latency_cycles``). Output pins change only in the cycle after a step, so the top
-sees ``out_valid`` for exactly one cycle per output sample.
+``lane_latency_cycles``). The outputs move two cycles after the step that produced them
+(the input register and the output register): ``out_valid`` is high for exactly one cycle
+for each output sample, two cycles after ``in_valid`` was high at the port, and
+``out_data`` holds its value in other cycles. Steps and ``in_first`` presented while
+``rst_n`` is low are ignored.
 
 The static inputs (``inverse``, ``rotate``, ``scale``, ``frac_a``, ``coef_b``, ``coef_c``,
 ``k_limit``) must be stable from 8 cycles before the first ``in_first`` of a pass until the
