@@ -1,0 +1,37 @@
+include = "signoff/asp_lane.limits.toml"
+design = "designs/asp_lane.json"
+
+[files]
+synth = "build/asp_lane/results/asap7/asp_lane/base/1_2_yosys.v"
+odb = "build/asp_lane/results/asap7/asp_lane/base/6_final.odb"
+gds = "build/asp_lane/results/asap7/asp_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asp_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asp_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
