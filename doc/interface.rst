@@ -225,10 +225,16 @@ request had already reached the clk side may or may not take effect. The address
 holding registers have no reset and load only while the request and the acknowledge are
 both low, so a register never takes a value that no master sent. After the reset the slave
 waits for the acknowledge to fall before it starts a new handshake; a transfer in that time
-waits. The clk side keeps running, and a frame in progress is not disturbed.
+waits. The slave's own logic leaves reset two ``hclk`` edges after ``hresetn`` rises, because
+the pin passes a synchronizer. A transfer whose address phase falls in those two cycles is
+caught by flip-flops without reset and held with ``hreadyout`` low until the slave takes it,
+so it is served like any other. The clk side keeps running, and a frame in progress is not
+disturbed.
 
-First cycle after a reset. A transfer presented in the first ``hclk`` cycle after either
-reset ends is accepted as an ordinary transfer and answered as above. A frame_sync in the
+First cycle after a reset. A transfer presented in the first ``hclk`` cycle after
+``hresetn`` rises is served as an ordinary transfer. After a reset of ``rst_n`` alone, a
+transfer is answered with ERROR until the hclk view of the clk reset clears (four ``hclk``
+edges after ``rst_n`` rises) and served normally from the next cycle. A frame_sync in the
 first ``clk`` cycle after ``rst_n`` ends is held for the 20-cycle window.
 
 Lane partition ``asp_lane``

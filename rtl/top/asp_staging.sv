@@ -1,0 +1,244 @@
+// Lane input staging
+module asp_staging #(
+  parameter logic [1:0] LANE = 2'd0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         pass_start,
+  input  logic         use_field,
+  input  logic         use_layer,
+  output logic         field_want,
+  output logic [5:0]   field_fill,
+  output logic [16:0]  field_offset,
+  input  logic         field_grant,
+  output logic         layer_want,
+  output logic [5:0]   layer_fill,
+  output logic [15:0]  layer_offset,
+  input  logic         layer_grant,
+  input  logic         return_field,
+  input  logic         return_layer,
+  input  logic [255:0] return_data,
+  input  logic         consume,
+  output logic         sample_ready,
+  output logic [31:0]  field_sample,
+  output logic [15:0]  layer_pixel
+);
+
+  // Each stream has a ring of 32 words, enough for the 24 credits of the respin.
+  localparam logic [5:0] RING = 6'd32;
+
+  // Count up, down or hold
+  function automatic logic [5:0] count(input logic [5:0] value, input logic up, input logic down);
+    case ({up, down})
+      2'b10: return value + 6'd1;
+      2'b01: return value - 6'd1;
+      default: return value;
+    endcase
+  endfunction
+
+  // field stream
+  logic [15:0]  field_requested;
+  logic [5:0]   field_reserved;
+  logic [5:0]   field_stored;
+  logic [4:0]   field_write_pointer;
+  logic [4:0]   field_read_pointer;
+  logic [3:0]   field_available;
+  logic [3:0]   field_left;
+  logic         field_take;
+  logic         field_due;
+  logic         field_read;
+  logic         field_load;
+  logic         field_clk;
+  logic [255:0] field_beat;
+  logic [63:0]  field_hold;
+  logic [31:0]  field_selected;
+
+  // layer stream
+  logic [14:0]  layer_requested;
+  logic [5:0]   layer_reserved;
+  logic [5:0]   layer_stored;
+  logic [4:0]   layer_write_pointer;
+  logic [4:0]   layer_read_pointer;
+  logic [4:0]   layer_available;
+  logic [4:0]   layer_left;
+  logic         layer_take;
+  logic         layer_due;
+  logic         layer_read;
+  logic         layer_load;
+  logic         layer_clk;
+  logic [255:0] layer_beat;
+  logic [63:0]  layer_hold;
+  logic [15:0]  layer_selected;
+
+  // macro port
+  logic         port_write;
+  logic         port_enable;
+  logic [5:0]   port_address;
+  logic [255:0] read_data;
+
+  // requests
+  assign field_want = use_field && !field_requested[15] && field_reserved != RING;
+  assign layer_want = use_layer && !layer_requested[14] && layer_reserved != RING;
+  assign field_fill = field_reserved;
+  assign layer_fill = layer_reserved;
+  assign field_offset = {field_requested[14:7], LANE, field_requested[6:0]};
+  assign layer_offset = {layer_requested[13:6], LANE, layer_requested[5:0]};
+
+  // Read a beat once two field samples or four layer pixels are left after this step
+  // The beat loads one cycle after its read, so up to that many old samples move to the
+  // hold register. One cycle of slack lets a read wait behind a return.
+  assign field_take = consume && use_field;
+  assign layer_take = consume && use_layer;
+  assign field_left = field_take ? field_available - 4'd1 : field_available;
+  assign layer_left = layer_take ? layer_available - 5'd1 : layer_available;
+  assign field_due = use_field && field_stored != 6'd0 && !field_load && (field_available <= 4'd2 || (field_available == 4'd3 && field_take));
+  assign layer_due = use_layer && layer_stored != 6'd0 && !layer_load && (layer_available <= 5'd4 || (layer_available == 5'd5 && layer_take));
+
+  // Give the port to a return first, then to the field, then to the layer
+  assign port_write = return_field || return_layer;
+  assign field_read = field_due && !port_write;
+  assign layer_read = layer_due && !port_write && !field_read;
+  assign port_enable = port_write || field_read || layer_read;
+
+  always_comb begin
+    if (return_layer) begin
+      port_address = {1'b1, layer_write_pointer};
+    end else if (return_field) begin
+      port_address = {1'b0, field_write_pointer};
+    end else if (field_read) begin
+      port_address = {1'b0, field_read_pointer};
+    end else begin
+      port_address = {1'b1, layer_read_pointer};
+    end
+  end
+
+  asp_sram_64x256 u_sram (
+    .clk          (clk),
+    .enable       (port_enable),
+    .write_enable (port_write),
+    .address      (port_address),
+    .write_data   (return_data),
+    .read_data    (read_data)
+  );
+
+  // ring state
+  // Counters add the late grant, return and read signals only in their last multiplexer.
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      field_requested <= 16'd0;
+      field_reserved <= 6'd0;
+      field_stored <= 6'd0;
+      field_write_pointer <= 5'd0;
+      field_read_pointer <= 5'd0;
+      field_available <= 4'd0;
+      field_load <= 1'b0;
+      layer_requested <= 15'd0;
+      layer_reserved <= 6'd0;
+      layer_stored <= 6'd0;
+      layer_write_pointer <= 5'd0;
+      layer_read_pointer <= 5'd0;
+      layer_available <= 5'd0;
+      layer_load <= 1'b0;
+    end else begin
+      if (field_grant) begin
+        field_requested <= field_requested + 16'd1;
+      end
+      if (return_field) begin
+        field_write_pointer <= field_write_pointer + 5'd1;
+      end
+      if (field_read) begin
+        field_read_pointer <= field_read_pointer + 5'd1;
+      end
+      field_reserved <= count(field_reserved, field_grant, field_read);
+      field_stored <= count(field_stored, return_field, field_read);
+      field_available <= field_load ? field_left + 4'd8 : field_left;
+      field_load <= field_read;
+      if (layer_grant) begin
+        layer_requested <= layer_requested + 15'd1;
+      end
+      if (return_layer) begin
+        layer_write_pointer <= layer_write_pointer + 5'd1;
+      end
+      if (layer_read) begin
+        layer_read_pointer <= layer_read_pointer + 5'd1;
+      end
+      layer_reserved <= count(layer_reserved, layer_grant, layer_read);
+      layer_stored <= count(layer_stored, return_layer, layer_read);
+      layer_available <= layer_load ? layer_left + 5'd16 : layer_left;
+      layer_load <= layer_read;
+    end
+  end
+
+  // beat registers
+  asp_icg u_field_gate (
+    .clk         (clk),
+    .enable      (field_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  asp_icg u_layer_gate (
+    .clk         (clk),
+    .enable      (layer_load),
+    .test_enable (scan_en),
+    .gated_clk   (layer_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    field_beat <= read_data;
+    field_hold <= field_beat[255:192];
+  end
+
+  always_ff @(posedge layer_clk) begin
+    layer_beat <= read_data;
+    layer_hold <= layer_beat[255:192];
+  end
+
+  // Select the oldest sample, held samples first
+  always_comb begin
+    case (field_available)
+      4'd10: field_selected = field_hold[31:0];
+      4'd9: field_selected = field_hold[63:32];
+      4'd8: field_selected = field_beat[31:0];
+      4'd7: field_selected = field_beat[63:32];
+      4'd6: field_selected = field_beat[95:64];
+      4'd5: field_selected = field_beat[127:96];
+      4'd4: field_selected = field_beat[159:128];
+      4'd3: field_selected = field_beat[191:160];
+      4'd2: field_selected = field_beat[223:192];
+      default: field_selected = field_beat[255:224];
+    endcase
+  end
+
+  always_comb begin
+    case (layer_available)
+      5'd20: layer_selected = layer_hold[15:0];
+      5'd19: layer_selected = layer_hold[31:16];
+      5'd18: layer_selected = layer_hold[47:32];
+      5'd17: layer_selected = layer_hold[63:48];
+      5'd16: layer_selected = layer_beat[15:0];
+      5'd15: layer_selected = layer_beat[31:16];
+      5'd14: layer_selected = layer_beat[47:32];
+      5'd13: layer_selected = layer_beat[63:48];
+      5'd12: layer_selected = layer_beat[79:64];
+      5'd11: layer_selected = layer_beat[95:80];
+      5'd10: layer_selected = layer_beat[111:96];
+      5'd9: layer_selected = layer_beat[127:112];
+      5'd8: layer_selected = layer_beat[143:128];
+      5'd7: layer_selected = layer_beat[159:144];
+      5'd6: layer_selected = layer_beat[175:160];
+      5'd5: layer_selected = layer_beat[191:176];
+      5'd4: layer_selected = layer_beat[207:192];
+      5'd3: layer_selected = layer_beat[223:208];
+      5'd2: layer_selected = layer_beat[239:224];
+      default: layer_selected = layer_beat[255:240];
+    endcase
+  end
+
+  // A stream that the pass does not read gives zero
+  assign sample_ready = (!use_field || field_available != 4'd0) && (!use_layer || layer_available != 5'd0);
+  assign field_sample = use_field ? field_selected : 32'd0;
+  assign layer_pixel = use_layer ? layer_selected : 16'd0;
+
+endmodule

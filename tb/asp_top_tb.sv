@@ -1,0 +1,1209 @@
+// Top-level testbench
+`timescale 1ns/1ps
+module asp_top_tb;
+  import asp_tb_data::*;
+
+  localparam int SCAN_CHAINS = 20;
+  localparam int FRAME_SYNC_CYCLES = 8;
+  localparam int STALL_LIMIT = 20000;
+  localparam int ERROR_LIMIT = 100;
+  localparam int QUIET_CYCLES = 20;
+  localparam int KINDS = 6;
+  localparam int KIND_A = 0;
+  localparam int KIND_CT1 = 1;
+  localparam int KIND_B = 2;
+  localparam int KIND_C = 3;
+  localparam int KIND_CT2 = 4;
+  localparam int KIND_D = 5;
+
+  // Ports
+  logic                   clk;
+  logic                   rst_n;
+  logic                   hclk;
+  logic                   hresetn;
+  logic                   frame_sync;
+  logic                   done;
+  logic                   fmr_req_valid;
+  logic                   fmr_req_ready;
+  logic [23:0]            fmr_req_addr;
+  logic                   fmr_rsp_valid;
+  logic [255:0]           fmr_rsp_data;
+  logic                   fmw_valid;
+  logic                   fmw_ready;
+  logic [23:0]            fmw_addr;
+  logic [255:0]           fmw_data;
+  logic                   hsel;
+  logic [11:0]            haddr;
+  logic [1:0]             htrans;
+  logic                   hwrite;
+  logic [2:0]             hsize;
+  logic [2:0]             hburst;
+  logic [3:0]             hprot;
+  logic [31:0]            hwdata;
+  logic                   hready;
+  logic                   hreadyout;
+  logic                   hresp;
+  logic [31:0]            hrdata;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  asp_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .frame_sync    (frame_sync),
+    .done          (done),
+    .fmr_req_valid (fmr_req_valid),
+    .fmr_req_ready (fmr_req_ready),
+    .fmr_req_addr  (fmr_req_addr),
+    .fmr_rsp_valid (fmr_rsp_valid),
+    .fmr_rsp_data  (fmr_rsp_data),
+    .fmw_valid     (fmw_valid),
+    .fmw_ready     (fmw_ready),
+    .fmw_addr      (fmw_addr),
+    .fmw_data      (fmw_data),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hburst        (hburst),
+    .hprot         (hprot),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .hrdata        (hrdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  asp_tb_memory u_memory (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fmr_req_valid (fmr_req_valid),
+    .fmr_req_ready (fmr_req_ready),
+    .fmr_req_addr  (fmr_req_addr),
+    .fmr_rsp_valid (fmr_rsp_valid),
+    .fmr_rsp_data  (fmr_rsp_data),
+    .fmw_valid     (fmw_valid),
+    .fmw_ready     (fmw_ready),
+    .fmw_addr      (fmw_addr),
+    .fmw_data      (fmw_data),
+    .done          (done)
+  );
+
+  asp_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  // Run state
+  string test_name;
+  string case_name;
+  real clk_half_ns;
+  longint cycle;
+  longint cycle_limit;
+  bit stall_watch;
+  bit monitor_enable;
+  int errors;
+  int error_reports;
+  int rows_to_check;
+
+  // Frame bookkeeping
+  logic [11:0] frame_steps;
+  bit frame_checked;
+  int checkpoint_index [12][KINDS];
+  longint frame_sync_cycle;
+  longint done_cycle;
+  int done_count;
+  logic done_previous;
+  longint reads_at_done;
+  event done_event;
+
+  // STATUS as last read by the poller
+  bit poll_enable;
+  int poll_gap;
+  bit reset_tolerant;
+  bit status_busy;
+  bit status_held;
+  bit status_late;
+  int status_step;
+  int status_phase;
+  int status_key;
+  int status_done_mark;
+  longint status_count;
+  event status_event;
+
+  // Expected register contents, one word each
+  logic [31:0] register_model [64];
+
+  // Loop bounds held in variables, so that the simulator does not unroll the loops that wait
+  int register_words;
+  int step_count;
+  int kind_count;
+  int reset_delays;
+
+  // Clocks
+  initial begin
+    real period_ns;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half_ns = period_ns / 2.0;
+    clk = 1'b0;
+    forever begin
+      #(clk_half_ns);
+      clk = 1'b1;
+      #(clk_half_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // Run hclk at 2.5 ns on the half-period grid of clk, where it costs no extra simulation steps.
+  // Every 97th cycle is 0.5 ns longer, so the edges move between the rising and the falling edges of clk.
+  initial begin
+    int count;
+    hclk = 1'b0;
+    count = 0;
+    #0.5;
+    forever begin
+      hclk = 1'b1;
+      #1.0;
+      hclk = 1'b0;
+      #1.5;
+      count++;
+      if (count % 97 == 0) begin
+        #0.5;
+      end
+    end
+  end
+
+  initial begin
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    frame_sync = 1'b0;
+    cycle = 0;
+    cycle_limit = 100000;
+    stall_watch = 0;
+    monitor_enable = 0;
+    errors = 0;
+    error_reports = 0;
+    frame_steps = 12'h0;
+    frame_checked = 0;
+    frame_sync_cycle = 0;
+    done_cycle = 0;
+    done_count = 0;
+    done_previous = 1'b0;
+    reads_at_done = 0;
+    poll_enable = 0;
+    poll_gap = 40;
+    reset_tolerant = 0;
+    status_busy = 0;
+    status_held = 0;
+    status_late = 0;
+    status_step = 0;
+    status_phase = PHASE_IDLE;
+    status_key = 0;
+    status_done_mark = 0;
+    status_count = 0;
+    register_words = 64;
+    step_count = 12;
+    kind_count = KINDS;
+    reset_delays = 8;
+    for (int step = 0; step < 12; step++) begin
+      for (int kind = 0; kind < KINDS; kind++) begin
+        checkpoint_index[step][kind] = -1;
+      end
+    end
+    reset_register_model();
+  end
+
+  task automatic report_error(input string message);
+    errors++;
+    error_reports++;
+    if (error_reports <= 40) begin
+      $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_memory.errors + u_ahb.errors;
+  endfunction
+
+  task automatic finish_bench();
+    $display("SUMMARY cycles %0d, reads %0d, writes %0d, peak outstanding %0d, AHB transfers %0d (%0d ERROR)",
+      cycle, u_memory.reads_accepted, u_memory.writes_accepted, u_memory.outstanding_peak, u_ahb.transfers, u_ahb.error_responses);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", total_errors());
+    end
+    $finish;
+  endtask
+
+  task automatic abort_bench(input string message);
+    report_error(message);
+    finish_bench();
+  endtask
+
+  // Count cycles and watch frame_sync and done
+  always @(posedge clk) begin
+    cycle++;
+    if (monitor_enable && rst_n && done) begin
+      if (done_previous) begin
+        report_error("done high for more than one cycle");
+      end
+      done_count++;
+      done_cycle = cycle;
+      reads_at_done = u_memory.reads_accepted;
+      $display("DONE cycle %0d", cycle);
+      if (frame_checked) begin
+        require_checkpoints("at done");
+      end
+      ->done_event;
+    end
+    done_previous = monitor_enable && rst_n && done;
+  end
+
+  // Watchdogs
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      abort_bench($sformatf("watchdog: %s did not finish in %0d cycles", test_name, cycle_limit));
+    end
+    if (stall_watch && cycle - u_memory.last_activity_cycle > STALL_LIMIT) begin
+      abort_bench($sformatf("watchdog: no memory traffic for %0d cycles", STALL_LIMIT));
+    end
+    if (total_errors() > ERROR_LIMIT) begin
+      abort_bench("too many errors");
+    end
+  end
+
+  // Checkpoints
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_A: return "a_p";
+      KIND_CT1: return "ct1_q";
+      KIND_B: return "b_q";
+      KIND_C: return "c_q";
+      KIND_CT2: return "ct2_p";
+      default: return "d_f";
+    endcase
+  endfunction
+
+  function automatic int kind_region(input int step, input int kind);
+    if (kind == KIND_A || kind == KIND_CT2) return REGION_P;
+    if (kind == KIND_D) return step / 4;
+    return REGION_Q;
+  endfunction
+
+  // Register the expected hashes of a frame, up to the last kind of its last step
+  task automatic setup_checkpoints(input logic [11:0] steps, input int last_kind, input bit open_ended);
+    int last_step;
+    int index;
+    string label;
+    u_memory.clear_tracking();
+    for (int step = 0; step < 12; step++) begin
+      for (int kind = 0; kind < KINDS; kind++) begin
+        checkpoint_index[step][kind] = -1;
+      end
+      if (steps[step]) begin
+        last_step = step;
+      end
+    end
+    for (int step = 0; step < step_count; step++) begin
+      if (steps[step]) begin
+        for (int kind = 0; kind < kind_count; kind++) begin
+          if (step < last_step || kind <= last_kind) begin
+            label = $sformatf("s%0d_%s", step, kind_name(kind));
+            u_memory.add_checkpoint(kind_region(step, kind), label, $sformatf("tests/cases/top/%s/%s.hash", case_name, label), index);
+            checkpoint_index[step][kind] = index;
+          end
+        end
+      end
+    end
+    u_memory.open_ended = open_ended;
+    u_memory.tracking = 1;
+    frame_steps = steps;
+    frame_checked = 1;
+  endtask
+
+  task automatic require_checkpoint(input int step, input int kind, input string moment);
+    int index;
+    index = checkpoint_index[step][kind];
+    if (index >= 0 && !u_memory.checkpoint_complete(index)) begin
+      report_error($sformatf("%s: checkpoint s%0d_%s has %0d of 1024 rows", moment, step, kind_name(kind), u_memory.checkpoint_rows[index]));
+    end
+  endtask
+
+  task automatic require_checkpoints(input string moment);
+    for (int step = 0; step < step_count; step++) begin
+      for (int kind = 0; kind < kind_count; kind++) begin
+        require_checkpoint(step, kind, moment);
+      end
+    end
+  endtask
+
+  // A phase starts only after the writes that it reads are accepted
+  task automatic check_progress(input int step, input int phase);
+    string moment;
+    moment = $sformatf("STATUS step %0d phase %s", step, phase_name(phase));
+    for (int earlier = 0; earlier < step; earlier++) begin
+      for (int kind = KIND_A; kind <= KIND_CT2; kind++) begin
+        require_checkpoint(earlier, kind, moment);
+      end
+    end
+    if (phase >= PHASE_B) begin
+      require_checkpoint(step, KIND_A, moment);
+      require_checkpoint(step, KIND_CT1, moment);
+    end
+    if (phase >= PHASE_C) begin
+      require_checkpoint(step, KIND_B, moment);
+    end
+    if (phase >= PHASE_D) begin
+      require_checkpoint(step, KIND_C, moment);
+      require_checkpoint(step, KIND_CT2, moment);
+    end
+  endtask
+
+  // STATUS poller
+  task automatic observe_status(input logic [31:0] data, input int done_mark);
+    bit busy;
+    bit held;
+    bit late;
+    int step;
+    int phase;
+    int key;
+    busy = data[0];
+    held = data[1];
+    late = data[2];
+    step = int'(data[7:4]);
+    phase = int'(data[10:8]);
+    key = 8 * step + phase;
+    if (busy && phase > PHASE_D) begin
+      report_error($sformatf("STATUS busy with phase code %0d", phase));
+    end
+    if (!busy && phase != PHASE_IDLE) begin
+      report_error($sformatf("STATUS idle with phase code %0d", phase));
+    end
+    if (busy && frame_checked && (step > 11 || !frame_steps[step])) begin
+      report_error($sformatf("STATUS shows step %0d, which STEPS %03h does not run", step, frame_steps));
+    end
+    if (busy && status_busy && done_mark == status_done_mark && done_mark == done_count && key < status_key) begin
+      report_error($sformatf("STATUS went back from step %0d phase %s to step %0d phase %s", status_step, phase_name(status_phase), step, phase_name(phase)));
+    end
+    if (busy && (!status_busy || key != status_key)) begin
+      $display("STATUS cycle %0d: step %0d phase %s", cycle, step, phase_name(phase));
+    end
+    if (!busy && status_busy) begin
+      $display("STATUS cycle %0d: idle", cycle);
+    end
+    status_busy = busy;
+    status_held = held;
+    status_late = late;
+    status_step = step;
+    status_phase = phase;
+    status_key = key;
+    status_done_mark = done_mark;
+    status_count++;
+    if (busy && frame_checked) begin
+      check_progress(step, phase);
+    end
+    ->status_event;
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    int response;
+    int done_mark;
+    forever begin
+      @(negedge hclk);
+      if (poll_enable && hresetn && !u_ahb.locked && u_ahb.waiting == 0) begin
+        u_ahb.locked = 1;
+        done_mark = done_count;
+        u_ahb.run_transfer(1, 0, REGISTER_STATUS, 32'h0, 3'd2, 1, data, response);
+        u_ahb.release_bus();
+        if (response == RESPONSE_OKAY) begin
+          observe_status(data, done_mark);
+        end else if (!reset_tolerant) begin
+          report_error($sformatf("STATUS read got response %0d", response));
+        end
+        #(2.5 * poll_gap);
+      end
+    end
+  end
+
+  // Wait until STATUS shows the step and phase, or a later one
+  task automatic wait_phase(input int step, input int phase);
+    while (!(status_busy && status_key >= 8 * step + phase)) begin
+      @(status_event);
+    end
+  endtask
+
+  // Wait for a fresh STATUS read that started after this call
+  task automatic fresh_status();
+    longint mark;
+    mark = status_count;
+    while (status_count < mark + 2) begin
+      @(status_event);
+    end
+  endtask
+
+  // Registers
+  task automatic reset_register_model();
+    for (int word = 0; word < register_words; word++) begin
+      register_model[word] = setting_reset_value(12'(4 * word));
+    end
+    register_model[REGISTER_ID / 4] = ID_VALUE;
+  endtask
+
+  task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
+    int response;
+    u_ahb.write(offset, value, response);
+    if (response != RESPONSE_OKAY) begin
+      report_error($sformatf("write of %08h to %03h got response %0d", value, offset, response));
+    end else if (is_setting(offset)) begin
+      register_model[offset / 4] = value & register_mask(offset);
+    end
+  endtask
+
+  task automatic expect_read(input logic [11:0] offset, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    int response;
+    u_ahb.read(offset, data, response);
+    if (response != RESPONSE_OKAY) begin
+      report_error($sformatf("read of %03h got response %0d", offset, response));
+    end else if ((data & mask) != (expected & mask)) begin
+      report_error($sformatf("read of %03h gave %08h, expected %08h under mask %08h", offset, data, expected, mask));
+    end
+  endtask
+
+  // A setting written while a frame runs gets ERROR and keeps its value
+  task automatic expect_locked_write(input logic [11:0] offset, input logic [31:0] value);
+    int response;
+    u_ahb.write(offset, value, response);
+    if (response != RESPONSE_ERROR) begin
+      report_error($sformatf("write of %03h during a frame got response %0d instead of ERROR", offset, response));
+    end
+    expect_read(offset, register_model[offset / 4], 32'hFFFFFFFF);
+  endtask
+
+  task automatic read_status(output logic [31:0] data);
+    int response;
+    u_ahb.read(REGISTER_STATUS, data, response);
+    if (response != RESPONSE_OKAY) begin
+      report_error($sformatf("STATUS read got response %0d", response));
+    end
+  endtask
+
+  task automatic expect_status(input bit busy, input bit held, input bit late);
+    logic [31:0] data;
+    read_status(data);
+    if (data[0] != busy || data[1] != held || data[2] != late) begin
+      report_error($sformatf("STATUS %08h, expected busy %0d held %0d late %0d", data, busy, held, late));
+    end
+  endtask
+
+  // Read every register back; a mismatch is reported once, then the model follows the register
+  task automatic check_registers();
+    logic [31:0] data;
+    int response;
+    for (int word = 0; word < register_words; word++) begin
+      if (12'(4 * word) != REGISTER_STATUS) begin
+        u_ahb.read(12'(4 * word), data, response);
+        if (response != RESPONSE_OKAY) begin
+          report_error($sformatf("read of %03h got response %0d", 4 * word, response));
+        end else if (data != register_model[word]) begin
+          report_error($sformatf("read of %03h gave %08h, expected %08h", 4 * word, data, register_model[word]));
+          register_model[word] = data;
+        end
+      end
+    end
+  endtask
+
+  task automatic program_settings(input logic [11:0] steps);
+    for (int word = 0; word < register_words; word++) begin
+      if (is_setting(12'(4 * word))) begin
+        expect_write(12'(4 * word), bench_setting(12'(4 * word), steps));
+      end
+    end
+  endtask
+
+  // Memory regions that a frame reads and writes
+  task automatic set_regions(input logic [11:0] steps);
+    int reads;
+    int writes;
+    reads = (1 << REGION_P) | (1 << REGION_Q);
+    writes = (1 << REGION_P) | (1 << REGION_Q);
+    for (int step = 0; step < 12; step++) begin
+      if (steps[step]) begin
+        reads |= 1 << (5 + step);
+        writes |= 1 << (step / 4);
+        if (step % 4 != 0) begin
+          reads |= 1 << (step / 4);
+        end
+      end
+    end
+    u_memory.read_regions = reads;
+    u_memory.write_regions = writes;
+    u_memory.region_checks = 1;
+  endtask
+
+  // Stimulus
+  task automatic pulse_frame_sync();
+    @(negedge clk);
+    frame_sync = 1'b1;
+    frame_sync_cycle = cycle + 1;
+    fork
+      begin
+        repeat (FRAME_SYNC_CYCLES) @(negedge clk);
+        frame_sync = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic start_bench();
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      begin
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (6) @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join_none
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    monitor_enable = 1;
+    repeat (40) @(negedge clk);
+    $display("RESET released at cycle %0d", cycle);
+  endtask
+
+  task automatic wait_reads(input longint count);
+    longint target;
+    target = u_memory.reads_accepted + count;
+    while (u_memory.reads_accepted < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Wait until a checkpoint has the given number of rows checked
+  task automatic wait_rows(input int step, input int kind, input int rows);
+    while (u_memory.checkpoint_rows[checkpoint_index[step][kind]] < rows) begin
+      repeat (256) @(posedge clk);
+    end
+    $display("CHECK s%0d_%s: %0d rows checked at cycle %0d", step, kind_name(kind), u_memory.checkpoint_rows[checkpoint_index[step][kind]], cycle);
+  endtask
+
+  task automatic wait_done(input int count);
+    while (done_count < count) begin
+      @(done_event);
+    end
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    logic [31:0] data;
+    longint first_delay;
+    longint restart_delay;
+    longint step_cycles;
+    longint start_cycle;
+    cycle_limit = 1500000;
+    u_memory.fill_images(12'h002);
+    set_regions(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    check_registers();
+    setup_checkpoints(12'h002, KIND_D, 0);
+    poll_enable = 1;
+    stall_watch = 1;
+    pulse_frame_sync();
+    start_cycle = frame_sync_cycle;
+    wait_phase(1, PHASE_A);
+    expect_status(1, 0, 0);
+
+    // settings stay locked during the frame
+    expect_locked_write(REGISTER_SCALE, 32'h11);
+    expect_locked_write(REGISTER_PITCH, 32'h1234);
+    expect_locked_write(REGISTER_WAVELENGTH0, 32'h4321);
+    expect_locked_write(REGISTER_DZ0 + 4, 32'h1111);
+    expect_locked_write(REGISTER_FIELD0, 32'h2222);
+    expect_locked_write(REGISTER_SCRATCHP, 32'h3333);
+    expect_locked_write(REGISTER_SCRATCHQ, 32'h4444);
+    expect_locked_write(REGISTER_STEPS, 32'h0);
+    expect_locked_write(REGISTER_LAYER0 + 4, 32'h5555);
+
+    // a second frame_sync is held and sets late, a third is ignored
+    wait_phase(1, PHASE_B);
+    pulse_frame_sync();
+    repeat (FRAME_SYNC_CYCLES + 4) @(negedge clk);
+    expect_status(1, 1, 1);
+    expect_write(REGISTER_STATUS, 32'h0);
+    expect_status(1, 1, 1);
+    pulse_frame_sync();
+    repeat (FRAME_SYNC_CYCLES + 4) @(negedge clk);
+    expect_status(1, 1, 1);
+
+    // figure of one step
+    wait_done(1);
+    step_cycles = done_cycle - start_cycle;
+    first_delay = u_memory.first_read_cycle - start_cycle;
+    frame_checked = 0;
+    u_memory.tracking = 0;
+    u_memory.first_read_cycle = -1;
+    $display("FIGURE step_cycles %0d", step_cycles);
+
+    // the held frame starts right after done, no later than a fresh frame_sync would
+    while (u_memory.first_read_cycle < 0) begin
+      @(posedge clk);
+    end
+    restart_delay = u_memory.first_read_cycle - done_cycle;
+    $display("FIRST READ %0d cycles after frame_sync, %0d cycles after done for the held frame", first_delay, restart_delay);
+    if (restart_delay > first_delay) begin
+      report_error("the held frame did not start in the cycle after done");
+    end
+    fresh_status();
+    if (!status_busy || status_held || !status_late || status_step != 1) begin
+      report_error($sformatf("STATUS after done: busy %0d held %0d late %0d step %0d", status_busy, status_held, status_late, status_step));
+    end
+    expect_write(REGISTER_STATUS, 32'h4);
+    expect_status(1, 0, 0);
+  endtask
+
+  // Run one step through CT1 under the memory's current settings and check P and Q
+  task automatic run_to_phase_b(input bit burst_after_a, input bit stall_until_b);
+    setup_checkpoints(12'h002, KIND_CT1, 1);
+    set_regions(12'h002);
+    poll_enable = 1;
+    stall_watch = 1;
+    if (stall_until_b) begin
+      u_memory.phase_origin = cycle;
+      u_memory.write_ready_mode = READY_STALL;
+    end
+    pulse_frame_sync();
+    wait_phase(1, PHASE_A);
+    if (burst_after_a) begin
+      wait_phase(1, PHASE_CT1);
+      $display("LATENCY bursts from cycle %0d", cycle);
+      u_memory.phase_origin = cycle;
+      u_memory.latency_mode = LATENCY_BURST;
+    end
+    wait_phase(1, PHASE_B);
+    u_memory.write_ready_mode = READY_ALWAYS;
+    require_checkpoints("STATUS phase B");
+  endtask
+
+  task automatic test_random_latency();
+    cycle_limit = 900000;
+    u_memory.latency_mode = LATENCY_RANDOM;
+    u_memory.read_ready_mode = READY_RANDOM;
+    u_memory.read_ready_percent = 80;
+    u_memory.write_ready_mode = READY_RANDOM;
+    u_memory.write_ready_percent = 80;
+    u_memory.fill_images(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    run_to_phase_b(0, 0);
+  endtask
+
+  // Random latency and ready with write stalls in A, latency bursts in the rest of CT1
+  task automatic test_traffic();
+    cycle_limit = 700000;
+    u_memory.fill_images(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    setup_checkpoints(12'h002, KIND_CT1, 1);
+    set_regions(12'h002);
+    poll_enable = 1;
+    stall_watch = 1;
+    u_memory.latency_mode = LATENCY_RANDOM;
+    u_memory.read_ready_mode = READY_RANDOM;
+    u_memory.read_ready_percent = 90;
+    u_memory.write_ready_mode = READY_STALL;
+    u_memory.write_ready_percent = 90;
+    u_memory.phase_origin = cycle;
+    pulse_frame_sync();
+    wait_phase(1, PHASE_CT1);
+    $display("LATENCY bursts from cycle %0d", cycle);
+    u_memory.phase_origin = cycle;
+    u_memory.latency_mode = LATENCY_BURST;
+    u_memory.read_ready_mode = READY_ALWAYS;
+    u_memory.write_ready_mode = READY_ALWAYS;
+    wait_phase(1, PHASE_B);
+    require_checkpoints("STATUS phase B");
+  endtask
+
+  task automatic test_ct_burst();
+    cycle_limit = 700000;
+    u_memory.fill_images(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    run_to_phase_b(1, 0);
+  endtask
+
+  task automatic test_write_stall();
+    cycle_limit = 900000;
+    u_memory.fill_images(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    run_to_phase_b(0, 1);
+  endtask
+
+  // Reset clk alone in mid-traffic. Options: an AHB read caught in its handshake, transfers during
+  // the reset, a transfer in the first hclk cycle after the AHB side clears, frame_sync in the first cycle.
+  task automatic clk_reset_event(input int length, input bit caught, input bit bus_during_reset, input bit first_cycle, input bit sync_after);
+    logic [31:0] data;
+    logic [31:0] caught_data;
+    int response;
+    int caught_response;
+    bit caught_done;
+    longint caught_edge;
+    longint fall_cycle;
+    longint release_cycle;
+    longint release_edge;
+    longint writes_at_reset;
+    longint reads_at_release;
+    longint first_read_after;
+
+    // put a read of ID into its handshake
+    poll_enable = 0;
+    reset_tolerant = 1;
+    u_ahb.acquire();
+    caught_done = 1;
+    if (caught) begin
+      caught_done = 0;
+      fork
+        begin
+          @(negedge hclk);
+          u_ahb.run_transfer(1, 0, REGISTER_ID, 32'h0, 3'd2, 1, caught_data, caught_response);
+          caught_edge = u_ahb.edge_count;
+          caught_done = 1;
+        end
+      join_none
+      wait (u_ahb.slave_data_phase);
+      @(posedge hclk);
+    end
+
+    // assert the reset right after a read was accepted, off the hclk edges
+    wait_reads(1);
+    @(negedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    fall_cycle = cycle;
+    writes_at_reset = u_memory.writes_accepted;
+    $display("RESET clk for %0d cycles at cycle %0d, %0d reads outstanding, write valid %0d", length, cycle,
+      u_memory.reads_accepted - u_memory.reads_returned, fmw_valid);
+
+    // new transfers during the reset get ERROR
+    if (bus_during_reset) begin
+      wait (caught_done);
+      @(negedge hclk);
+      u_ahb.run_transfer(1, 1, REGISTER_DZ0, 32'h1234, 3'd2, 1, data, response);
+      if (response != RESPONSE_ERROR) begin
+        report_error($sformatf("write during the clk reset got response %0d", response));
+      end
+      @(negedge hclk);
+      u_ahb.run_transfer(1, 0, REGISTER_ID, 32'h0, 3'd2, 1, data, response);
+      if (response != RESPONSE_ERROR) begin
+        report_error($sformatf("read during the clk reset got response %0d", response));
+      end
+      if (cycle >= fall_cycle + length) begin
+        report_error("clk reset ended before the transfers during it");
+      end
+    end
+    while (cycle < fall_cycle + length) begin
+      @(negedge clk);
+    end
+    #0.1;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    release_edge = u_ahb.edge_count;
+    reads_at_release = u_memory.reads_accepted;
+    status_busy = 0;
+    status_key = 0;
+    reset_register_model();
+    if (sync_after) begin
+      frame_sync = 1'b1;
+      frame_sync_cycle = cycle + 1;
+      fork
+        begin
+          repeat (FRAME_SYNC_CYCLES) @(negedge clk);
+          frame_sync = 1'b0;
+        end
+      join_none
+    end
+
+    // no write reaches the memory through the window, and reads resume after it
+    first_read_after = -1;
+    fork
+      begin
+        while (cycle <= release_cycle + QUIET_CYCLES) begin
+          @(posedge clk);
+        end
+        if (u_memory.writes_accepted != writes_at_reset) begin
+          report_error("memory written during the clk reset or the 20 cycles after it");
+        end
+      end
+      begin
+        while (u_memory.reads_accepted == reads_at_release && cycle < release_cycle + 5000) begin
+          @(posedge clk);
+        end
+        first_read_after = cycle - release_cycle;
+      end
+    join_none
+
+    // the transfer caught by the reset ends with OKAY or ERROR
+    wait (caught_done);
+    if (caught) begin
+      $display("RESET caught transfer ended with response %0d at hclk edge %0d from the release", caught_response, caught_edge - release_edge);
+      if (caught_response == RESPONSE_OKAY && caught_data != ID_VALUE) begin
+        report_error($sformatf("transfer caught by the clk reset read ID as %08h", caught_data));
+      end
+      if (caught_response != RESPONSE_OKAY && caught_response != RESPONSE_ERROR) begin
+        report_error($sformatf("transfer caught by the clk reset got response %0d", caught_response));
+      end
+    end
+
+    // serve a transfer in the first hclk cycle after the AHB side clears, four edges after the release
+    if (first_cycle) begin
+      while (u_ahb.edge_count < release_edge + 4) begin
+        @(negedge hclk);
+      end
+      if (u_ahb.edge_count != release_edge + 4) begin
+        report_error("first hclk cycle after the clk reset missed");
+      end
+      u_ahb.run_transfer(1, 0, REGISTER_STEPS, 32'h0, 3'd2, 1, data, response);
+      if (response != RESPONSE_OKAY || data != 32'hFFF) begin
+        report_error($sformatf("STEPS read in the first hclk cycle after the clk reset: response %0d, %08h", response, data));
+      end
+    end
+    u_ahb.release_bus();
+    reset_tolerant = 0;
+    check_registers();
+    poll_enable = 1;
+
+    // a frame_sync in the first cycle is held until the window ends
+    while (cycle <= release_cycle + QUIET_CYCLES || (sync_after && first_read_after < 0)) begin
+      @(posedge clk);
+    end
+    if (sync_after) begin
+      if (u_memory.reads_accepted == reads_at_release) begin
+        report_error("frame_sync in the first cycle after the clk reset started no frame");
+      end else begin
+        $display("FRAME after the clk reset: first read %0d cycles after the release", first_read_after);
+      end
+      fresh_status();
+      if (!status_busy) begin
+        report_error("STATUS not busy after a frame_sync held through the clk reset window");
+      end
+    end
+  endtask
+
+  task automatic test_clk_reset(input bit short_latency);
+    cycle_limit = 800000;
+    if (short_latency) begin
+      u_memory.latency_mode = LATENCY_FIXED1;
+    end
+    u_memory.fill_images(12'h002);
+    set_regions(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    poll_enable = 1;
+    pulse_frame_sync();
+    wait_reads(3000);
+
+    // frames after these resets run with the reset settings, so the regions are not checked
+    u_memory.region_checks = 0;
+    clk_reset_event(40, 1, 1, 1, 1);
+    wait_reads(2000);
+    clk_reset_event(1, 0, 0, 1, 1);
+    wait_reads(2000);
+    clk_reset_event(2, 1, 0, 0, 1);
+    wait_reads(2000);
+    clk_reset_event(3, 0, 0, 1, 0);
+
+    // reprogram, then run a checked frame, through CT1 or for the first rows of P
+    u_memory.fill_field(0);
+    program_settings(12'h002);
+    check_registers();
+    if (rows_to_check == 0) begin
+      run_to_phase_b(0, 0);
+    end else begin
+      setup_checkpoints(12'h002, KIND_A, 1);
+      set_regions(12'h002);
+      stall_watch = 1;
+      pulse_frame_sync();
+      wait_rows(1, KIND_A, rows_to_check);
+    end
+  endtask
+
+  // Reset hclk alone during a transfer, then start one in the first hclk cycle after
+  task automatic hclk_reset_event(input bit write, input logic [11:0] offset, input logic [31:0] value, input int delay,
+    input bit next_write, input logic [11:0] next_offset, input logic [31:0] next_value,
+    output int response, output int next_response, output logic [31:0] next_data);
+    logic [31:0] unused;
+    poll_enable = 0;
+    u_ahb.acquire();
+    @(negedge hclk);
+    fork
+      u_ahb.run_transfer(1, write, offset, value, 3'd2, 1, unused, response);
+      begin
+        wait (u_ahb.slave_data_phase);
+        repeat (delay) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (2) @(negedge hclk);
+    hresetn = 1'b1;
+    u_ahb.run_transfer(1, next_write, next_offset, next_value, 3'd2, 1, next_data, next_response);
+    u_ahb.release_bus();
+    poll_enable = 1;
+  endtask
+
+  task automatic test_hclk_reset();
+    logic [11:0] settings [$];
+    logic [11:0] first;
+    logic [11:0] second;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] next_value;
+    logic [31:0] data;
+    int response;
+    int next_response;
+    int read_response;
+    cycle_limit = 500000;
+    u_memory.fill_images(12'h002);
+    set_regions(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    for (int word = 0; word < register_words; word++) begin
+      if (is_setting(12'(4 * word))) begin
+        settings.push_back(12'(4 * word));
+      end
+    end
+
+    // while idle, each register ends with its old value or the value written
+    for (int delay = 0; delay < reset_delays; delay++) begin
+      first = settings[(3 * delay) % settings.size()];
+      second = settings[(3 * delay + 7) % settings.size()];
+      old_value = register_model[first / 4];
+      new_value = (32'h5a5a0000 + delay) & register_mask(first);
+      next_value = (32'h00a50000 + delay) & register_mask(second);
+      hclk_reset_event(1, first, new_value, delay, 1, second, next_value, response, next_response, data);
+      $display("RESET hclk %0d cycles into a write of %03h: response %0d", delay, first, response);
+      if (next_response != RESPONSE_OKAY) begin
+        report_error($sformatf("write in the first hclk cycle after the hclk reset got response %0d", next_response));
+      end else begin
+        register_model[second / 4] = next_value;
+      end
+      u_ahb.read(first, data, read_response);
+      if (read_response != RESPONSE_OKAY) begin
+        report_error($sformatf("read of %03h after the hclk reset got response %0d", first, read_response));
+      end else if (data != old_value && data != new_value) begin
+        report_error($sformatf("%03h holds %08h after the hclk reset, neither the old %08h nor the written %08h", first, data, old_value, new_value));
+      end else if (response == RESPONSE_OKAY && data != new_value) begin
+        report_error($sformatf("%03h lost a write that completed before the hclk reset", first));
+      end else begin
+        register_model[first / 4] = data;
+      end
+      check_registers();
+    end
+
+    // restore the settings and run a frame through hclk resets
+    program_settings(12'h002);
+    setup_checkpoints(12'h002, KIND_A, 1);
+    stall_watch = 1;
+    poll_enable = 1;
+    pulse_frame_sync();
+    wait_phase(1, PHASE_A);
+    wait_reads(20000);
+    hclk_reset_event(1, REGISTER_DZ0 + 8, 32'h777, 2, 0, REGISTER_STATUS, 32'h0, response, next_response, data);
+    if (response != RESPONSE_ABORTED && response != RESPONSE_ERROR) begin
+      report_error($sformatf("locked write caught by the hclk reset got response %0d", response));
+    end
+    if (next_response != RESPONSE_OKAY || !data[0]) begin
+      report_error($sformatf("STATUS read in the first hclk cycle after the hclk reset: response %0d, %08h", next_response, data));
+    end
+    wait_reads(20000);
+    hclk_reset_event(0, REGISTER_ID, 32'h0, 3, 1, REGISTER_STATUS, 32'h0, response, next_response, data);
+    if (next_response != RESPONSE_OKAY) begin
+      report_error($sformatf("write in the first hclk cycle after the hclk reset got response %0d", next_response));
+    end
+    check_registers();
+
+    // the clk side was not disturbed
+    if (rows_to_check == 0) begin
+      wait_rows(1, KIND_A, 1024);
+      wait_phase(1, PHASE_CT1);
+    end else begin
+      wait_rows(1, KIND_A, rows_to_check);
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [11:0] unmapped [9];
+    logic [2:0] sizes [3];
+    logic [31:0] data;
+    int response;
+    longint reads_before;
+    longint writes_before;
+    longint sync_cycle;
+    unmapped = '{12'h01C, 12'h048, 12'h07C, 12'h0B0, 12'h0EC, 12'h0F4, 12'h100, 12'h800, 12'hFFC};
+    sizes = '{3'd0, 3'd1, 3'd3};
+    cycle_limit = 200000;
+    u_memory.fill_images(12'h001);
+    start_bench();
+
+    // reset values
+    check_registers();
+    expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
+    expect_read(REGISTER_SATURATION, 32'h0, 32'hFFFFFFFF);
+
+    // every setting holds exactly its fields
+    for (int word = 0; word < register_words; word++) begin
+      if (is_setting(12'(4 * word))) begin
+        expect_write(12'(4 * word), 32'hFFFFFFFF);
+        expect_read(12'(4 * word), register_model[word], 32'hFFFFFFFF);
+        expect_write(12'(4 * word), 32'h5A5A5A5A ^ word);
+        expect_read(12'(4 * word), register_model[word], 32'hFFFFFFFF);
+      end
+    end
+    check_registers();
+
+    // read-only and unlisted words complete with OKAY and change nothing
+    expect_write(REGISTER_ID, 32'h0);
+    expect_write(REGISTER_SATURATION, 32'hFFFFFFFF);
+    expect_write(REGISTER_STATUS, 32'hFFFFFFFF);
+    for (int index = 0; index < 9; index++) begin
+      expect_write(unmapped[index], 32'hFFFFFFFF);
+      expect_read(unmapped[index], 32'h0, 32'hFFFFFFFF);
+    end
+    expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
+    check_registers();
+
+    // transfers other than words get ERROR and change nothing
+    for (int index = 0; index < 3; index++) begin
+      u_ahb.access(1, REGISTER_DZ0 + 4, 32'h0BAD0000 + index, sizes[index], 1, data, response);
+      if (response != RESPONSE_ERROR) begin
+        report_error($sformatf("write of size %0d got response %0d", sizes[index], response));
+      end
+      u_ahb.access(0, REGISTER_DZ0 + 4, 32'h0, sizes[index], 1, data, response);
+      if (response != RESPONSE_ERROR) begin
+        report_error($sformatf("read of size %0d got response %0d", sizes[index], response));
+      end
+    end
+
+    // a transfer to another slave and an idle transfer are ignored
+    u_ahb.access(1, REGISTER_DZ0 + 8, 32'h0BAD0001, 3'd2, 0, data, response);
+    u_ahb.idle_selected(4);
+    check_registers();
+
+    // a frame with no step raises done at once and touches no memory
+    expect_write(REGISTER_STEPS, 32'h0);
+    reads_before = u_memory.reads_accepted;
+    writes_before = u_memory.writes_accepted;
+    pulse_frame_sync();
+    sync_cycle = cycle;
+    while (done_count == 0 && cycle < sync_cycle + 16) begin
+      @(posedge clk);
+    end
+    if (done_count == 0) begin
+      report_error("a frame without steps raised no done within 16 cycles of frame_sync");
+    end else begin
+      $display("DONE of an empty frame %0d cycles after frame_sync", done_cycle - frame_sync_cycle);
+    end
+    repeat (100) @(posedge clk);
+    if (u_memory.reads_accepted != reads_before || u_memory.writes_accepted != writes_before) begin
+      report_error("a frame without steps used the memory");
+    end
+    expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
+
+    // STATUS bits during a frame
+    program_settings(12'h001);
+    set_regions(12'h001);
+    poll_enable = 1;
+    stall_watch = 1;
+    pulse_frame_sync();
+    wait_phase(0, PHASE_A);
+    expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_A), 4'h0, 4'b0001}, 32'h0000_07F7);
+    pulse_frame_sync();
+    repeat (FRAME_SYNC_CYCLES + 4) @(negedge clk);
+    expect_status(1, 1, 1);
+    expect_write(REGISTER_STATUS, 32'h3);
+    expect_status(1, 1, 1);
+    expect_write(REGISTER_STATUS, 32'h4);
+    expect_status(1, 1, 0);
+    for (int word = 0; word < register_words; word++) begin
+      if (is_setting(12'(4 * word))) begin
+        expect_locked_write(12'(4 * word), ~register_model[word]);
+      end
+    end
+    expect_read(REGISTER_ID, ID_VALUE, 32'hFFFFFFFF);
+  endtask
+
+  task automatic test_frame3();
+    cycle_limit = 4200000;
+    u_memory.fill_images(12'h888);
+    set_regions(12'h888);
+    start_bench();
+    program_settings(12'h888);
+    check_registers();
+    setup_checkpoints(12'h888, KIND_D, 0);
+    poll_enable = 1;
+    poll_gap = 200;
+    stall_watch = 1;
+    pulse_frame_sync();
+    wait_done(1);
+    $display("FRAME of three steps in %0d cycles", done_cycle - frame_sync_cycle);
+    expect_status(0, 0, 0);
+  endtask
+
+  // Test selection
+  initial begin
+    // let every block initialise its variables first
+    #0.1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("rows=%d", rows_to_check)) begin
+      rows_to_check = 0;
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = test_name == "frame3" ? "frame3" : "step1";
+    end
+    $display("TEST %s, clk period %0.3f ns, expected hashes from tests/cases/top/%s", test_name, 2.0 * clk_half_ns, case_name);
+    case (test_name)
+      "workload": test_workload();
+      "traffic": test_traffic();
+      "random_latency": test_random_latency();
+      "ct_burst": test_ct_burst();
+      "write_stall": test_write_stall();
+      "clk_reset_16": test_clk_reset(0);
+      "clk_reset_1": test_clk_reset(1);
+      "hclk_reset": test_hclk_reset();
+      "regs": test_regs();
+      "frame3": test_frame3();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
