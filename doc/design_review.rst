@@ -42,7 +42,7 @@ First review
        cycle, and the return has no ready, so beats were lost.
      - Each tile spreads over all eight banks, sample (r, c) in bank (r + c) mod 8, so a
        row or column beat takes one cycle; returns come before the drain.
-     - ``top:ct_burst`` (latency 16 then 1 during the part of CT1 that runs alone).
+     - ``top:traffic`` (latency 16 then 1 during the part of CT1 that runs alone).
    * - R4
      - serious
      - With ``fmr_rsp_valid`` registered the credit loop took 18 cycles and the step lost
@@ -55,9 +55,12 @@ First review
      - serious
      - A return in a staging read cycle took the single port, the staging read slipped and
        all lanes stalled.
-     - A one-beat skid register for a return that meets a staging read; lane requests
-       alternate between lanes.
-     - ``top:workload`` cycle count; ``top:random_latency``.
+     - A return always takes the staging port, and the staging read that it meets waits
+       one cycle; two samples of field read-ahead and four layer pixels in the lane's
+       input serializer absorb that cycle, so no lane stalls. This replaces the plan's
+       skid register and saves about 1,300 cells. Lane requests alternate between lanes.
+     - ``top:workload`` cycle count (262,144 steps a pass plus flush, no stall at latency
+       16); ``top:traffic`` (random latency 1 to 16).
    * - R6
      - serious
      - The row index was sampled at ``in_first`` but the row leaves about 1,050 steps later,
@@ -83,14 +86,17 @@ First review
      - An AHB write during a clk reset was accepted while the logic behind it was in reset.
      - hclk sees ``rst_n`` through its own synchronizer; new and waiting transfers get
        ERROR.
-     - ``top:clk_reset_16`` (accesses during the reset and in the first hclk cycle after).
+     - ``top:clk_reset_16`` and ``top:clk_reset_1`` (accesses during the reset and in the
+       first hclk cycle after).
    * - R10
      - serious
      - A trailing corner turn could read rows that the lanes had not written yet, for
        example while ``fmw_ready`` was low.
-     - A tile row starts only after every write to it has been accepted, counted per tile
-       row.
-     - ``top:write_stall`` (``fmw_ready`` low for 600-cycle stretches).
+     - A tile row starts only after every write to it has been accepted. Each lane writes
+       its rows in order, so the sequencer counts accepted beats per lane: tile row ``t``
+       is complete when every lane has ``1024 * (t + 1)`` accepted beats in the pass.
+     - ``top:traffic`` (``fmw_ready`` low for 600-cycle stretches during A, then latency
+       bursts in the rest of CT1, with P and Q checked in full).
    * - R11
      - minor
      - An hclk reset during a handshake cleared the holding registers while the clk side

@@ -128,12 +128,12 @@ unit                 function                                                   
 ===================  =========================================================  ==================
 read engine          request register at the pins, credit counter, tag queue,    none
                      return routing
-staging              read-ahead of field and layer beats, one buffer a lane,     4 fakeram7_64x256
-                     skid register for a return that meets a staging read
+staging              read-ahead of field and layer beats, one ring each a lane   4 fakeram7_64x256
+                     in one macro; a return takes the port before a staging read
 layer unpack         8-bit amplitude and 7-bit phase to I and Q, silhouette      none
                      mask, add (four copies)
-corner turn          32 x 32 tiles, ping-pong of two tiles over eight banks,     8 fakeram7_256x32
-                     sample (r, c) in bank (r + c) mod 8
+corner turn          32 x 32 tiles over eight banks, sample (r, c) in bank       8 fakeram7_256x32
+                     (r + c) mod 8, two tiles in flight
 write path           packs eight lane samples a beat, merges lane and            none
                      corner-turn beats
 step sequencer       frame, steps, phases, tile-row write counts, flushes,       none
@@ -142,6 +142,22 @@ register block       AHB-Lite slave on hclk, registers on clk, request and      
                      acknowledge handshake
 derivation           frac(A), B, C and k_limit for each step, iterative          none
 ===================  =========================================================  ==================
+
+Corner turn. A tile of 32 x 32 samples lies in all eight banks, sample ``(r, c)`` in bank
+``(r + c) mod 8``, so a row beat and a column beat each touch every bank once and take one
+cycle. Tile ``k`` uses half ``k mod 2`` of every bank. Within a half, tiles with ``k / 2``
+even hold sample ``(r, c)`` at word ``4r + c / 8`` and the others at word ``4c + r / 8``.
+Draining column beat ``j`` of tile ``k`` then frees exactly the words of row beat ``j`` of
+tile ``k + 2``, so a read is issued as soon as one slot is free and the turn runs at the
+rate of its drain. Returns have priority at the banks; a tile drains once all 128 of its
+beats have arrived.
+
+Staging and write counts. A returned beat always takes its lane's staging macro; a staging
+read that meets it waits one cycle, which two samples of field read-ahead and four layer
+pixels absorb. Lane ``k`` starts its rows ``2k`` steps after lane 0, so the lanes complete
+their output beats on different cycles. The sequencer counts accepted writes per lane;
+since each lane writes its rows in order, tile row ``t`` is complete when every lane has
+``1024 * (t + 1)`` accepted beats in the pass.
 
 Clocks, resets and modes
 ------------------------

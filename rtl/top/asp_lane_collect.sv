@@ -27,6 +27,7 @@ module asp_lane_collect #(
   logic [3:0]   packed_next;
   logic         transfer;
   logic [15:0]  transfer_count;
+  (* keep *) logic [15:0] accepted_up;
 
   // Pack eight samples a beat, element 0 in the low bits
   // The packing register is the first register behind the lane's output pins.
@@ -77,12 +78,19 @@ module asp_lane_collect #(
       end else if (taken) begin
         ready_valid <= 1'b0;
       end
-      transfer_count <= transfer_count + 16'(transfer);
-      accepted_count <= accepted_count + 16'(accepted);
+      if (transfer) begin
+        transfer_count <= transfer_count + 16'd1;
+      end
+      if (accepted) begin
+        accepted_count <= accepted_up;
+      end
     end
   end
 
   assign handed_all = transfer_count[15] && !ready_valid;
+
+  // Prepare the next write count, kept as a net so that fmw_ready only enables its load
+  assign accepted_up = accepted_count + 16'd1;
 
   // Bound the next occupancy from above, as if the ready beat stayed
   assign occupancy_next = 5'(packed_next) + (ready_valid || transfer ? 5'd8 : 5'd0);

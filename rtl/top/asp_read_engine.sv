@@ -56,6 +56,8 @@ module asp_read_engine (
   // request register and credits
   logic [4:0]  credit_limit;
   logic [4:0]  credit_count;
+  (* keep *) logic [4:0] credit_up;
+  (* keep *) logic [4:0] credit_down;
   logic        credit_return;
   logic        credit_open;
   logic        request_free;
@@ -154,13 +156,20 @@ module asp_read_engine (
       if (request_load) begin
         queue_read_pointer <= queue_read_pointer == 2'd2 ? 2'd0 : queue_read_pointer + 2'd1;
       end
-      queue_count <= queue_count + 2'(selected) - 2'(request_load);
+      if (selected && !request_load) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (!selected && request_load) begin
+        queue_count <= queue_count - 2'd1;
+      end
     end
   end
 
   // credit loop
   // fmr_rsp_valid comes straight from its pin, so a credit is reused in the cycle of
-  // its return. Everything else on this path is decided from registers.
+  // its return. Everything else on this path is decided from registers. The next counts
+  // are kept as nets, so that synthesis leaves the pins at the last multiplexer.
+  assign credit_up = credit_count + 5'd1;
+  assign credit_down = credit_count - 5'd1;
   assign credit_return = fmr_rsp_valid && !blocked;
   assign credit_open = credit_count < credit_limit || credit_return;
   assign request_free = !fmr_req_valid || fmr_req_ready;
@@ -172,9 +181,9 @@ module asp_read_engine (
       fmr_req_valid <= 1'b0;
     end else begin
       if (request_load && !credit_return) begin
-        credit_count <= credit_count + 5'd1;
+        credit_count <= credit_up;
       end else if (!request_load && credit_return) begin
-        credit_count <= credit_count - 5'd1;
+        credit_count <= credit_down;
       end
       fmr_req_valid <= request_load || !request_free;
     end
