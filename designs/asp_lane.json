@@ -29,7 +29,8 @@
       "+case=rot_dz50",
       "+case=rot_dz10 +gaps=1 +seed=5",
       "+case=inv_random +test=reset +gaps=1 +seed=11",
-      "+case=rot_dz50 +test=reset"
+      "+case=rot_dz50 +test=reset",
+      "+case=rot_divide"
     ]
   },
   "spec": "doc/plan.rst",

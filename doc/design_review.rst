@@ -59,8 +59,12 @@ First review
        one cycle; two samples of field read-ahead and four layer pixels in the lane's
        input serializer absorb that cycle, so no lane stalls. This replaces the plan's
        skid register and saves about 1,300 cells. Lane requests alternate between lanes.
-     - ``top:workload`` cycle count (262,144 steps a pass plus flush, no stall at latency
-       16); ``top:traffic`` (random latency 1 to 16).
+     - ``top:workload`` cycle count at latency 16; ``top:hclk_reset`` requires each lane
+       to write a beat of P exactly every 8 cycles in phase A under latency bursts. Open
+       weakness: with random latency 1 to 16, two returns in a row can reach one lane's
+       staging while only that lane is reading, and the lanes then stall for a cycle (36
+       one-cycle gaps in 256 rows of phase A in a probe). The step budget is met at the
+       memory's full latency, where this does not occur.
    * - R6
      - serious
      - The row index was sampled at ``in_first`` but the row leaves about 1,050 steps later,
@@ -68,19 +72,22 @@ First review
      - The row index travels with its row; bit-reversed positions are read as two's
        complement.
      - ``lane:rot_dz50``, ``lane:rot_dz10`` and ``lane:inv_rows`` (changing row indices,
-       bin by bin).
+       bin by bin); ``top:traffic`` checks rows of Q after B under write stalls.
    * - R7
      - minor
      - ``A * sqrt(1 - B K)`` with ``A`` near 10^5 needed a 25-bit root and a 43-bit ``B``.
      - ``frac(A) - frac(C K / (1 + sqrt(1 - B K)))`` with ``C = A B``.
-     - The model's phase accuracy check (``make model-check``) and the lane rotation cases.
+     - The model's phase accuracy check (``make model-check``) and the lane rotation cases,
+       including ``lane:rot_divide``, whose saturated ``coef_c`` brings every quotient bit
+       into the phase.
    * - R8
      - serious
      - After a short clk reset, reads accepted before it still returned and filled new
        slots with old data, or a fixed drop window dropped a new read.
      - For 20 cycles after a clk reset the engine issues nothing and drops every return; a
        frame_sync in that window waits.
-     - ``top:clk_reset_16`` and ``top:clk_reset_1``.
+     - ``top:clk_reset_16`` and ``top:clk_reset_1``; ``top:traffic`` resets clk while the
+       corner turn hands one tile row to the next.
    * - R9
      - serious
      - An AHB write during a clk reset was accepted while the logic behind it was in reset.

@@ -128,7 +128,8 @@ step of a frame uses the settings that stood when the frame started.
 
 The registers live on ``clk``. An AHB transfer is carried to them by a request and
 acknowledge handshake, so every transfer to the slave takes wait states: ``hreadyout`` is
-low for about six ``hclk`` cycles and then high for one cycle with the response. An ERROR
+low for six ``hclk`` cycles (seven when a synchronizer resolves late, which simulation
+does not show) and then high for one cycle with the response. An ERROR
 response takes two cycles as AHB-Lite requires: ``hreadyout`` low with ``hresp`` high, then
 both high.
 

@@ -23,6 +23,7 @@ module asp_tb_ahb
   localparam logic [1:0] TRANSFER_NONSEQ = 2'b10;
   localparam int WAIT_LIMIT = 64;
   localparam int RELEASE_EDGES = 4;
+  localparam int HANDSHAKE_WAITS = 6;
 
   int errors;
   int error_reports;
@@ -31,6 +32,7 @@ module asp_tb_ahb
   longint error_responses;
   bit locked;
   int waiting;
+  bit wait_check;
 
   // Transfer request from a bench process to the transfer process
   bit request_pending;
@@ -62,6 +64,7 @@ module asp_tb_ahb
     error_responses = 0;
     locked = 0;
     waiting = 0;
+    wait_check = 0;
     request_pending = 0;
     request_at_once = 0;
     request_write = 0;
@@ -209,6 +212,12 @@ module asp_tb_ahb
     response = hresp ? RESPONSE_ERROR : RESPONSE_OKAY;
     if (hresp) begin
       error_responses++;
+    end
+
+    // Away from resets a handshake takes exactly six wait states here, because the bench's
+    // clocks never leave a synchronizer metastable.
+    if (wait_check && !hresp && waited != HANDSHAKE_WAITS) begin
+      report_error($sformatf("OKAY response to %03h after %0d wait states instead of %0d", address, waited, HANDSHAKE_WAITS));
     end
   endtask
 

@@ -53,6 +53,7 @@ module asp_tb_memory
   longint first_read_cycle;
   longint release_cycle;
   int outstanding_peak;
+  longint region_reads [5];
   int errors;
   int error_reports;
 
@@ -91,6 +92,11 @@ module asp_tb_memory
   int region_sequence [5][MAX_SEQUENCE];
   int region_length [5];
   int unexpected_writes;
+
+  // Lane pacing in phase A
+  bit pace_check;
+  longint lane_write_cycle [4];
+  int pace_faults;
 
   initial begin
     latency_mode = LATENCY_FIXED16;
@@ -138,6 +144,11 @@ module asp_tb_memory
     write_pending_address = '0;
     write_pending_data = '0;
     unexpected_writes = 0;
+    pace_check = 0;
+    pace_faults = 0;
+    for (int region = 0; region < 5; region++) begin
+      region_reads[region] = 0;
+    end
     clear_tracking();
   end
 
@@ -286,6 +297,29 @@ module asp_tb_memory
     return index >= 0 && index < checkpoint_total && checkpoint_rows[index] == 1024;
   endfunction
 
+  // Check from the next P write on that every lane writes a beat of P each eight cycles
+  // In phase A only the lanes write P, lane k the rows 4n + k, one beat every eight steps.
+  // With fmw_ready high throughout, a longer gap means that the lanes stalled.
+  task automatic start_pace_check();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_write_cycle[lane] = -1;
+    end
+    pace_faults = 0;
+    pace_check = 1;
+  endtask
+
+  task automatic check_pace(input int row);
+    int lane;
+    lane = row % 4;
+    if (lane_write_cycle[lane] >= 0 && cycle - lane_write_cycle[lane] != 8) begin
+      pace_faults++;
+      if (pace_faults <= REPORT_LIMIT) begin
+        report_error($sformatf("lane %0d wrote row %0d of P %0d cycles after its previous beat, not 8: the lanes stalled", lane, row, cycle - lane_write_cycle[lane]));
+      end
+    end
+    lane_write_cycle[lane] = cycle;
+  endtask
+
   // Count a write to a tracked row and check the row when a phase has written all of it
   task automatic track_write(input int region, input int row);
     int count;
@@ -354,6 +388,9 @@ module asp_tb_memory
       first_read_cycle = cycle;
     end
     region = region_of(address);
+    if (region >= 0 && region < 5) begin
+      region_reads[region]++;
+    end
     if (region_checks && (region < 0 || !read_regions[region])) begin
       report_error($sformatf("read of beat %06h in %s", address, region_name(region)));
     end
@@ -388,6 +425,9 @@ module asp_tb_memory
       return;
     end
     beats[address[20:0]] = data;
+    if (pace_check && region == REGION_P) begin
+      check_pace((int'(address) - BASE_P) / 128);
+    end
     if (tracking && region >= 0 && region < 5) begin
       row = (int'(address) - region_base(region)) / 128;
       track_write(region, row);

@@ -604,6 +604,14 @@ module asp_top_tb;
     end
   endtask
 
+  task automatic wait_region_reads(input int region, input longint count);
+    longint target;
+    target = u_memory.region_reads[region] + count;
+    while (u_memory.region_reads[region] < target) begin
+      @(posedge clk);
+    end
+  endtask
+
   // Wait until a checkpoint has the given number of rows checked
   task automatic wait_rows(input int step, input int kind, input int rows);
     while (u_memory.checkpoint_rows[checkpoint_index[step][kind]] < rows) begin
@@ -629,6 +637,7 @@ module asp_top_tb;
     u_memory.fill_images(12'h002);
     set_regions(12'h002);
     start_bench();
+    u_ahb.wait_check = 1;
     program_settings(12'h002);
     check_registers();
     setup_checkpoints(12'h002, KIND_D, 0);
@@ -723,15 +732,27 @@ module asp_top_tb;
     run_to_phase_b(0, 0);
   endtask
 
-  // Random latency and ready with write stalls in A, latency bursts in the rest of CT1
+  // Random latency and ready with write stalls in A, latency bursts in the rest of CT1, write
+  // stalls in B. A clk reset in the corner turn of an earlier frame goes first.
   task automatic test_traffic();
-    cycle_limit = 700000;
+    cycle_limit = 800000;
     u_memory.fill_images(12'h002);
+    set_regions(12'h002);
     start_bench();
     program_settings(12'h002);
-    setup_checkpoints(12'h002, KIND_CT1, 1);
-    set_regions(12'h002);
+
+    // reset clk once CT1 has read tile row 0, while it still drains that row and takes row 1
+    u_memory.latency_mode = LATENCY_FIXED1;
     poll_enable = 1;
+    pulse_frame_sync();
+    wait_phase(1, PHASE_A);
+    wait_region_reads(REGION_P, 4096);
+    repeat (16) @(posedge clk);
+    clk_reset_event(2, 0, 0, 1, 0);
+    program_settings(12'h002);
+    check_registers();
+
+    setup_checkpoints(12'h002, KIND_B, 1);
     stall_watch = 1;
     u_memory.latency_mode = LATENCY_RANDOM;
     u_memory.read_ready_mode = READY_RANDOM;
@@ -747,7 +768,17 @@ module asp_top_tb;
     u_memory.read_ready_mode = READY_ALWAYS;
     u_memory.write_ready_mode = READY_ALWAYS;
     wait_phase(1, PHASE_B);
-    require_checkpoints("STATUS phase B");
+    require_checkpoint(1, KIND_A, "STATUS phase B");
+    require_checkpoint(1, KIND_CT1, "STATUS phase B");
+
+    // hold fmw_ready low four cycles in seven during B and check its first rows
+    // The lane feed then stops every few steps, some of the time with the first sample of a
+    // row and its row index between the feed registers.
+    u_memory.write_ready_mode = READY_STALL;
+    u_memory.write_ready_percent = 100;
+    u_memory.stall_low_cycles = 4;
+    u_memory.stall_period = 7;
+    wait_rows(1, KIND_B, 64);
   endtask
 
   task automatic test_ct_burst();
@@ -1027,11 +1058,15 @@ module asp_top_tb;
       check_registers();
     end
 
-    // restore the settings and run a frame through hclk resets
+    // restore the settings and run a frame through hclk resets, with latency bursts
+    // Both readies stay high, so the lanes must not stall in phase A.
     program_settings(12'h002);
     setup_checkpoints(12'h002, KIND_A, 1);
     stall_watch = 1;
     poll_enable = 1;
+    u_memory.phase_origin = cycle;
+    u_memory.latency_mode = LATENCY_BURST;
+    u_memory.start_pace_check();
     pulse_frame_sync();
     wait_phase(1, PHASE_A);
     wait_reads(20000);
@@ -1071,6 +1106,7 @@ module asp_top_tb;
     cycle_limit = 200000;
     u_memory.fill_images(12'h001);
     start_bench();
+    u_ahb.wait_check = 1;
 
     // reset values
     check_registers();
