@@ -1,0 +1,36 @@
+# Lane partition, functional mode
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan shift off
+# Functional mode never shifts; the shift mode file times the chains.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAMs further
+# The SRAM views are characterised at the typical corner only, so their delays get 10% either way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64 */fakeregfile_32x46}]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+# Every lane port meets a register beside its pin, inside the lane and at the top. Inside,
+# the path is that register's setup behind a short wire, under 100 ps at SS. Outside, the
+# top's register sits in the band up to about 60 um from the pin and needs a repeater or
+# two on the way. The top therefore gets 600 ps (60% of the period) and the lane keeps 400 ps.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 600 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 600 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,61 @@
+# Flow settings shared by both levels
+
+ASP_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS = $(ASP_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+
+# Tools
+export OPENROAD_EXE ?= $(shell command -v openroad)
+export OPENSTA_EXE ?= $(shell command -v sta)
+export YOSYS_EXE ?= $(shell command -v yosys)
+
+# Libraries and corners
+# LVT comes first, so flip-flops and clock buffers are LVT. RVT stays loaded for the
+# SDC's driving cell and the wrappers' cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) and the default ABC script give slow arithmetic at
+# 1 GHz. Generic adders with ABC's area script, which maps for delay, were fastest.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+export CONSTRAINTS = $(SDC_FILE)
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/$(DESIGN_NAME)_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/$(DESIGN_NAME)_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/$(DESIGN_NAME)_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export SRAM_HALO = 2
+export MACRO_ROWS_HALO_X = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SPARE_PITCH = 35
+export SPARE_EDGE_PITCH = 26
+export SPARE_REACH = 25
+export SPARE_AREA_PCT = 2.5
+
+# Rerun a stage when its hook changes
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(ASP_ROOT)/flow/common.mk $(FLOW_SCRIPTS)/post_floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/design_query.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/design_query.tcl
+
+# Placement-stage figures
+.PHONY: do-report-place
+do-report-place:
+	$(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/report_place.tcl 2>&1 | tee $(REPORTS_DIR)/place_figures.txt

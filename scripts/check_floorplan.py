@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import tomllib
+from collections import defaultdict
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+DUMP = r"""
+set block [ord::get_db_block]
+set out [open $::env(CHECK_DUMP) w]
+set unit [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::unit}] }
+proc box {b} { return "[um [$b xMin]]\t[um [$b yMin]]\t[um [$b xMax]]\t[um [$b yMax]]" }
+puts $out "die\t[box [$block getDieArea]]"
+puts $out "core\t[box [$block getCoreArea]]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  puts $out "inst\t[$inst getName]\t[$master getName]\t[$master getType]\t[$inst getOrient]\t[$inst getPlacementStatus]\t[box [$inst getBBox]]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    puts $out "pin\t[$inst getName]\t[[$iterm getMTerm] getName]\t[$net getName]\t[$iterm getIoType]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      puts $out "port\t[$bterm getName]\t[$bterm getSigType]\t[$bterm getIoType]\t$net_name\t[[$shape getTechLayer] getName]\t[box $shape]"
+    }
+  }
+  if {![llength [$bterm getBPins]]} {
+    puts $out "port\t[$bterm getName]\t[$bterm getSigType]\t[$bterm getIoType]\t$net_name\t-\t0\t0\t0\t0"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    puts $out "wire\t[$net getName]"
+  }
+}
+close $out
+"""
+
+
+class CheckFailed(Exception):
+    pass
+
+
+def config_value(path, name):
+    with open(path) as handle:
+        text = handle.read()
+    found = re.search(rf"^export\s+{name}\s*\??=\s*(.*)$", text, re.M)
+    if not found:
+        raise CheckFailed(f"{path} sets no {name}")
+    return found.group(1).strip()
+
+
+def read_layout(odb):
+    if not os.path.exists(odb):
+        raise CheckFailed(f"cannot read {odb}")
+    with tempfile.TemporaryDirectory() as scratch:
+        script = os.path.join(scratch, "dump.tcl")
+        dump = os.path.join(scratch, "layout.tsv")
+        with open(script, "w") as handle:
+            handle.write(f"read_db {{{odb}}}\n" + DUMP)
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
+                                env=dict(os.environ, CHECK_DUMP=dump),
+                                capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(dump):
+            raise CheckFailed(f"openroad could not read {odb}: {result.stdout[-400:]}{result.stderr[-400:]}")
+        layout = {"inst": {}, "pins": defaultdict(list), "nets": defaultdict(list), "ports": {}, "wires": set()}
+        with open(dump) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                kind = fields[0]
+                if kind in ("die", "core"):
+                    layout[kind] = tuple(map(float, fields[1:5]))
+                elif kind == "inst":
+                    name, master, kind_, orient, status = fields[1:6]
+                    layout["inst"][name] = dict(master=master, type=kind_, orient=orient, status=status,
+                                                box=tuple(map(float, fields[6:10])))
+                elif kind == "pin":
+                    name, pin, net, direction = fields[1:5]
+                    layout["pins"][name].append((pin, net, direction))
+                    layout["nets"][net].append((name, pin, direction))
+                elif kind == "port":
+                    name, sig, direction, net, layer = fields[1:6]
+                    entry = layout["ports"].setdefault(name, dict(sig=sig, direction=direction, net=net, shapes=[]))
+                    if layer != "-":
+                        entry["shapes"].append((layer, tuple(map(float, fields[6:10]))))
+                elif kind == "wire":
+                    layout["wires"].add(fields[1])
+        if "core" not in layout or not layout["inst"]:
+            raise CheckFailed(f"{odb} holds no placed design")
+        return layout
+
+
+def read_netlist_area(odb):
+    if not os.path.exists(odb):
+        raise CheckFailed(f"cannot read {odb}")
+    with tempfile.TemporaryDirectory() as scratch:
+        script = os.path.join(scratch, "area.tcl")
+        with open(script, "w") as handle:
+            handle.write(f"read_db {{{odb}}}\n"
+                         "set total 0\n"
+                         "foreach inst [[ord::get_db_block] getInsts] {\n"
+                         "  set master [$inst getMaster]\n"
+                         "  set total [expr {$total + double([$master getWidth]) * [$master getHeight]}]\n"
+                         "}\n"
+                         "set unit [[ord::get_db_block] getDbUnitsPerMicron]\n"
+                         "puts \"AREA [expr {$total / $unit / $unit}]\"\n")
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script], capture_output=True, text=True)
+        found = re.search(r"^AREA (\S+)", result.stdout, re.M)
+        if result.returncode != 0 or not found:
+            raise CheckFailed(f"openroad could not read {odb}")
+        return float(found.group(1))
+
+
+def edge_of(box, die, tolerance=0.01):
+    x1, y1, x2, y2 = box
+    if abs(y1 - die[1]) < tolerance:
+        return "south"
+    if abs(y2 - die[3]) < tolerance:
+        return "north"
+    if abs(x1 - die[0]) < tolerance:
+        return "west"
+    if abs(x2 - die[2]) < tolerance:
+        return "east"
+    return "inside"
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+class Check:
+    def __init__(self, level, odb):
+        self.level = level
+        self.failures = []
+        self.config = os.path.join(ROOT, "flow", level, "config.mk")
+        self.common = os.path.join(ROOT, "flow", "common.mk")
+        self.limits_path = os.path.join(ROOT, "signoff", f"{level}.limits.toml")
+        try:
+            with open(self.limits_path, "rb") as handle:
+                self.limits = tomllib.load(handle)
+        except OSError as error:
+            raise CheckFailed(f"cannot read {self.limits_path}: {error}")
+        self.layout = read_layout(odb)
+        self.macros = {name: inst for name, inst in self.layout["inst"].items()
+                       if inst["type"] == "BLOCK"}
+        self.srams = {name: inst for name, inst in self.macros.items() if inst["master"].startswith("fake")}
+        self.blocks = {name: inst for name, inst in self.macros.items() if name not in self.srams}
+
+    def expect(self, condition, message):
+        print(f"  {'ok  ' if condition else 'FAIL'} {message}")
+        if not condition:
+            self.failures.append(message)
+
+    def utilization(self):
+        print("utilization")
+        core = self.layout["core"]
+        cells = sum(area(inst["box"]) for inst in self.layout["inst"].values() if inst["type"].startswith("CORE"))
+        macros = sum(area(inst["box"]) for inst in self.macros.values())
+        placed = 100.0 * (cells + macros) / area(core)
+        print(f"  core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cells:.0f} um2, macros {macros:.0f} um2")
+        self.expect(placed <= 80.0, f"placed utilization {placed:.1f}% is at most 80%")
+        unplaced = [name for name, inst in self.layout["inst"].items() if inst["status"] == "NONE"]
+        self.expect(not unplaced, f"every instance is placed ({len(unplaced)} are not)")
+
+    def starting_utilization(self, odb, target):
+        print("starting utilization")
+        synthesized = read_netlist_area(os.path.join(os.path.dirname(odb), "1_synth.odb"))
+        core = self.layout["core"]
+        value = 100.0 * synthesized / area(core)
+        self.expect(abs(value - target) <= 1.5, f"synthesized cells and macros fill {value:.1f}% of the core (target {target}%)")
+
+    def keepouts(self):
+        print("keep-outs")
+        halo_x = halo_y = float(config_value(self.common, "SRAM_HALO"))
+        intruders = []
+        for name, macro in self.srams.items():
+            x1, y1, x2, y2 = macro["box"]
+            zone = (x1 - halo_x + 0.01, y1 - halo_y + 0.01, x2 + halo_x - 0.01, y2 + halo_y - 0.01)
+            for cell_name, cell in self.layout["inst"].items():
+                if not cell["type"].startswith("CORE"):
+                    continue
+                b = cell["box"]
+                if b[0] < zone[2] and b[2] > zone[0] and b[1] < zone[3] and b[3] > zone[1]:
+                    intruders.append((cell_name, name))
+        for name, block in self.blocks.items():
+            x1, y1, x2, y2 = block["box"]
+            for cell_name, cell in self.layout["inst"].items():
+                b = cell["box"]
+                if cell["type"].startswith("CORE") and b[0] < x2 and b[2] > x1 and b[1] < y2 and b[3] > y1:
+                    intruders.append((cell_name, name))
+        self.expect(not intruders, f"no cell within {halo_x} x {halo_y} um of an SRAM or on a block"
+                    + (f" (first: {intruders[0][0]} at {intruders[0][1]})" if intruders else ""))
+        core = self.layout["core"]
+        for name, macro in self.macros.items():
+            b = macro["box"]
+            inside = b[0] >= core[0] - 0.01 and b[1] >= core[1] - 0.01 and b[2] <= core[2] + 0.01 and b[3] <= core[3] + 0.01
+            self.expect(inside, f"{name} lies inside the core")
+
+    def pin_sides(self, sides, order=None):
+        print("pin sides")
+        die = self.layout["die"]
+        top_layer = self.limits["routing"]["top_layer"]
+        layers = [f"M{index}" for index in range(1, 10)]
+        counts = {}
+        for name, port in sorted(self.layout["ports"].items()):
+            if port["sig"] in ("POWER", "GROUND"):
+                continue
+            if not port["shapes"]:
+                self.expect(False, f"{name} has a pin shape")
+                continue
+            layer, box = port["shapes"][0]
+            edge = edge_of(box, die)
+            wanted = sides(name)
+            counts[wanted] = counts.get(wanted, 0) + 1
+            if edge != wanted or layers.index(layer) > layers.index(top_layer):
+                self.expect(False, f"{name} on the {wanted} edge on {top_layer} or below (is {edge}, {layer})")
+        for edge, count in sorted(counts.items()):
+            self.expect(True, f"{count} signal pins on the {edge} edge, on {top_layer} or below")
+        if order:
+            south = sorted((port["shapes"][0][1][0], name) for name, port in self.layout["ports"].items()
+                           if port["shapes"] and sides(name) == "south" and port["sig"] == "SIGNAL")
+            ranks = [order(name) for _, name in south]
+            self.expect(ranks == sorted(ranks) or ranks == sorted(ranks, reverse=True),
+                        "south pins follow the interface table's port order")
+
+    def supply_pins(self, layer):
+        print("supply pins")
+        for net in ("VDD", "VSS"):
+            port = self.layout["ports"].get(net)
+            layers = {shape[0] for shape in port["shapes"]} if port else set()
+            self.expect(layers == {layer}, f"{net} pins on {layer} (are {sorted(layers) or 'missing'})")
+
+    def routing_layers(self):
+        print("routing layers")
+        top_layer = self.limits["routing"]["top_layer"]
+        configured = config_value(self.config, "MAX_ROUTING_LAYER")
+        self.expect(configured == top_layer, f"MAX_ROUTING_LAYER {configured} is the specification's {top_layer}")
+
+    def reached(self, net):
+        """Scan inputs and ports that a net reaches through buffers."""
+        found_pins, found_ports = [], []
+        stack, seen = [net], set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            found_ports += [name for name, port in self.layout["ports"].items()
+                            if port["net"] == net and port["direction"] == "OUTPUT"]
+            for inst, pin, direction in self.layout["nets"].get(net, []):
+                if direction != "INPUT":
+                    continue
+                if pin == "SI":
+                    found_pins.append(inst)
+                elif pin == "A" and self.layout["inst"][inst]["master"].startswith("BUF"):
+                    stack += [n for p, n, d in self.layout["pins"][inst] if p == "Y"]
+        return found_pins, found_ports
+
+    def chains(self):
+        print("scan chains")
+        declared = config_value(self.config, "SCAN_CHAINS").split()
+        chains = dict(zip(declared[0::2], declared[1::2]))
+        pins = self.layout["pins"]
+        ports = self.layout["ports"]
+        scan = {name for name, inst in self.layout["inst"].items() if inst["master"].startswith("SDFH")}
+        seen = set()
+        for index, clock in chains.items():
+            port = ports.get(f"scan_in[{index}]")
+            if not port or not port["net"]:
+                self.expect(False, f"scan_in[{index}] drives a chain")
+                continue
+            net = port["net"]
+            order = []
+            ended = False
+            while True:
+                registers, outputs = self.reached(net)
+                if f"scan_out[{index}]" in outputs and order:
+                    ended = not registers
+                    break
+                if len(registers) != 1 or registers[0] in seen:
+                    break
+                seen.add(registers[0])
+                order.append(registers[0])
+                net = next((n for p, n, d in pins[registers[0]] if p == "QN"), None)
+                if net is None:
+                    break
+            self.expect(ended, f"chain {index} runs from scan_in[{index}] to scan_out[{index}] through {len(order)} registers")
+            clocks = {self.clock_port(name) for name in order}
+            self.expect(clocks == {clock}, f"chain {index} registers are all on {clock} (are on {', '.join(sorted(map(str, clocks)))})")
+            if order:
+                self.expect(not self.first_stage(order[-1]), f"chain {index} ends on {order[-1]}, no synchronizer's first stage")
+        missing = sorted(scan - seen)
+        self.expect(not missing, f"every scan register is in a chain ({len(missing)} are not"
+                    + (f", first {missing[0]})" if missing else ")"))
+
+    def driver(self, net):
+        for inst, pin, direction in self.layout["nets"].get(net, []):
+            if direction == "OUTPUT":
+                return inst
+        return None
+
+    def clock_port(self, inst):
+        net = next((n for p, n, d in self.layout["pins"][inst] if p == "CLK"), None)
+        for _ in range(64):
+            if net is None:
+                return None
+            for name, port in self.layout["ports"].items():
+                if port["net"] == net and port["direction"] == "INPUT":
+                    return name
+            source = self.driver(net)
+            if source is None:
+                return None
+            master = self.layout["inst"][source]["master"]
+            pin = "CLK" if master.startswith("ICG") else "A" if re.match(r"(BUF|INV|CKINV|HB)", master) else None
+            if pin is None:
+                return None
+            net = next((n for p, n, d in self.layout["pins"][source] if p == pin), None)
+        return None
+
+    def first_stage(self, inst):
+        net = next((n for p, n, d in self.layout["pins"][inst] if p == "D"), None)
+        source = self.driver(net) if net else None
+        while source and self.layout["inst"][source]["master"].startswith("BUF"):
+            net = next((n for p, n, d in self.layout["pins"][source] if p == "A"), None)
+            source = self.driver(net) if net else None
+        if not source or not re.match(r"(DFF|SDF)", self.layout["inst"][source]["master"]):
+            return False
+        other = self.clock_port(source)
+        return other is not None and other != self.clock_port(inst)
+
+    def spares(self):
+        print("spare cells")
+        reach = float(config_value(self.common, "SPARE_REACH"))
+        kinds = defaultdict(list)
+        for name, inst in self.layout["inst"].items():
+            found = re.match(r"spare_\d+_([a-z0-9]+)_\d+$", name)
+            if found:
+                b = inst["box"]
+                kinds[found.group(1)].append(((b[0] + b[2]) / 2, (b[1] + b[3]) / 2))
+        self.expect(len(kinds) >= 6, f"spare types present: {', '.join(sorted(kinds)) or 'none'}")
+        core = self.layout["core"]
+        points = []
+        y = core[1]
+        while y <= core[3]:
+            x = core[0]
+            while x <= core[2]:
+                if not any(b["box"][0] <= x <= b["box"][2] and b["box"][1] <= y <= b["box"][3] for b in self.blocks.values()):
+                    points.append((x, y))
+                x += 1.0
+            y += 1.0
+        for kind, places in sorted(kinds.items()):
+            worst = max(min(math.hypot(px - sx, py - sy) for sx, sy in places) for px, py in points)
+            self.expect(worst <= reach, f"every point within {reach} um of a spare {kind} (worst {worst:.1f} um)")
+        cells = sum(area(inst["box"]) for name, inst in self.layout["inst"].items()
+                    if inst["type"] == "CORE" and not name.startswith("spare_"))
+        spare = sum(area(inst["box"]) for name, inst in self.layout["inst"].items() if name.startswith("spare_"))
+        share = 100.0 * spare / cells
+        self.expect(2.0 <= share <= 3.0, f"spare cells are {share:.2f}% of the cell area (2 to 3%)")
+
+
+def interface_order():
+    path = os.path.join(ROOT, "doc", "interface.rst")
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CheckFailed(f"cannot read {path}: {error}")
+    table = text.split("Top-level ports", 1)[1].split("Frame memory", 1)[0]
+    names = re.findall(r"^([a-z_]+)\s+(?:\d+|N)\s+(?:in|out)\s", table, re.M)
+    if not names:
+        raise CheckFailed(f"cannot read the top port table in {path}")
+    return names
+
+
+def check_lane(check, odb):
+    check.utilization()
+    check.starting_utilization(odb, 54.0)
+    check.keepouts()
+    check.pin_sides(lambda name: "south")
+    check.supply_pins("M6")
+    check.routing_layers()
+    print("macro orientation")
+    for name, macro in sorted(check.srams.items()):
+        check.expect(macro["orient"] == "MY", f"{name} is mirrored (MY) so that its pins face the logic (is {macro['orient']})")
+        check.expect(abs(macro["box"][0] - check.layout["core"][0]) < 0.01, f"{name} is flush with the core's west edge")
+    check.chains()
+    check.spares()
+
+
+def check_top(check, odb):
+    names = interface_order()
+    west = {"frame_sync", "done", "scan_en", "scan_in", "scan_out"}
+
+    def side(name):
+        return "west" if name.split("[")[0] in west else "south"
+
+    def rank(name):
+        return names.index(name.split("[")[0])
+
+    check.utilization()
+    check.keepouts()
+    check.pin_sides(side, rank)
+    check.routing_layers()
+    print("outline")
+    die = check.layout["die"]
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    check.expect(abs(ratio - 1.4) <= 0.02, f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is 1.4:1 (is {ratio:.3f})")
+    lanes = sorted(check.blocks.values(), key=lambda inst: inst["box"][0])
+    check.expect(len(lanes) == 4, f"four lanes (found {len(lanes)})")
+    for left, right in zip(lanes, lanes[1:]):
+        channel = right["box"][0] - left["box"][2]
+        check.expect(0 < channel <= 12.0, f"channel of {channel:.2f} um between lanes is at most 12 um")
+    print("macro orientation")
+    for name, macro in sorted(check.srams.items()):
+        b = macro["box"]
+        if macro["master"] == "fakeram7_64x256":
+            above = [lane for lane in lanes if lane["box"][0] - 0.01 <= b[0] and b[2] <= lane["box"][2] + 0.01 and lane["box"][1] >= b[3]]
+            check.expect(len(above) == 1, f"{name} stands directly south of a lane")
+        check.expect(macro["orient"] in ("R0", "MY"), f"{name} stands upright (is {macro['orient']})")
+    check.chains()
+    check.spares()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
+    parser.add_argument("--level", required=True, choices=["asp_lane", "asp_top"])
+    parser.add_argument("--odb", required=True)
+    arguments = parser.parse_args()
+    try:
+        check = Check(arguments.level, os.path.abspath(arguments.odb))
+        print(f"checking {arguments.level} in {arguments.odb}")
+        odb = os.path.abspath(arguments.odb)
+        (check_lane if arguments.level == "asp_lane" else check_top)(check, odb)
+    except (CheckFailed, KeyError, ValueError, IndexError) as error:
+        print(f"FAIL cannot check: {error}")
+        return 1
+    if check.failures:
+        print(f"FAIL {len(check.failures)} of the checks above")
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
