@@ -50,8 +50,21 @@ module asp_lane (
   (* keep *) logic [1:0] spare_out_q;
   logic [1:0] spare_low;
 
+  // Static control copies
+  logic [12:0] inverse_station;
+  logic [9:0] inverse_stage;
+  logic [8:0] inverse_rotator;
+  logic inverse_output;
+  logic rotate_bin;
+  logic [2:0] scale_forward;
+  logic [2:0] scale_inverse;
+  logic [15:0] frac_a_phase;
+  logic [31:0] coef_b_phase;
+  logic [31:0] coef_c_phase;
+  logic [9:0] k_limit_phase;
+
   // Step control
-  localparam int PHASE_DELAY = 43;
+  localparam int PHASE_DELAY = 40;
 
   logic advance;
   logic step;
@@ -178,6 +191,49 @@ module asp_lane (
 
   assign spare_out = spare_out_q;
 
+  // Give every unit that reads a static control its own copy, one cycle after the port
+  // register. The copies carry keep, because synthesis would otherwise merge them back into
+  // one flip-flop with a long fanout tree. The controls are stable 8 cycles before a pass
+  // starts, so the extra cycle changes nothing.
+  for (genvar n = 0; n < 13; n++) begin : g_inverse_station
+    (* keep *) always_ff @(posedge clk) begin
+      inverse_station[n] <= inverse_q;
+    end
+  end
+
+  for (genvar n = 0; n < 10; n++) begin : g_inverse_stage
+    (* keep *) always_ff @(posedge clk) begin
+      inverse_stage[n] <= inverse_q;
+    end
+  end
+
+  for (genvar n = 0; n < 9; n++) begin : g_inverse_rotator
+    (* keep *) always_ff @(posedge clk) begin
+      inverse_rotator[n] <= inverse_q;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    inverse_output <= inverse_q;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    scale_forward <= scale_q;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    scale_inverse <= scale_q;
+  end
+
+  // copy the constants beside their units
+  always_ff @(posedge clk) begin
+    rotate_bin <= rotate_q;
+    frac_a_phase <= frac_a_q;
+    coef_b_phase <= coef_b_q;
+    coef_c_phase <= coef_c_q;
+    k_limit_phase <= k_limit_q;
+  end
+
   // The flow stitches the scan chains.
   assign scan_out = 4'b0000;
 
@@ -222,7 +278,7 @@ module asp_lane (
   end
 
   // Hold the row index of the newest row. Rows start at least 1024 steps apart, and the
-  // phase station starts the row 1013 steps after its first sample, so it takes the index
+  // phase station starts the row 1010 steps after its first sample, so it takes the index
   // from here before the next row arrives.
   always_ff @(posedge step_clk) begin
     if (in_first_q) begin
@@ -243,7 +299,7 @@ module asp_lane (
   ) u_station0 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[0]),
     .forward_position(input_position),
     .forward_valid   (input_valid),
     .inverse_position(stage_position[1]),
@@ -258,7 +314,7 @@ module asp_lane (
   ) u_station1 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[1]),
     .forward_position(input_position),
     .forward_valid   (input_valid),
     .inverse_position(stage_position[2]),
@@ -273,7 +329,7 @@ module asp_lane (
   ) u_station2 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[2]),
     .forward_position(stage_position[1]),
     .forward_valid   (stage_valid[1]),
     .inverse_position(stage_position[3]),
@@ -288,7 +344,7 @@ module asp_lane (
   ) u_station3 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[3]),
     .forward_position(stage_position[2]),
     .forward_valid   (stage_valid[2]),
     .inverse_position(stage_position[4]),
@@ -303,7 +359,7 @@ module asp_lane (
   ) u_station4 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[4]),
     .forward_position(stage_position[3]),
     .forward_valid   (stage_valid[3]),
     .inverse_position(stage_position[5]),
@@ -318,7 +374,7 @@ module asp_lane (
   ) u_station5 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[5]),
     .forward_position(stage_position[4]),
     .forward_valid   (stage_valid[4]),
     .inverse_position(stage_position[6]),
@@ -333,7 +389,7 @@ module asp_lane (
   ) u_station6 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[6]),
     .forward_position(stage_position[5]),
     .forward_valid   (stage_valid[5]),
     .inverse_position(stage_position[7]),
@@ -348,7 +404,7 @@ module asp_lane (
   ) u_station7 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[7]),
     .forward_position(stage_position[6]),
     .forward_valid   (stage_valid[6]),
     .inverse_position(stage_position[8]),
@@ -363,7 +419,7 @@ module asp_lane (
   ) u_station8 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[8]),
     .forward_position(stage_position[7]),
     .forward_valid   (stage_valid[7]),
     .inverse_position(input_position),
@@ -378,7 +434,7 @@ module asp_lane (
   ) u_station9 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[9]),
     .forward_position(stage_position[8]),
     .forward_valid   (stage_valid[8]),
     .inverse_position(input_position),
@@ -394,7 +450,7 @@ module asp_lane (
   ) u_station_twiddle3 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[10]),
     .forward_position(stage_position[3]),
     .forward_valid   (stage_valid[3]),
     .inverse_position(stage_position[4]),
@@ -409,7 +465,7 @@ module asp_lane (
   ) u_station_twiddle7 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[11]),
     .forward_position(stage_position[7]),
     .forward_valid   (stage_valid[7]),
     .inverse_position(stage_position[8]),
@@ -425,7 +481,7 @@ module asp_lane (
   ) u_station_output (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (inverse_station[12]),
     .forward_position(stage_position[9]),
     .forward_valid   (stage_valid[9]),
     .inverse_position(stage_position[0]),
@@ -434,14 +490,15 @@ module asp_lane (
     .valid           (output_valid)
   );
 
-  // The phase station runs 38 steps ahead of the forward narrowing register.
+  // The phase station runs 41 steps ahead of the forward narrowing register. It tracks
+  // the same point in both directions, so it needs no copy of inverse.
   asp_lane_station #(
     .FORWARD_DELAY(PHASE_DELAY),
     .INVERSE_DELAY(PHASE_DELAY)
   ) u_station_phase (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
-    .inverse         (inverse_q),
+    .inverse         (1'b0),
     .forward_position(stage_position[4]),
     .forward_valid   (stage_valid[4]),
     .inverse_position(stage_position[4]),
@@ -459,9 +516,9 @@ module asp_lane (
     butterfly_next <= butterfly_ahead;
   end
 
-  assign butterfly[0] = inverse_q ? butterfly_next[0] : input_position[9];
+  assign butterfly[0] = inverse_stage[0] ? butterfly_next[0] : input_position[9];
   assign butterfly[8:1] = butterfly_next[8:1];
-  assign butterfly[9] = inverse_q ? input_position[0] : butterfly_next[9];
+  assign butterfly[9] = inverse_stage[9] ? input_position[0] : butterfly_next[9];
 
   // Stage 0, span 512
   asp_fft_stage_memory #(
@@ -470,7 +527,7 @@ module asp_lane (
     .WIDTH_OUT(16)
   ) u_stage0 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[0]),
     .step_count(step_count),
     .butterfly (butterfly[0]),
     .forward_i (input_i),
@@ -489,7 +546,7 @@ module asp_lane (
     .LOW_BIT      (8)
   ) u_rotate0 (
     .clk             (step_clk),
-    .inverse         (inverse_q),
+    .inverse         (inverse_rotator[0]),
     .forward_position(stage_position[1]),
     .inverse_position(stage_position[0]),
     .forward_i       (stage0_i),
@@ -507,7 +564,7 @@ module asp_lane (
     .WIDTH_OUT(16)
   ) u_stage1 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[1]),
     .step_count(step_count[7:0]),
     .butterfly (butterfly[1]),
     .forward_i (rotate0_i),
@@ -525,7 +582,7 @@ module asp_lane (
     .TOP_BIT      (9)
   ) u_rotate1 (
     .clk             (step_clk),
-    .inverse         (inverse_q),
+    .inverse         (inverse_rotator[1]),
     .forward_position(stage_position[2]),
     .inverse_position(stage_position[1]),
     .forward_i       (stage1_i),
@@ -543,7 +600,7 @@ module asp_lane (
     .WIDTH_OUT(16)
   ) u_stage2 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[2]),
     .step_count(step_count[6:0]),
     .butterfly (butterfly[2]),
     .forward_i (rotate1_i),
@@ -562,7 +619,7 @@ module asp_lane (
     .LOW_BIT      (6)
   ) u_rotate2 (
     .clk             (step_clk),
-    .inverse         (inverse_q),
+    .inverse         (inverse_rotator[2]),
     .forward_position(stage_position[3]),
     .inverse_position(stage_position[2]),
     .forward_i       (stage2_i),
@@ -580,7 +637,7 @@ module asp_lane (
     .WIDTH_OUT(23)
   ) u_stage3 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[3]),
     .step_count(step_count[5:0]),
     .butterfly (butterfly[3]),
     .forward_i (22'(rotate2_i)),
@@ -596,7 +653,7 @@ module asp_lane (
     .WIDTH(23)
   ) u_narrow_inverse_i (
     .value    (stage3_i),
-    .shift    (scale_q),
+    .shift    (scale_inverse),
     .narrowed (inverse_narrow_i),
     .saturated(inverse_saturated_i)
   );
@@ -605,7 +662,7 @@ module asp_lane (
     .WIDTH(23)
   ) u_narrow_inverse_q (
     .value    (stage3_q),
-    .shift    (scale_q),
+    .shift    (scale_inverse),
     .narrowed (inverse_narrow_q),
     .saturated(inverse_saturated_q)
   );
@@ -625,7 +682,7 @@ module asp_lane (
     .POINTS       (1024)
   ) u_rotate3 (
     .clk      (step_clk),
-    .inverse  (inverse_q),
+    .inverse  (inverse_rotator[3]),
     .position (twiddle3_position),
     .forward_i(22'(stage3_i)),
     .forward_q(22'(stage3_q)),
@@ -642,7 +699,7 @@ module asp_lane (
     .WIDTH_OUT(22)
   ) u_stage4 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[4]),
     .step_count(step_count[4:0]),
     .butterfly (butterfly[4]),
     .forward_i (21'(rotate3_i)),
@@ -661,7 +718,7 @@ module asp_lane (
     .LOW_BIT      (4)
   ) u_rotate4 (
     .clk             (step_clk),
-    .inverse         (inverse_q),
+    .inverse         (inverse_rotator[4]),
     .forward_position(stage_position[5]),
     .inverse_position(stage_position[4]),
     .forward_i       (21'(stage4_i)),
@@ -679,7 +736,7 @@ module asp_lane (
     .WIDTH_OUT(21)
   ) u_stage5 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[5]),
     .butterfly (butterfly[5]),
     .forward_i (20'(rotate4_i)),
     .forward_q (20'(rotate4_q)),
@@ -696,7 +753,7 @@ module asp_lane (
     .TOP_BIT      (5)
   ) u_rotate5 (
     .clk             (step_clk),
-    .inverse         (inverse_q),
+    .inverse         (inverse_rotator[5]),
     .forward_position(stage_position[6]),
     .inverse_position(stage_position[5]),
     .forward_i       (20'(stage5_i)),
@@ -714,7 +771,7 @@ module asp_lane (
     .WIDTH_OUT(20)
   ) u_stage6 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[6]),
     .butterfly (butterfly[6]),
     .forward_i (19'(rotate5_i)),
     .forward_q (19'(rotate5_q)),
@@ -732,7 +789,7 @@ module asp_lane (
     .LOW_BIT      (2)
   ) u_rotate6 (
     .clk             (step_clk),
-    .inverse         (inverse_q),
+    .inverse         (inverse_rotator[6]),
     .forward_position(stage_position[7]),
     .inverse_position(stage_position[6]),
     .forward_i       (stage6_i),
@@ -750,7 +807,7 @@ module asp_lane (
     .WIDTH_OUT(21)
   ) u_stage7 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[7]),
     .butterfly (butterfly[7]),
     .forward_i (rotate6_i),
     .forward_q (rotate6_q),
@@ -767,7 +824,7 @@ module asp_lane (
     .POINTS       (64)
   ) u_rotate7 (
     .clk      (step_clk),
-    .inverse  (inverse_q),
+    .inverse  (inverse_rotator[7]),
     .position (twiddle7_position),
     .forward_i(stage7_i),
     .forward_q(stage7_q),
@@ -784,7 +841,7 @@ module asp_lane (
     .WIDTH_OUT(22)
   ) u_stage8 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[8]),
     .butterfly (butterfly[8]),
     .forward_i (rotate7_i),
     .forward_q (rotate7_q),
@@ -802,7 +859,7 @@ module asp_lane (
     .LOW_BIT      (0)
   ) u_rotate8 (
     .clk             (step_clk),
-    .inverse         (inverse_q),
+    .inverse         (inverse_rotator[8]),
     .forward_position(stage_position[9]),
     .inverse_position(stage_position[8]),
     .forward_i       (stage8_i),
@@ -820,7 +877,7 @@ module asp_lane (
     .WIDTH_OUT(23)
   ) u_stage9 (
     .clk       (step_clk),
-    .inverse   (inverse_q),
+    .inverse   (inverse_stage[9]),
     .butterfly (butterfly[9]),
     .forward_i (rotate8_i),
     .forward_q (rotate8_q),
@@ -836,7 +893,7 @@ module asp_lane (
     .WIDTH(23)
   ) u_narrow_forward_i (
     .value    (stage9_i),
-    .shift    (scale_q),
+    .shift    (scale_forward),
     .narrowed (forward_result_i),
     .saturated()
   );
@@ -845,7 +902,7 @@ module asp_lane (
     .WIDTH(23)
   ) u_narrow_forward_q (
     .value    (stage9_q),
-    .shift    (scale_q),
+    .shift    (scale_forward),
     .narrowed (forward_result_q),
     .saturated()
   );
@@ -861,10 +918,10 @@ module asp_lane (
     .clk      (step_clk),
     .position (phase_position),
     .row_index(row_phase),
-    .frac_a   (frac_a_q),
-    .coef_b   (coef_b_q),
-    .coef_c   (coef_c_q),
-    .k_limit  (k_limit_q),
+    .frac_a   (frac_a_phase),
+    .coef_b   (coef_b_phase),
+    .coef_c   (coef_c_phase),
+    .k_limit  (k_limit_phase),
     .cosine   (phase_cosine),
     .sine     (phase_sine),
     .outside  (phase_outside)
@@ -872,7 +929,7 @@ module asp_lane (
 
   asp_bin_rotate u_bin_rotate (
     .clk    (step_clk),
-    .rotate (rotate_q),
+    .rotate (rotate_bin),
     .in_i   (narrow_forward_i),
     .in_q   (narrow_forward_q),
     .cosine (phase_cosine),
@@ -884,7 +941,7 @@ module asp_lane (
 
   // drive the output pins from registers
   always_ff @(posedge step_clk) begin
-    out_data_q <= inverse_q ? {stage0_i, stage0_q} : {rotated_i, rotated_q};
+    out_data_q <= inverse_output ? {stage0_i, stage0_q} : {rotated_i, rotated_q};
   end
 
   always_ff @(posedge clk) begin

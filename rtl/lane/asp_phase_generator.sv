@@ -23,6 +23,9 @@ module asp_phase_generator (
   logic outside_square;
   logic [19:0] k_square;
   logic outside_sum;
+  logic [36:0] product_part [4];
+  logic [19:0] k_square_part;
+  logic outside_part;
   logic [41:0] product_low;
   logic [41:0] product_high;
   logic [19:0] k_square_product;
@@ -36,6 +39,8 @@ module asp_phase_generator (
   logic outside_root;
   logic [31:0] quotient;
   logic outside_quotient;
+  logic [39:0] fraction_part [4];
+  logic outside_fraction_part;
   logic [29:0] fraction_low;
   logic [29:0] fraction_high;
   logic outside_fraction;
@@ -49,6 +54,11 @@ module asp_phase_generator (
   logic outside_table;
   logic [15:0] table_cosine;
   logic [14:0] table_sine;
+  logic [15:0] octant_cosine_value;
+  logic [14:0] octant_sine_value;
+  logic [1:0] octant_quadrant;
+  logic octant_swap;
+  logic outside_octant;
   logic signed [17:0] octant_cosine;
   logic signed [17:0] octant_sine;
   logic signed [17:0] full_cosine;
@@ -75,12 +85,21 @@ module asp_phase_generator (
     outside_sum <= outside_square;
   end
 
-  // multiply by coef_b in two halves
+  // multiply by coef_b in parts of five bits
   always_ff @(posedge clk) begin
-    product_low <= 42'(coef_b) * 42'(k_square[9:0]);
-    product_high <= 42'(coef_b) * 42'(k_square[19:10]);
-    k_square_product <= k_square;
-    outside_product <= outside_sum;
+    for (int n = 0; n < 4; n++) begin
+      product_part[n] <= 37'(coef_b) * 37'(k_square[5*n +: 5]);
+    end
+    k_square_part <= k_square;
+    outside_part <= outside_sum;
+  end
+
+  // add the parts into two halves
+  always_ff @(posedge clk) begin
+    product_low <= 42'(product_part[0]) + (42'(product_part[1]) << 5);
+    product_high <= 42'(product_part[2]) + (42'(product_part[3]) << 5);
+    k_square_product <= k_square_part;
+    outside_product <= outside_part;
   end
 
   // clamp 2**50 - coef_b * K, keep bits 50:26
@@ -113,12 +132,20 @@ module asp_phase_generator (
     .side_out(outside_quotient)
   );
 
-  // Multiply by coef_c in two halves. Only the bits that reach bits 45:30 of the whole
+  // multiply by coef_c in parts of eight bits
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      fraction_part[n] <= 40'(coef_c) * 40'(quotient[8*n +: 8]);
+    end
+    outside_fraction_part <= outside_quotient;
+  end
+
+  // Add the parts into two halves. Only the bits that reach bits 45:30 of the whole
   // product are kept.
   always_ff @(posedge clk) begin
-    fraction_low <= 30'((48'(coef_c) * 48'(quotient[15:0])) >> 16);
-    fraction_high <= 30'(48'(coef_c) * 48'(quotient[31:16]));
-    outside_fraction <= outside_quotient;
+    fraction_low <= 30'((48'(fraction_part[0]) + (48'(fraction_part[1]) << 8)) >> 16);
+    fraction_high <= 30'(48'(fraction_part[2]) + (48'(fraction_part[3]) << 8));
+    outside_fraction <= outside_fraction_part;
   end
 
   always_ff @(posedge clk) begin
@@ -143,12 +170,21 @@ module asp_phase_generator (
     .sine  (table_sine)
   );
 
+  // register the table's values
+  always_ff @(posedge clk) begin
+    octant_cosine_value <= table_cosine;
+    octant_sine_value <= table_sine;
+    octant_quadrant <= table_quadrant;
+    octant_swap <= table_swap;
+    outside_octant <= outside_table;
+  end
+
   // unfold cosine and sine of the whole angle
-  assign octant_cosine = table_swap ? 18'(table_sine) : 18'(table_cosine);
-  assign octant_sine = table_swap ? 18'(table_cosine) : 18'(table_sine);
+  assign octant_cosine = octant_swap ? 18'(octant_sine_value) : 18'(octant_cosine_value);
+  assign octant_sine = octant_swap ? 18'(octant_cosine_value) : 18'(octant_sine_value);
 
   always_comb begin
-    case (table_quadrant)
+    case (octant_quadrant)
       2'd1: begin
         full_cosine = -octant_sine;
         full_sine = octant_cosine;
@@ -172,7 +208,7 @@ module asp_phase_generator (
   always_ff @(posedge clk) begin
     cosine <= full_cosine > 18'sd32767 ? 16'sd32767 : full_cosine[15:0];
     sine <= full_sine > 18'sd32767 ? 16'sd32767 : full_sine[15:0];
-    outside <= outside_table;
+    outside <= outside_octant;
   end
 
 endmodule

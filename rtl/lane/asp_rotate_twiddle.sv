@@ -30,14 +30,13 @@ module asp_rotate_twiddle #(
   logic [7:0] offset;
   logic [1:0] quadrant;
   logic [7:0] table_index;
-  logic [1:0] table_quadrant;
-  logic table_swap;
+  logic table_exchange;
+  logic table_cosine_negative;
+  logic table_sine_negative;
   logic [14:0] table_cosine;
   logic [13:0] table_sine;
-  logic signed [15:0] octant_cosine;
-  logic signed [15:0] octant_sine;
-  logic signed [15:0] factor_cosine;
-  logic signed [15:0] factor_sine;
+  logic signed [15:0] cosine_size;
+  logic signed [15:0] sine_size;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
   logic signed [15:0] factor_real;
@@ -68,9 +67,12 @@ module asp_rotate_twiddle #(
   assign quadrant = angle[9:8];
   assign offset = angle[7:0];
 
+  // The quadrant and the fold decide which table value each part takes, and its sign. The
+  // forward factor is cos - j sin, so its sine part takes the opposite sign.
   always_ff @(posedge clk) begin
-    table_quadrant <= quadrant;
-    table_swap <= offset > 8'd128;
+    table_exchange <= quadrant[0] ^ (offset > 8'd128);
+    table_cosine_negative <= quadrant[0] ^ quadrant[1];
+    table_sine_negative <= quadrant[1] ^ !inverse;
     table_index <= offset > 8'd128 ? 8'd0 - offset : offset;
   end
 
@@ -81,34 +83,12 @@ module asp_rotate_twiddle #(
   );
 
   // unfold cosine and sine of the whole angle
-  assign octant_cosine = table_swap ? 16'(table_sine) : 16'(table_cosine);
-  assign octant_sine = table_swap ? 16'(table_cosine) : 16'(table_sine);
+  assign cosine_size = table_exchange ? 16'(table_sine) : 16'(table_cosine);
+  assign sine_size = table_exchange ? 16'(table_cosine) : 16'(table_sine);
 
-  always_comb begin
-    case (table_quadrant)
-      2'd1: begin
-        factor_cosine = -octant_sine;
-        factor_sine = octant_cosine;
-      end
-      2'd2: begin
-        factor_cosine = -octant_cosine;
-        factor_sine = -octant_sine;
-      end
-      2'd3: begin
-        factor_cosine = octant_sine;
-        factor_sine = -octant_cosine;
-      end
-      default: begin
-        factor_cosine = octant_cosine;
-        factor_sine = octant_sine;
-      end
-    endcase
-  end
-
-  // The factor is cos - j sin forward and its conjugate inverse.
   always_ff @(posedge clk) begin
-    cosine <= factor_cosine;
-    sine <= inverse ? factor_sine : -factor_sine;
+    cosine <= table_cosine_negative ? -cosine_size : cosine_size;
+    sine <= table_sine_negative ? -sine_size : sine_size;
   end
 
   // Register the factor's real part and the sums that a three-multiplier product needs. The
