@@ -20,11 +20,14 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+# The typical corner serves only the views that sign-off's power analysis reads.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
-# The stock adder map (FAx1, HAxp5) and the default ABC script give slow arithmetic at
-# 1 GHz. Generic adders with ABC's area script, which maps for delay, were fastest.
+# The stock adder map (FAx1, HAxp5) gives slow arithmetic at 1 GHz. With generic adders,
+# ABC's area script, which maps for delay, left the lane about 120 ps short before placement,
+# and the speed script about 590 ps short, for 1.5 times the cells.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ADDER_MAP_FILE =

@@ -14,6 +14,15 @@ sdc = ["constraints/asp_lane.sdc"]
 name = "shift"
 sdc = ["constraints/asp_lane_shift.sdc"]
 
+# Lane port budgets
+# Every lane port meets a register beside its pin on both sides, so the top's register, wire
+# and repeaters get 600 ps of the period and the lane keeps 400 ps (the plan, "Timing budgets").
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]

@@ -17,9 +17,9 @@ sdc = ["constraints/asp_top_shift.sdc"]
 
 [[macro]]
 name = "asp_lane"
-lef = "build/asp_lane/views/asp_lane.lef"
+lef = "build/asp_lane/results/asap7/asp_lane/base/asp_lane.lef"
 gds = "build/asp_lane/results/asap7/asp_lane/base/6_final.gds"
-lib = { slow = "build/asp_lane/views/asp_lane_slow.lib", fast = "build/asp_lane/views/asp_lane_fast.lib" }
+lib = { slow = "build/asp_lane/results/asap7/asp_lane/base/asp_lane_slow.lib", fast = "build/asp_lane/results/asap7/asp_lane/base/asp_lane_fast.lib", typical = "build/asp_lane/results/asap7/asp_lane/base/asp_lane_typical.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"

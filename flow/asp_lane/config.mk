@@ -41,6 +41,6 @@ export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk
 export VIEW_SOURCE = 3_place
 .PHONY: do-lane-views
 do-lane-views:
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  CORNERS=$$corner $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/asp_lane_views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
 	done

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one build of a level, with the commit whose files made it. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, from placement
+parasitics unless the stage says otherwise. Hold, overflow and DRC count are filled in from
+the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - r01
+     - c784467
+     - asp_lane
+     - quick synthesis (Yosys, booth, ABC at 1 ns, RVT SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 50,717
+     - 6,924
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - 4602c3e
+     - asp_lane
+     - placement (3_place)
+     - -117
+     - -5.0
+     - not run
+     - not run
+     - not run
+     - 128,654
+     - 14,625
+     - :doc:`r02_lane_placement`
+   * - r03
+     - 4602c3e
+     - asp_top
+     - TOP_STAGE
+     - TOP_WNS
+     - TOP_TNS
+     - not run
+     - not run
+     - not run
+     - TOP_CELLS
+     - TOP_AREA
+     - :doc:`r03_top_placement`
