@@ -48,12 +48,12 @@ the stage that measures them.
    * - r03
      - 4602c3e
      - asp_top
-     - TOP_STAGE
-     - TOP_WNS
-     - TOP_TNS
+     - placement (3_place)
+     - -457
+     - -112.7
      - not run
      - not run
      - not run
-     - TOP_CELLS
-     - TOP_AREA
+     - 53,711
+     - 7,457
      - :doc:`r03_top_placement`

@@ -10,24 +10,26 @@ turn transposes it between the row and column transforms. The top level (`asp_to
 the lanes, the read engine, the staging and corner-turn memories, the step sequencer and an
 AHB-Lite register block.
 
-<img src="runs/asp_lane_place.png" height="300" alt="Placed lane: delay-line macros on the west side, rotators (green) in the north, phase generator (orange) in the south-east, spare clusters in red">
+<img src="runs/asp_top_place.png" width="480" alt="Placed top level: four lanes side by side over a band of staging and corner-turn macros, top cells in the strip along the south edge">
 
-The picture is the placed lane of run r02 (cells colored by unit, macros dark gray).
+The picture is the placed top of run r03: the four lanes (dark blocks), each lane's staging
+macro under it and the eight corner-turn banks in the middle of the band, with the top's
+cells colored by unit in the strip along the pins.
 
 ## Targets and results
 
 The design is **not signed off**. It has reached placement at both levels; clock trees,
 routing, GDS and the full `signoff run` have not been run yet. Figures are from the runs
-named in the last column (records in `runs/`); commit 4602c3e for r02.
+named in the last column (records in `runs/`); the placements r02 and r03 are of commit 4602c3e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane placement WNS -117 ps (r02); -72 ps after the RTL fixes of commit cf14e18, in a scratch placement | r02 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane placement WNS -117 ps (r02), -72 ps after the RTL fixes of commit cf14e18 in a scratch placement; top placement WNS -457 ps (r03) | r02, r03 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,258 (bench_step_cycles) | top bench `+test=workload` |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,055 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
 | lane size | plan 30,000 cells; limit 1.5 x 60,000 in the synthesized netlist | 50,717 (quick synthesis), 125,987 (flow synthesis) | r01, r02 |
-| SLVT share per level | at most 28% | lane 0.0% at placement | r02 |
+| SLVT share per level | at most 28% | lane 0.0%, top 0.0% at placement | r02, r03 |
 | spare cells per level | 2 to 3% of cell area | lane 2.37% | r02 |
 | outline | 1.4:1 | top die 475.7 x 339.9 um; lane 109.4 x 270.8 um | r02, r03 |
 | static IR drop | 0.5% lane, 2.5% top | not run | |
@@ -41,7 +43,8 @@ both levels, both benches (every run passes, with coverage and mutants at their 
 constraints of both modes, and the flow of both levels through placement on the designed
 floorplan. Open: the lane's timing at placement (-72 ps after the RTL fixes, the twiddle
 multipliers of stages 3 and 7), the lane's cell count against the size limit, the top's
-placement timing, and everything from clock-tree synthesis to GDS and sign-off.
+placement timing (-457 ps, the lockstep advance enable crosses the die in one cycle), and
+everything from clock-tree synthesis to GDS and sign-off. The RTL is not frozen.
 `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
