@@ -225,8 +225,13 @@ inverse passes need.
 First estimate, before synthesis: at about 0.13 um2 a cell, a lane has 3,900 um2 of cells
 and 1,633 um2 of macros, so 54% utilization gives a lane of about 66.5 x 154 um. The band is
 about 62 um high (46.8 um for a fakeram7_64x256 and about 15 um for the strip). The die is
-then about 302 x 216 um. The outline is corrected from the first synthesis and frozen at
-RTL freeze; ``runs/`` keeps the figures.
+then about 302 x 216 um.
+
+The first synthesis corrected this (runs r01 to r03). The lane's cells take 14,625 um2 at
+placement, 3.7 times the estimate, so 54% starting utilization gives a lane of
+109.4 x 270.8 um. Four lanes with channels of at most 12 um and a band of 69 um give a die
+of 475.7 x 339.9 um, which is 1.40:1. The outline is frozen at RTL freeze, which has not
+been declared.
 
 Signal routing is M1 to M6 in the lanes and M1 to M7 at the top. The lane's grid has M1 and
 M2 rails with M5 and M6 straps and its power pins on M6. The top adds M7 to M9 over the die
