@@ -64,7 +64,7 @@ module asp_lane (
   logic [9:0] k_limit_phase;
 
   // Step control
-  localparam int PHASE_DELAY = 40;
+  localparam int PHASE_DELAY = 41;
 
   logic advance;
   logic step;
@@ -278,7 +278,7 @@ module asp_lane (
   end
 
   // Hold the row index of the newest row. Rows start at least 1024 steps apart, and the
-  // phase station starts the row 1010 steps after its first sample, so it takes the index
+  // phase station starts the row 1012 steps after its first sample, so it takes the index
   // from here before the next row arrives.
   always_ff @(posedge step_clk) begin
     if (in_first_q) begin
@@ -340,7 +340,7 @@ module asp_lane (
 
   asp_lane_station #(
     .FORWARD_DELAY(130),
-    .INVERSE_DELAY(36)
+    .INVERSE_DELAY(37)
   ) u_station3 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
@@ -354,7 +354,7 @@ module asp_lane (
   );
 
   asp_lane_station #(
-    .FORWARD_DELAY(68),
+    .FORWARD_DELAY(69),
     .INVERSE_DELAY(18)
   ) u_station4 (
     .clk             (step_clk),
@@ -400,7 +400,7 @@ module asp_lane (
 
   asp_lane_station #(
     .FORWARD_DELAY(10),
-    .INVERSE_DELAY(6)
+    .INVERSE_DELAY(7)
   ) u_station7 (
     .clk             (step_clk),
     .reset_n         (reset_n_q),
@@ -414,7 +414,7 @@ module asp_lane (
   );
 
   asp_lane_station #(
-    .FORWARD_DELAY(8),
+    .FORWARD_DELAY(9),
     .INVERSE_DELAY(1)
   ) u_station8 (
     .clk             (step_clk),
@@ -476,7 +476,7 @@ module asp_lane (
 
   // The output station follows the sample that the output register takes next.
   asp_lane_station #(
-    .FORWARD_DELAY(6),
+    .FORWARD_DELAY(7),
     .INVERSE_DELAY(515)
   ) u_station_output (
     .clk             (step_clk),

@@ -20,6 +20,8 @@ module asp_rotate_twiddle #(
 );
 
   localparam int PRODUCT = WIDTH + 16;
+  localparam int COMMON_PARTIAL = WIDTH + 9;
+  localparam int PARTIAL = WIDTH + 8;
   localparam int SUM = WIDTH + 17;
   localparam logic signed [SUM-1:0] FORWARD_LOWEST = SUM'(-(2 ** (FORWARD_WIDTH - 1)));
   localparam logic signed [SUM-1:0] FORWARD_HIGHEST = SUM'(2 ** (FORWARD_WIDTH - 1) - 1);
@@ -42,9 +44,21 @@ module asp_rotate_twiddle #(
   logic signed [15:0] factor_real;
   logic signed [15:0] factor_difference;
   logic signed [15:0] factor_sum;
+  logic signed [7:0] real_high;
+  logic signed [8:0] real_low;
+  logic signed [7:0] difference_high;
+  logic signed [8:0] difference_low;
+  logic signed [7:0] sum_high;
+  logic signed [8:0] sum_low;
   logic signed [WIDTH-1:0] in_i;
   logic signed [WIDTH-1:0] in_q;
   logic signed [WIDTH:0] in_sum;
+  logic signed [COMMON_PARTIAL-1:0] common_high;
+  logic signed [COMMON_PARTIAL-1:0] common_low;
+  logic signed [PARTIAL-1:0] i_high;
+  logic signed [PARTIAL-1:0] i_low;
+  logic signed [PARTIAL-1:0] q_high;
+  logic signed [PARTIAL-1:0] q_low;
   logic signed [PRODUCT-1:0] common;
   logic signed [PRODUCT-1:0] i_part;
   logic signed [PRODUCT-1:0] q_part;
@@ -106,11 +120,30 @@ module asp_rotate_twiddle #(
     in_sum <= inverse ? (WIDTH+1)'(inverse_i) + (WIDTH+1)'(inverse_q) : (WIDTH+1)'(forward_i) + (WIDTH+1)'(forward_q);
   end
 
-  // multiply c(i + q), i(d - c), q(c + d)
+  // split each factor into its signed high byte and unsigned low byte
+  assign real_high = factor_real[15:8];
+  assign real_low = {1'b0, factor_real[7:0]};
+  assign difference_high = factor_difference[15:8];
+  assign difference_low = {1'b0, factor_difference[7:0]};
+  assign sum_high = factor_sum[15:8];
+  assign sum_low = {1'b0, factor_sum[7:0]};
+
+  // Multiply c(i + q), i(d - c) and q(c + d) over two steps, as a full product misses the
+  // clock. The first step forms the partial products of the two factor bytes.
   always_ff @(posedge clk) begin
-    common <= PRODUCT'(in_sum) * PRODUCT'(factor_real);
-    i_part <= PRODUCT'(in_i) * PRODUCT'(factor_difference);
-    q_part <= PRODUCT'(in_q) * PRODUCT'(factor_sum);
+    common_high <= COMMON_PARTIAL'(in_sum) * COMMON_PARTIAL'(real_high);
+    common_low <= COMMON_PARTIAL'(in_sum) * COMMON_PARTIAL'(real_low);
+    i_high <= PARTIAL'(in_i) * PARTIAL'(difference_high);
+    i_low <= PARTIAL'(in_i) * PARTIAL'(difference_low);
+    q_high <= PARTIAL'(in_q) * PARTIAL'(sum_high);
+    q_low <= PARTIAL'(in_q) * PARTIAL'(sum_low);
+  end
+
+  // add the partial products
+  always_ff @(posedge clk) begin
+    common <= (PRODUCT'(common_high) <<< 8) + PRODUCT'(common_low);
+    i_part <= (PRODUCT'(i_high) <<< 8) + PRODUCT'(i_low);
+    q_part <= (PRODUCT'(q_high) <<< 8) + PRODUCT'(q_low);
   end
 
   // combine the products and round
