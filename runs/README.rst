@@ -57,3 +57,15 @@ the stage that measures them.
      - 53,711
      - 7,457
      - :doc:`r03_top_placement`
+   * - r04
+     - 510bce0
+     - asp_lane
+     - placement, scratch run
+     - +19.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 16,237 (design area)
+     - :doc:`r04_lane_timing_fixes`

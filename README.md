@@ -24,9 +24,9 @@ named in the last column (records in `runs/`); the placements r02 and r03 are of
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane placement WNS -117 ps (r02), -72 ps after the RTL fixes of commit cf14e18 in a scratch placement; top placement WNS -457 ps (r03) | r02, r03 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane placement WNS +19.7 ps (r04, commit 510bce0); top placement WNS -457 ps (r03) | r04, r03 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,258 (bench_step_cycles) | top bench `+test=workload` |
-| lane latency, first sample in to first out | at most 1,100 cycles | 1,055 (bench_lane_latency_cycles) | lane bench |
+| lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
 | lane size | plan 30,000 cells; limit 1.5 x 60,000 in the synthesized netlist | 50,717 (quick synthesis), 125,987 (flow synthesis) | r01, r02 |
 | SLVT share per level | at most 28% | lane 0.0%, top 0.0% at placement | r02, r03 |
@@ -34,15 +34,15 @@ named in the last column (records in `runs/`); the placements r02 and r03 are of
 | outline | 1.4:1 | top die 475.7 x 339.9 um; lane 109.4 x 270.8 um | r02, r03 |
 | static IR drop | 0.5% lane, 2.5% top | not run | |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.2% / 97.1% | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 19, top 28 / 16 | `make bench` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20, top 28 / 16 | `make bench` |
 
 ## Status
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
 both levels, both benches (every run passes, with coverage and mutants at their bars), the
 constraints of both modes, and the flow of both levels through placement on the designed
-floorplan. Open: the lane's timing at placement (-72 ps after the RTL fixes, the twiddle
-multipliers of stages 3 and 7), the lane's cell count against the size limit, the top's
+floorplan, with the lane meeting 1.0 GHz at placement. Open: the lane's cell count against
+the size limit, the top's
 placement timing (-457 ps, the lockstep advance enable crosses the die in one cycle), and
 everything from clock-tree synthesis to GDS and sign-off. The RTL is not frozen.
 `signoff/pending` lists each open item with its figure.
