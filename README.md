@@ -42,9 +42,9 @@ Closed: the specification (`doc/`), the bit-exact reference model, the full-size
 both levels, both benches (every run passes, with coverage and mutants at their bars), the
 constraints of both modes, and the flow of both levels through placement on the designed
 floorplan, with the lane meeting 1.0 GHz at placement. Open: the lane's cell count against
-the size limit, the top's
-placement timing (-457 ps, the lockstep advance enable crosses the die in one cycle), and
-everything from clock-tree synthesis to GDS and sign-off. The RTL is not frozen.
+the size limit, the top's placement timing (-457 ps, the lockstep advance enable crosses
+the die in one cycle), and everything from clock-tree synthesis to GDS and sign-off. The
+RTL is not frozen.
 `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
