@@ -30,7 +30,7 @@ named in the last column (records in `runs/`); the placements r02 and r03 are of
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
 | lane size | plan 30,000 cells; limit 1.5 x 60,000 in the synthesized netlist | 50,717 (quick synthesis), 125,987 (flow synthesis) | r01, r02 |
 | SLVT share per level | at most 28% | lane 0.0%, top 0.0% at placement | r02, r03 |
-| spare cells per level | 2 to 3% of cell area | lane 2.37% | r02 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.31%, farthest point 21.9 um (scripts/spare_coverage.py on the placement of commit 0e6524b); top not measured | r02 |
 | outline | 1.4:1 | top die 475.7 x 339.9 um; lane 109.4 x 270.8 um | r02, r03 |
 | static IR drop | 0.5% lane, 2.5% top | not run | |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.2% / 97.1% | `make bench` |
