@@ -25,7 +25,7 @@ named in the last column (records in `runs/`); the placements r02 and r03 are of
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane placement WNS +19.7 ps (r04, commit 510bce0); top placement WNS -457 ps (r03) | r04, r03 |
-| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,258 (bench_step_cycles) | top bench `+test=workload` |
+| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,261 (bench_step_cycles, commit 510bce0) | top bench `+test=workload` |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
 | lane size | plan 30,000 cells; limit 1.5 x 60,000 in the synthesized netlist | 50,717 (quick synthesis), 125,987 (flow synthesis) | r01, r02 |
