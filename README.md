@@ -34,7 +34,7 @@ named in the last column (records in `runs/`); the placements r02 and r03 are of
 | outline | 1.4:1 | top die 475.7 x 339.9 um; lane 109.4 x 270.8 um | r02, r03 |
 | static IR drop | 0.5% lane, 2.5% top | not run | |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.2% / 97.1% | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20, top 28 / 16 | `make bench` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20, top 27 / 16 (commit 510bce0) | `make bench` |
 
 ## Status
 
