@@ -32,11 +32,11 @@ lane-place: lane-floorplan
 # Write the lane's abstract and timing views, one session a corner
 lane-views: lane-place $(LANE_RESULTS)/asp_lane_fast.lib
 
-$(LANE_RESULTS)/asp_lane_fast.lib: $(LANE_RESULTS)/3_place.odb flow/scripts/asp_lane_views.tcl constraints/asp_lane.sdc
+$(LANE_RESULTS)/asp_lane_fast.lib: $(LANE_RESULTS)/3_place.odb $(ROOT)/flow/scripts/asp_lane_views.tcl $(ROOT)/constraints/asp_lane.sdc
 	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-lane-views
 
 lane-check: lane-place
-	python3 scripts/check_floorplan.py --level asp_lane --odb $(LANE_RESULTS)/3_place.odb
+	python3 $(ROOT)/scripts/check_floorplan.py --level asp_lane --odb $(LANE_RESULTS)/3_place.odb
 
 # Report placement-stage timing and size
 lane-report: lane-place
@@ -53,7 +53,7 @@ top-place: top-floorplan
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' place
 
 top-check: top-place
-	python3 scripts/check_floorplan.py --level asp_top --odb $(TOP_RESULTS)/3_place.odb
+	python3 $(ROOT)/scripts/check_floorplan.py --level asp_top --odb $(TOP_RESULTS)/3_place.odb
 
 top-report: top-place
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-report-place

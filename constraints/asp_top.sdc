@@ -44,12 +44,17 @@ set_input_delay {*}$outside -min 0 [get_ports frame_sync]
 set_output_delay {*}$outside -max 500 [get_ports done]
 set_output_delay {*}$outside -min 0 [get_ports done]
 
-# clk: scan ports, half the period
-set inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 500 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# clk: scan enable and chains 0 to 18, half the period
+set inputs {scan_en}
+set outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend inputs "scan_in\[$chain\]"
+  lappend outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 500 [get_ports $inputs]
+set_input_delay {*}$outside -min 0 [get_ports $inputs]
+set_output_delay {*}$outside -max 500 [get_ports $outputs]
+set_output_delay {*}$outside -min 0 [get_ports $outputs]
 
 # hclk: AHB-Lite, 1.25 ns outside
 set outside [at_mean_arrival hclk]
@@ -59,6 +64,12 @@ set_input_delay {*}$outside -max 1250 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 1250 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# hclk: scan chain 19, half the period
+set_input_delay {*}$outside -max 1250 [get_ports {scan_in[19]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$outside -max 1250 [get_ports {scan_out[19]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[19]}]
 
 # Asynchronous resets
 # rst_n and hresetn reach only the asynchronous clears of the reset synchronizers. A release

@@ -29,19 +29,25 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# clk: every port but AHB-Lite and the resets, half the period
+# clk: every port but AHB-Lite, scan chain 19 and the resets, half the period
 set outside [at_mean_arrival clk]
-set inputs [get_ports {fmr_req_ready fmr_rsp_valid fmr_rsp_data[*] fmw_ready frame_sync scan_en scan_in[*]}]
-set outputs [get_ports {fmr_req_valid fmr_req_addr[*] fmw_valid fmw_addr[*] fmw_data[*] done scan_out[*]}]
+set inputs {fmr_req_ready fmr_rsp_valid fmr_rsp_data[*] fmw_ready frame_sync scan_en}
+set outputs {fmr_req_valid fmr_req_addr[*] fmw_valid fmw_addr[*] fmw_data[*] done}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend inputs "scan_in\[$chain\]"
+  lappend outputs "scan_out\[$chain\]"
+}
+set inputs [get_ports $inputs]
+set outputs [get_ports $outputs]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# hclk: AHB-Lite, half the period
+# hclk: AHB-Lite and scan chain 19, half the period
 set outside [at_mean_arrival hclk]
-set inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
-set outputs [get_ports {hreadyout hresp hrdata[*]}]
+set inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[19]}]
+set outputs [get_ports {hreadyout hresp hrdata[*] scan_out[19]}]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 $outputs

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 # Floorplan and scan check
 import argparse
-import math
 import os
 import re
 import subprocess
@@ -9,6 +8,8 @@ import sys
 import tempfile
 import tomllib
 from collections import defaultdict
+
+import numpy
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -170,10 +171,12 @@ class Check:
         print("utilization")
         core = self.layout["core"]
         cells = sum(area(inst["box"]) for inst in self.layout["inst"].values() if inst["type"].startswith("CORE"))
-        macros = sum(area(inst["box"]) for inst in self.macros.values())
-        placed = 100.0 * (cells + macros) / area(core)
-        print(f"  core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cells:.0f} um2, macros {macros:.0f} um2")
-        self.expect(placed <= 80.0, f"placed utilization {placed:.1f}% is at most 80%")
+        srams = sum(area(inst["box"]) for inst in self.srams.values())
+        blocks = sum(area(inst["box"]) for inst in self.blocks.values())
+        placed = 100.0 * (cells + srams) / (area(core) - blocks)
+        print(f"  core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, cells {cells:.0f} um2, "
+              f"SRAMs {srams:.0f} um2, hardened blocks {blocks:.0f} um2")
+        self.expect(placed <= 80.0, f"placed utilization of the level's own area {placed:.1f}% is at most 80%")
         unplaced = [name for name, inst in self.layout["inst"].items() if inst["status"] == "NONE"]
         self.expect(not unplaced, f"every instance is placed ({len(unplaced)} are not)")
 
@@ -354,17 +357,17 @@ class Check:
                 kinds[found.group(1)].append(((b[0] + b[2]) / 2, (b[1] + b[3]) / 2))
         self.expect(len(kinds) >= 6, f"spare types present: {', '.join(sorted(kinds)) or 'none'}")
         core = self.layout["core"]
-        points = []
-        y = core[1]
-        while y <= core[3]:
-            x = core[0]
-            while x <= core[2]:
-                if not any(b["box"][0] <= x <= b["box"][2] and b["box"][1] <= y <= b["box"][3] for b in self.blocks.values()):
-                    points.append((x, y))
-                x += 1.0
-            y += 1.0
+        xs, ys = numpy.meshgrid(numpy.arange(core[0], core[2] + 1e-6, 1.0), numpy.arange(core[1], core[3] + 1e-6, 1.0))
+        keep = numpy.ones(xs.shape, dtype=bool)
+        for b in self.blocks.values():
+            x1, y1, x2, y2 = b["box"]
+            keep &= ~((xs >= x1 - 0.1) & (xs <= x2 + 0.1) & (ys >= y1 - 0.1) & (ys <= y2 + 0.1))
+        points = numpy.stack([xs[keep], ys[keep]], axis=1)
         for kind, places in sorted(kinds.items()):
-            worst = max(min(math.hypot(px - sx, py - sy) for sx, sy in places) for px, py in points)
+            nearest = numpy.full(len(points), numpy.inf)
+            for sx, sy in places:
+                nearest = numpy.minimum(nearest, numpy.hypot(points[:, 0] - sx, points[:, 1] - sy))
+            worst = float(nearest.max())
             self.expect(worst <= reach, f"every point within {reach} um of a spare {kind} (worst {worst:.1f} um)")
         cells = sum(area(inst["box"]) for name, inst in self.layout["inst"].items()
                     if inst["type"] == "CORE" and not name.startswith("spare_"))
@@ -429,7 +432,7 @@ def check_top(check, odb):
     for name, macro in sorted(check.srams.items()):
         b = macro["box"]
         if macro["master"] == "fakeram7_64x256":
-            above = [lane for lane in lanes if lane["box"][0] - 0.01 <= b[0] and b[2] <= lane["box"][2] + 0.01 and lane["box"][1] >= b[3]]
+            above = [lane for lane in lanes if lane["box"][0] - 0.05 <= b[0] and b[2] <= lane["box"][2] + 0.05 and lane["box"][1] >= b[3]]
             check.expect(len(above) == 1, f"{name} stands directly south of a lane")
         check.expect(macro["orient"] in ("R0", "MY"), f"{name} stands upright (is {macro['orient']})")
     check.chains()

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] design_query.tcl]
 
 # Signal pins along the south edge, west to east
 # The input stream enters by the first delay line in the south-west and the output stream
-# leaves by the phase generator in the south-east. The clock enters mid-edge.
+# leaves by the phase generator in the south-east. Clock and reset enter between the input
+# stream and the static controls.
 namespace eval asp {
   set die [$block getDieArea]
   set groups {

@@ -21,7 +21,24 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the views of this session's corner
 set corner $::env(CORNERS)
-write_timing_model -library_name asp_lane_$corner $::env(RESULTS_DIR)/asp_lane_$corner.lib
+set view $::env(RESULTS_DIR)/asp_lane_$corner.lib
+write_timing_model -library_name asp_lane_$corner $view
+
+# Give the clock pin no insertion delay
+# Before its tree is built, the lane's clock pin carries the delay of one unbuffered net to
+# 6,000 registers (about 19 ns), which OpenSTA would subtract from every lane arc at a top
+# with ideal clocks. The arcs themselves take the lane's clock as ideal, so the insertion
+# delay is zero until the views come from the lane's clock tree.
+set model [open $view]
+set text [read $model]
+close $model
+set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)}
+if {[regsub -all $pattern $text {\10.0\20.0\3} text] != 2} {
+  utl::error FLW 750 "The view $view has no clock tree arcs to clear."
+}
+set model [open $view w]
+puts -nonewline $model $text
+close $model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/asp_lane.lef
 }

@@ -34,14 +34,20 @@ namespace eval asp {
   set bank_height [[[lindex $banks 0] getMaster] getHeight]
 
   # Lanes side by side along the north edge
-  # The core's width leaves equal channels between them.
-  set channel [expr {([$core dx] - 4 * $lane_width) / 3}]
+  # Lane and top share the platform's track offsets, so a lane whose origin sits on a whole
+  # number of M5 pitches has its pins on the top's tracks. The channels share what the
+  # core's width leaves.
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set track_pitch [expr {[lindex [$tracks getGridX] 1] - [lindex [$tracks getGridX] 0]}]
+  set first [expr {(([$core xMin] + $track_pitch - 1) / $track_pitch) * $track_pitch}]
+  set step [expr {(([$core xMax] - $first - $lane_width) / 3 / $track_pitch) * $track_pitch}]
+  set channel [expr {$step - $lane_width}]
   if {$channel <= 0 || $channel > [dbu 12]} {
     utl::error FLW 741 "Channels of [format %.2f [microns $channel]] um between lanes, not within 0 to 12 um."
   }
   set lane_y [expr {[$core yMax] - $lane_height}]
   for {set k 0} {$k < 4} {incr k} {
-    set lane_x($k) [expr {[$core xMin] + $k * ($lane_width + $channel)}]
+    set lane_x($k) [expr {$first + $k * $step}]
     place [lindex $lanes $k] $lane_x($k) $lane_y R0
   }
 

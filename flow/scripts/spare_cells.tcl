@@ -13,11 +13,13 @@ namespace eval asp {
   set flavour L
 
   # Collect the areas that clusters must cover and avoid
-  # Hardened blocks cover themselves, so the level's own area is the core without them. SRAMs
-  # belong to the level, and clusters stand outside their halo.
+  # Hardened blocks cover themselves, so the level's own area is the core without them, and
+  # without the slivers of under 0.1 um that track alignment leaves beside them. SRAMs belong
+  # to the level, and clusters stand outside their halo.
   proc spare_geometry {} {
     variable block
     set halo [dbu $::env(SRAM_HALO)]
+    set margin [dbu 0.1]
     set blocks {}
     set keepouts {}
     foreach inst [$block getInsts] {
@@ -30,8 +32,9 @@ namespace eval asp {
         lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
       } else {
-        lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        lappend keepouts [lindex $blocks end]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend blocks [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
       }
     }
     return [list $blocks $keepouts]
