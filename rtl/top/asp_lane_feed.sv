@@ -25,7 +25,9 @@ module asp_lane_feed (
   logic [3:0]        start_delay;
   logic              running;
   logic [18:0]       step;
+  logic [18:0]       step_up;
   logic [3:0]        in_row;
+  logic [3:0]        in_row_up;
   logic [3:0]        row_first;
   logic              tail_ready;
   logic              take;
@@ -62,11 +64,14 @@ module asp_lane_feed (
 
   // lane positions
   // Before its first row and after its last, a lane takes zero samples with in_first low.
+  // The next step's positions are decoded ahead, so take only loads them.
+  assign step_up = step + 19'd1;
+
   for (genvar k = 0; k < 4; k++) begin : position
     if (k == 0) begin : leading
-      assign in_row[k] = step < 19'(2**18);
+      assign in_row_up[k] = step_up < 19'(2**18);
     end else begin : trailing
-      assign in_row[k] = step >= 19'(LANE_STAGGER * k) && step < 19'(2**18 + LANE_STAGGER * k);
+      assign in_row_up[k] = step_up >= 19'(LANE_STAGGER * k) && step_up < 19'(2**18 + LANE_STAGGER * k);
     end
     assign row_first[k] = in_row[k] && step[9:0] == 10'(LANE_STAGGER * k);
   end
@@ -79,8 +84,10 @@ module asp_lane_feed (
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
       step <= 19'd0;
+      in_row <= 4'b0001;
     end else if (take) begin
-      step <= step + 19'd1;
+      step <= step_up;
+      in_row <= in_row_up;
     end
   end
 

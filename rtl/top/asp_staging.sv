@@ -39,36 +39,46 @@ module asp_staging #(
 
   // field stream
   logic [15:0]  field_requested;
+  logic [15:0]  field_requested_up;
   logic [5:0]   field_reserved;
   logic [5:0]   field_stored;
   logic [4:0]   field_write_pointer;
   logic [4:0]   field_read_pointer;
   logic [3:0]   field_available;
-  logic [3:0]   field_left;
+  logic [3:0]   field_after_take;
+  logic [3:0]   field_after_hold;
+  logic [3:0]   field_available_next;
   logic         field_take;
+  logic         field_want_granted;
+  logic         field_want_held;
   logic         field_due;
   logic         field_read;
   logic         field_load;
   logic         field_clk;
   logic [255:0] field_beat;
-  logic [63:0]  field_hold;
+  logic [95:0]  field_hold;
   logic [31:0]  field_selected;
 
   // layer stream
   logic [14:0]  layer_requested;
+  logic [14:0]  layer_requested_up;
   logic [5:0]   layer_reserved;
   logic [5:0]   layer_stored;
   logic [4:0]   layer_write_pointer;
   logic [4:0]   layer_read_pointer;
   logic [4:0]   layer_available;
-  logic [4:0]   layer_left;
+  logic [4:0]   layer_after_take;
+  logic [4:0]   layer_after_hold;
+  logic [4:0]   layer_available_next;
   logic         layer_take;
+  logic         layer_want_granted;
+  logic         layer_want_held;
   logic         layer_due;
   logic         layer_read;
   logic         layer_load;
   logic         layer_clk;
   logic [255:0] layer_beat;
-  logic [63:0]  layer_hold;
+  logic [79:0]  layer_hold;
   logic [15:0]  layer_selected;
 
   // macro port
@@ -78,22 +88,35 @@ module asp_staging #(
   logic [255:0] read_data;
 
   // requests
-  assign field_want = use_field && !field_requested[15] && field_reserved != RING;
-  assign layer_want = use_layer && !layer_requested[14] && layer_reserved != RING;
+  // The read engine's grant comes back from the middle of the band, so each want is
+  // registered from both outcomes of this cycle's grant.
+  assign field_want_granted = use_field && !field_requested_up[15] && count(field_reserved, 1'b1, field_read) != RING;
+  assign field_want_held = use_field && !field_requested[15] && count(field_reserved, 1'b0, field_read) != RING;
+  assign layer_want_granted = use_layer && !layer_requested_up[14] && count(layer_reserved, 1'b1, layer_read) != RING;
+  assign layer_want_held = use_layer && !layer_requested[14] && count(layer_reserved, 1'b0, layer_read) != RING;
   assign field_fill = field_reserved;
   assign layer_fill = layer_reserved;
   assign field_offset = {field_requested[14:7], LANE, field_requested[6:0]};
   assign layer_offset = {layer_requested[13:6], LANE, layer_requested[5:0]};
 
-  // Read a beat once two field samples or four layer pixels are left after this step
+  // Read a beat once three field samples or five layer pixels are left
   // The beat loads one cycle after its read, so up to that many old samples move to the
-  // hold register. One cycle of slack lets a read wait behind a return.
+  // hold register. The read does not wait for this cycle's consume, which arrives late
+  // from the feed, and one cycle of slack lets it wait behind a return.
   assign field_take = consume && use_field;
   assign layer_take = consume && use_layer;
-  assign field_left = field_take ? field_available - 4'd1 : field_available;
-  assign layer_left = layer_take ? layer_available - 5'd1 : layer_available;
-  assign field_due = use_field && field_stored != 6'd0 && !field_load && (field_available <= 4'd2 || (field_available == 4'd3 && field_take));
-  assign layer_due = use_layer && layer_stored != 6'd0 && !layer_load && (layer_available <= 5'd4 || (layer_available == 5'd5 && layer_take));
+  assign field_due = use_field && field_stored != 6'd0 && !field_load && field_available <= 4'd3;
+  assign layer_due = use_layer && layer_stored != 6'd0 && !layer_load && layer_available <= 5'd5;
+
+  // Form both next levels, so that consume only selects one
+  assign field_after_take = field_load ? field_available + 4'd7 : field_available - 4'd1;
+  assign field_after_hold = field_load ? field_available + 4'd8 : field_available;
+  assign layer_after_take = layer_load ? layer_available + 5'd15 : layer_available - 5'd1;
+  assign layer_after_hold = layer_load ? layer_available + 5'd16 : layer_available;
+  assign field_available_next = field_take ? field_after_take : field_after_hold;
+  assign layer_available_next = layer_take ? layer_after_take : layer_after_hold;
+  assign field_requested_up = field_requested + 16'd1;
+  assign layer_requested_up = layer_requested + 15'd1;
 
   // Give the port to a return first, then to the field, then to the layer
   assign port_write = return_field || return_layer;
@@ -133,6 +156,7 @@ module asp_staging #(
       field_read_pointer <= 5'd0;
       field_available <= 4'd0;
       field_load <= 1'b0;
+      field_want <= 1'b0;
       layer_requested <= 15'd0;
       layer_reserved <= 6'd0;
       layer_stored <= 6'd0;
@@ -140,9 +164,11 @@ module asp_staging #(
       layer_read_pointer <= 5'd0;
       layer_available <= 5'd0;
       layer_load <= 1'b0;
+      layer_want <= 1'b0;
+      sample_ready <= 1'b0;
     end else begin
       if (field_grant) begin
-        field_requested <= field_requested + 16'd1;
+        field_requested <= field_requested_up;
       end
       if (return_field) begin
         field_write_pointer <= field_write_pointer + 5'd1;
@@ -152,10 +178,11 @@ module asp_staging #(
       end
       field_reserved <= count(field_reserved, field_grant, field_read);
       field_stored <= count(field_stored, return_field, field_read);
-      field_available <= field_load ? field_left + 4'd8 : field_left;
+      field_available <= field_available_next;
       field_load <= field_read;
+      field_want <= field_grant ? field_want_granted : field_want_held;
       if (layer_grant) begin
-        layer_requested <= layer_requested + 15'd1;
+        layer_requested <= layer_requested_up;
       end
       if (return_layer) begin
         layer_write_pointer <= layer_write_pointer + 5'd1;
@@ -165,8 +192,10 @@ module asp_staging #(
       end
       layer_reserved <= count(layer_reserved, layer_grant, layer_read);
       layer_stored <= count(layer_stored, return_layer, layer_read);
-      layer_available <= layer_load ? layer_left + 5'd16 : layer_left;
+      layer_available <= layer_available_next;
       layer_load <= layer_read;
+      layer_want <= layer_grant ? layer_want_granted : layer_want_held;
+      sample_ready <= (!use_field || field_available_next != 4'd0) && (!use_layer || layer_available_next != 5'd0);
     end
   end
 
@@ -187,19 +216,20 @@ module asp_staging #(
 
   always_ff @(posedge field_clk) begin
     field_beat <= read_data;
-    field_hold <= field_beat[255:192];
+    field_hold <= field_beat[255:160];
   end
 
   always_ff @(posedge layer_clk) begin
     layer_beat <= read_data;
-    layer_hold <= layer_beat[255:192];
+    layer_hold <= layer_beat[255:176];
   end
 
   // Select the oldest sample, held samples first
   always_comb begin
     case (field_available)
-      4'd10: field_selected = field_hold[31:0];
-      4'd9: field_selected = field_hold[63:32];
+      4'd11: field_selected = field_hold[31:0];
+      4'd10: field_selected = field_hold[63:32];
+      4'd9: field_selected = field_hold[95:64];
       4'd8: field_selected = field_beat[31:0];
       4'd7: field_selected = field_beat[63:32];
       4'd6: field_selected = field_beat[95:64];
@@ -213,10 +243,11 @@ module asp_staging #(
 
   always_comb begin
     case (layer_available)
-      5'd20: layer_selected = layer_hold[15:0];
-      5'd19: layer_selected = layer_hold[31:16];
-      5'd18: layer_selected = layer_hold[47:32];
-      5'd17: layer_selected = layer_hold[63:48];
+      5'd21: layer_selected = layer_hold[15:0];
+      5'd20: layer_selected = layer_hold[31:16];
+      5'd19: layer_selected = layer_hold[47:32];
+      5'd18: layer_selected = layer_hold[63:48];
+      5'd17: layer_selected = layer_hold[79:64];
       5'd16: layer_selected = layer_beat[15:0];
       5'd15: layer_selected = layer_beat[31:16];
       5'd14: layer_selected = layer_beat[47:32];
@@ -237,7 +268,6 @@ module asp_staging #(
   end
 
   // A stream that the pass does not read gives zero
-  assign sample_ready = (!use_field || field_available != 4'd0) && (!use_layer || layer_available != 5'd0);
   assign field_sample = use_field ? field_selected : 32'd0;
   assign layer_pixel = use_layer ? layer_selected : 16'd0;
 

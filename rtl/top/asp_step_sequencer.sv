@@ -90,15 +90,16 @@ module asp_step_sequencer (
   logic        start_b;
 
   // reset window
+  // The window flag is a register of its own, since it gates the credit loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_count <= WINDOW;
+      blocked <= 1'b1;
     end else if (window_count != 5'd0) begin
       window_count <= window_count - 5'd1;
+      blocked <= window_count != 5'd1;
     end
   end
-
-  assign blocked = window_count != 5'd0;
 
   // frame_sync edge
   always_ff @(posedge clk) begin
