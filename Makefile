@@ -16,7 +16,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/asp_top/config.mk WORK_HOME=$(ROOT
 LANE_RESULTS = $(ROOT)/build/asp_lane/results/asap7/asp_lane/base
 TOP_RESULTS = $(ROOT)/build/asp_top/results/asap7/asp_top/base
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check lane-report
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-report
 .PHONY: top-synth top-floorplan top-place top-check top-report
 
 # Lane partition
@@ -34,6 +34,18 @@ lane-views: lane-place $(LANE_RESULTS)/asp_lane_fast.lib
 
 $(LANE_RESULTS)/asp_lane_fast.lib: $(LANE_RESULTS)/3_place.odb $(ROOT)/flow/scripts/asp_lane_views.tcl $(ROOT)/constraints/asp_lane.sdc
 	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-lane-views
+
+lane-cts: lane-place
+	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' cts
+
+lane-grt: lane-cts
+	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' grt
+
+lane-route: lane-grt
+	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' route
+
+lane-final: lane-route
+	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' finish
 
 lane-check: lane-place
 	python3 $(ROOT)/scripts/check_floorplan.py --level asp_lane --odb $(LANE_RESULTS)/3_place.odb

@@ -56,8 +56,9 @@ First review
      - A return in a staging read cycle took the single port, the staging read slipped and
        all lanes stalled.
      - A return always takes the staging port, and the staging read that it meets waits
-       one cycle; two samples of field read-ahead and four layer pixels in the lane's
-       input serializer absorb that cycle, so no lane stalls. This replaces the plan's
+       one cycle. The staging reads its next beat while three field samples or five
+       layer pixels are still left in its registers, which absorbs that cycle, so no
+       lane stalls. This replaces the plan's
        skid register and saves about 1,300 cells. Lane requests alternate between lanes.
      - ``top:workload`` cycle count at latency 16; ``top:hclk_reset`` requires each lane
        to write a beat of P exactly every 8 cycles in phase A under latency bursts. Open

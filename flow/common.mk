@@ -53,10 +53,22 @@ export SPARE_EDGE_PITCH = 26
 export SPARE_REACH = 25
 export SPARE_AREA_PCT = 2.5
 
+# Clock tree
+# Timing repair runs after the hook has read the constraints again with the tree built, so
+# that the port budgets count from the registers' mean clock arrival.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ASP_FLOW_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
 # Rerun a stage when its hook changes
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(ASP_ROOT)/flow/common.mk $(FLOW_SCRIPTS)/post_floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/design_query.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/design_query.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Placement-stage figures
 .PHONY: do-report-place
