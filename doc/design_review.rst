@@ -73,7 +73,9 @@ First review
      - The row index travels with its row; bit-reversed positions are read as two's
        complement.
      - ``lane:rot_dz50``, ``lane:rot_dz10`` and ``lane:inv_rows`` (changing row indices,
-       bin by bin); ``top:traffic`` checks rows of Q after B under write stalls.
+       bin by bin); ``top:traffic`` checks 192 rows of Q after B under write stalls, the
+       last 128 with ``fmw_ready`` random, so that the lane feed stops with the first sample
+       of a row and its row index in its registers.
    * - R7
      - minor
      - ``A * sqrt(1 - B K)`` with ``A`` near 10^5 needed a 25-bit root and a 43-bit ``B``.

@@ -772,13 +772,19 @@ module asp_top_tb;
     require_checkpoint(1, KIND_CT1, "STATUS phase B");
 
     // hold fmw_ready low four cycles in seven during B and check its first rows
-    // The lane feed then stops every few steps, some of the time with the first sample of a
-    // row and its row index between the feed registers.
     u_memory.write_ready_mode = READY_STALL;
     u_memory.write_ready_percent = 100;
     u_memory.stall_low_cycles = 4;
     u_memory.stall_period = 7;
     wait_rows(1, KIND_B, 64);
+
+    // raise fmw_ready at random in 30% of the cycles and check the next 128 rows
+    // The lane feed then stops at random steps, many of them with the first sample of a row
+    // and its row index in the feed registers. The periodic pattern above stops the feed only
+    // at a few step positions of the row, set by the lane's latency, and can miss every row start.
+    u_memory.write_ready_mode = READY_RANDOM;
+    u_memory.write_ready_percent = 30;
+    wait_rows(1, KIND_B, 192);
   endtask
 
   task automatic test_ct_burst();
