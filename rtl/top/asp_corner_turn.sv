@@ -37,11 +37,17 @@ module asp_corner_turn (
   logic [11:0]                  issue_index;
   logic [8:0]                   reserved_slots;
   logic                         issue_allowed;
-  logic                         issue_slot_free;
   logic                         issue_load;
   logic                         issue_last;
   logic [16:0]                  issue_offset;
   logic [23:0]                  issue_address;
+
+  // request queue
+  logic [23:0]                  request_address [2];
+  logic                         request_write_pointer;
+  logic                         request_read_pointer;
+  logic [1:0]                   request_count;
+  logic                         request_take;
 
   // bank fill, index is {layout, half, row, beat}
   logic [BANKS-1:0][31:0]       arrival_samples;
@@ -128,30 +134,42 @@ module asp_corner_turn (
 
   // request issue
   // Returns cannot be refused, so a request is raised only after its bank slot is reserved.
+  // Requests wait in a queue of two, so that the read engine's late rd_ready only moves
+  // the queue's read side and never the address logic.
   assign issue_allowed = read_active && reserved_slots != 9'(SLOTS);
-  assign issue_slot_free = !rd_valid || rd_ready;
-  assign issue_load = issue_slot_free && issue_allowed;
+  assign issue_load = issue_allowed && request_count != 2'd2;
   assign issue_last = &issue_index;
   assign issue_offset = {read_tile_row, issue_index[6:2], issue_index[11:7], issue_index[1:0]};
   assign issue_address = read_source + 24'(issue_offset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_valid <= 1'b0;
       issue_index <= 12'd0;
-    end else begin
-      if (issue_slot_free) begin
-        rd_valid <= issue_allowed;
-      end
-      if (issue_load) begin
-        issue_index <= issue_index + 12'd1;
-      end
+    end else if (issue_load) begin
+      issue_index <= issue_index + 12'd1;
+    end
+  end
+
+  // request queue
+  assign request_take = rd_valid && rd_ready;
+  assign rd_valid = request_count != 2'd0;
+  assign rd_addr = request_address[request_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      request_address[request_write_pointer] <= issue_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_load) begin
-      rd_addr <= issue_address;
+    if (!rst_n) begin
+      request_write_pointer <= 1'b0;
+      request_read_pointer <= 1'b0;
+      request_count <= 2'd0;
+    end else begin
+      request_write_pointer <= request_write_pointer ^ issue_load;
+      request_read_pointer <= request_read_pointer ^ request_take;
+      request_count <= request_count + 2'(issue_load) - 2'(request_take);
     end
   end
 

@@ -2,7 +2,7 @@
 module asp_read_engine (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             blocked,
+  output logic             blocked,
   input  logic [23:0]      source_base,
   input  logic [23:0]      layer_base,
   input  logic [3:0]       field_want,
@@ -29,12 +29,18 @@ module asp_read_engine (
 
   localparam logic [3:0] TAG_TURN = 4'd8;
 
+  // Returns of reads accepted before a reset arrive up to 16 cycles after it.
+  localparam logic [4:0] WINDOW = 5'd20;
+
+  logic [4:0]  window_count;
+
   // selection
   logic [1:0]  last_lane;
   logic [3:0]  lane_want;
   logic        select_space;
   logic [1:0]  grant_lane;
   logic        grant_layer;
+  logic [3:0]  prefer_layer;
   logic        lane_push;
   logic        turn_push;
   logic        push;
@@ -72,6 +78,19 @@ module asp_read_engine (
   logic        return_valid;
   logic [8:0]  return_destination;
 
+  // reset window
+  // The engine issues nothing and drops every return until the window ends. Its flag is a
+  // register of its own, since it gates the credit loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_count <= WINDOW;
+      blocked <= 1'b1;
+    end else if (window_count != 5'd0) begin
+      window_count <= window_count - 5'd1;
+      blocked <= window_count != 5'd1;
+    end
+  end
+
   asp_credit_limit u_credit_limit (
     .clk   (clk),
     .limit (credit_limit)
@@ -92,9 +111,15 @@ module asp_read_engine (
   end
 
   // Take the stream of the lane whose read-ahead lasts fewer steps
-  // A field beat lasts 8 steps and a layer beat 16.
-  assign grant_layer = layer_want[grant_lane]
-                    && (!field_want[grant_lane] || {1'b0, field_fill[grant_lane]} > {layer_fill[grant_lane], 1'b0});
+  // A field beat lasts 8 steps and a layer beat 16. The comparison is registered, so it
+  // may be a cycle old, which only changes the order of two wanted reads.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      prefer_layer[k] <= {1'b0, field_fill[k]} > {layer_fill[k], 1'b0};
+    end
+  end
+
+  assign grant_layer = layer_want[grant_lane] && (!field_want[grant_lane] || prefer_layer[grant_lane]);
 
   assign lane_push = select_space && lane_want != 4'd0;
   assign turn_read_ready = select_space && lane_want == 4'd0;

@@ -19,7 +19,7 @@ module asp_step_sequencer (
   output logic            stat_late_set,
   output logic [3:0]      stat_step,
   output logic [2:0]      stat_phase,
-  output logic            blocked,
+  input  logic            blocked,
   output logic            derive_start,
   output logic [15:0]     derive_lam,
   output logic [19:0]     derive_pitch,
@@ -64,11 +64,8 @@ module asp_step_sequencer (
     PASS_D
   } state_t;
 
-  // Returns of reads accepted before a reset arrive up to 16 cycles after it.
-  localparam logic [4:0] WINDOW = 5'd20;
 
   state_t      state;
-  logic [4:0]  window_count;
   logic        sync_q;
   logic        sync_prev;
   logic        sync_event;
@@ -88,18 +85,6 @@ module asp_step_sequencer (
   logic        turn_ready;
   logic        turn_done;
   logic        start_b;
-
-  // reset window
-  // The window flag is a register of its own, since it gates the credit loop.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_count <= WINDOW;
-      blocked <= 1'b1;
-    end else if (window_count != 5'd0) begin
-      window_count <= window_count - 5'd1;
-      blocked <= window_count != 5'd1;
-    end
-  end
 
   // frame_sync edge
   always_ff @(posedge clk) begin
