@@ -69,3 +69,15 @@ the stage that measures them.
      - n/a
      - 16,237 (design area)
      - :doc:`r04_lane_timing_fixes`
+   * - r05
+     - e425374
+     - asp_top
+     - placement (3_place)
+     - -179.9
+     - -6.0
+     - not run
+     - not run
+     - not run
+     - 54,121
+     - 7,522
+     - :doc:`r05_top_advance`
