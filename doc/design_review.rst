@@ -139,8 +139,11 @@ First review
      - The spare lane ports carried no timed path, so hold repair never saw them, and the
        respin could add no cell.
      - Each spare port is a registered path in the base with a flip-flop beside the pin on
-       each side.
-     - Base timing at both corners, and the flat timing script at FF (not built yet).
+       each side. The flip-flop whose output has no load in the base (``spare_in_q`` in
+       the lane, ``spare_out_q`` at the top) is kept through the floorplan's dead-logic
+       removal, which deleted it in the first placements, and then joins a scan chain.
+     - Base timing at both corners, and ``scripts/flat_timing.py`` at FF, which lists the
+       register pair of every spare port.
    * - R16
      - minor
      - The top's mesh would drop 2.1 to 4.4% against a 2.0% share.

@@ -40,6 +40,7 @@ export CONSTRAINTS = $(SDC_FILE)
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/$(DESIGN_NAME)_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/$(DESIGN_NAME)_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/$(DESIGN_NAME)_pdn.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export SRAM_HALO = 2
 export MACRO_ROWS_HALO_X = $(SRAM_HALO)
@@ -66,7 +67,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # Rerun a stage when its hook changes
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(ASP_ROOT)/flow/common.mk $(FLOW_SCRIPTS)/post_floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/design_query.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(ASP_ROOT)/flow/common.mk $(FLOW_SCRIPTS)/pre_floorplan.tcl $(FLOW_SCRIPTS)/post_floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/design_query.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/design_query.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl
 

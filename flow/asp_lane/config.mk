@@ -38,7 +38,7 @@ export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk
 # Views for the top
 # These come from the placed database until the lane is routed. Each corner is written in a
 # session of its own, since with both loaded the fast view takes the slow clock-to-output.
-export VIEW_SOURCE = 3_place
+export VIEW_SOURCE ?= 3_place
 .PHONY: do-lane-views
 do-lane-views:
 	for corner in slow fast typical; do \

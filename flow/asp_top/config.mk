@@ -17,6 +17,7 @@ SRAM_LIBS = $(foreach name,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 MACRO_LEFS = $(foreach name,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(name).lef) $(LANE_VIEWS)/asp_lane.lef
 MACRO_SLOW_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/asp_lane_slow.lib
 MACRO_FAST_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/asp_lane_fast.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
 
 # Outline
 # Four lanes of 109.404 x 270.81 um stand in a core 8,770 sites wide, which leaves channels of

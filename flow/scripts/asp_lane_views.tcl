@@ -15,8 +15,20 @@ foreach line [split [read $constraints] \n] {
 close $constraints
 close $view_sdc
 
+# Load the database
+# From a routed lane the views take its extracted parasitics and its clock tree, and the
+# port budgets count from the tree's mean arrival.
+set routed [expr {$::env(VIEW_SOURCE) eq "6_final"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 load_design $::env(VIEW_SOURCE).odb asp_lane_views.sdc
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the views of this session's corner
@@ -29,16 +41,20 @@ write_timing_model -library_name asp_lane_$corner $view
 # 6,000 registers (about 19 ns), which OpenSTA would subtract from every lane arc at a top
 # with ideal clocks. The arcs themselves take the lane's clock as ideal, so the insertion
 # delay is zero until the views come from the lane's clock tree.
-set model [open $view]
-set text [read $model]
-close $model
-set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)}
-if {[regsub -all $pattern $text {\10.0\20.0\3} text] != 2} {
-  utl::error FLW 750 "The view $view has no clock tree arcs to clear."
+if {!$routed} {
+  set model [open $view]
+  set text [read $model]
+  close $model
+  set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)}
+  if {[regsub -all $pattern $text {\10.0\20.0\3} text] != 2} {
+    utl::error FLW 750 "The view $view has no clock tree arcs to clear."
+  }
+  set model [open $view w]
+  puts -nonewline $model $text
+  close $model
 }
-set model [open $view w]
-puts -nonewline $model $text
-close $model
+
+# Write the abstract once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/asp_lane.lef
 }

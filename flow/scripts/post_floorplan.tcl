@@ -11,6 +11,12 @@ foreach clock [all_clocks] {
 unset_path_exceptions -from [all_inputs]
 unset_path_exceptions -to [all_outputs]
 
+# Free the spare port flip-flops for the swap
+# The dead-logic removal that they were kept from has run.
+foreach name $::asp_kept_flops {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 0
+}
+
 source [file join [file dirname [info script]] scan_swap.tcl]
 read_sdc $::env(CONSTRAINTS)
 
