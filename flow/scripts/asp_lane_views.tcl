@@ -16,18 +16,21 @@ close $constraints
 close $view_sdc
 
 # Load the database
-# From a routed lane the views take its extracted parasitics and its clock tree, and the
-# port budgets count from the tree's mean arrival.
-set routed [expr {$::env(VIEW_SOURCE) eq "6_final"}]
-if {$routed} {
+# Once the lane has its clock tree, the views take its propagated clock, and the port
+# budgets count from the tree's mean arrival. A routed lane gives its extracted parasitics.
+set tree [expr {$::env(VIEW_SOURCE) ne "3_place"}]
+if {$tree} {
   set ::clock_tree_built 1
 }
 load_design $::env(VIEW_SOURCE).odb asp_lane_views.sdc
-if {$routed} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-  set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
 } else {
   estimate_parasitics -placement
+}
+if {$tree} {
+  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
@@ -41,7 +44,7 @@ write_timing_model -library_name asp_lane_$corner $view
 # 6,000 registers (about 19 ns), which OpenSTA would subtract from every lane arc at a top
 # with ideal clocks. The arcs themselves take the lane's clock as ideal, so the insertion
 # delay is zero until the views come from the lane's clock tree.
-if {!$routed} {
+if {!$tree} {
   set model [open $view]
   set text [read $model]
   close $model
