@@ -124,6 +124,7 @@ script-faults:
 	! python3 scripts/four_state.py --level asp_lane --scratch build/script-faults/four_state --replace rtl/lane/asp_lane_station.sv=build/script-faults/asp_lane_station.sv
 	! python3 scripts/slvt_share.py --netlist tests/cases/scripts/slvt_over.v
 	! python3 scripts/spare_coverage.py --odb tests/cases/scripts/spare_gap.def --level spare_gap
+	! python3 scripts/scan_flush.py --level scan_break --netlist tests/cases/scripts/scan_break.v --scratch build/script-faults/scan_flush
 	! python3 scripts/flat_timing.py --top-netlist tests/cases/scripts/flat_skew/asp_top.v --lane-netlist tests/cases/scripts/flat_skew/asp_lane.v --sdc tests/cases/scripts/flat_skew/asp_top.sdc --no-spef --corner slow --mode func --scratch build/script-faults/flat_timing
 
 # Constraints and taps of each level before routing
