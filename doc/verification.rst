@@ -47,6 +47,11 @@ Bench settings: SCALE ``f = 2``, ``i = 2``; PITCH 59840 (3.74 um); WAVELENGTH 85
 8320 and 7200 (532, 520 and 450 nm); DZ 50,000,000, 20,000,000, 10,000,000 and
 5,000,000 nm.
 
+The top bench's traffic run (case ``step1_divide``) sets WAVELENGTH0 to 8412 (525.75 nm) and
+DZ1 to 19,999,591 nm instead. For the bins of ``K = 81209`` the quotient ``Q`` of the rotation
+then lies 52 / ``D`` above an integer, and their angle ``h`` sits at a step, so a quotient
+one too low changes them. Six of the first 192 rows of phase B hold such bins.
+
 Vector files
 ------------
 

@@ -37,6 +37,10 @@ package asp_tb_data;
   localparam logic [31:0] SETTING_WAVELENGTH [3] = '{8512, 8320, 7200};
   localparam logic [31:0] SETTING_DZ [4] = '{50000000, 20000000, 10000000, 5000000};
 
+  // Geometry of case step1_divide, which puts bins of phase B just above a step of the quotient
+  localparam logic [31:0] DIVIDE_WAVELENGTH0 = 8412;
+  localparam logic [31:0] DIVIDE_DZ1 = 19999591;
+
   // STATUS phase codes
   localparam int PHASE_A = 0;
   localparam int PHASE_CT1 = 1;
@@ -139,8 +143,10 @@ package asp_tb_data;
     return offset == REGISTER_STEPS ? 32'hFFF : 32'h0;
   endfunction
 
-  // Bench value of a setting for a frame that runs the given steps
-  function automatic logic [31:0] bench_setting(input logic [11:0] offset, input logic [11:0] steps);
+  // Bench value of a setting for a frame that runs the given steps, in the bench or the divide geometry
+  function automatic logic [31:0] bench_setting(input logic [11:0] offset, input logic [11:0] steps, input bit divide_geometry);
+    if (divide_geometry && offset == REGISTER_WAVELENGTH0) return DIVIDE_WAVELENGTH0;
+    if (divide_geometry && offset == REGISTER_DZ0 + 12'h004) return DIVIDE_DZ1;
     if (offset == REGISTER_SCALE) return SETTING_SCALE;
     if (offset == REGISTER_PITCH) return SETTING_PITCH;
     if (offset >= REGISTER_WAVELENGTH0 && offset <= 12'h018) return SETTING_WAVELENGTH[(offset - REGISTER_WAVELENGTH0) / 4];

@@ -540,7 +540,7 @@ module asp_top_tb;
   task automatic program_settings(input logic [11:0] steps);
     for (int word = 0; word < register_words; word++) begin
       if (is_setting(12'(4 * word))) begin
-        expect_write(12'(4 * word), bench_setting(12'(4 * word), steps));
+        expect_write(12'(4 * word), bench_setting(12'(4 * word), steps, case_name == "step1_divide"));
       end
     end
   endtask
@@ -733,7 +733,9 @@ module asp_top_tb;
   endtask
 
   // Random latency and ready with write stalls in A, latency bursts in the rest of CT1, write
-  // stalls in B. A clk reset in the corner turn of an earlier frame goes first.
+  // stalls in B. A clk reset in the corner turn of an earlier frame goes first. The case's
+  // geometry puts bins in six of the first 192 rows of B just above a step of the quotient,
+  // where a quotient one too low moves their angle.
   task automatic test_traffic();
     cycle_limit = 800000;
     u_memory.fill_images(12'h002);
@@ -1229,7 +1231,11 @@ module asp_top_tb;
       rows_to_check = 0;
     end
     if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = test_name == "frame3" ? "frame3" : "step1";
+      case (test_name)
+        "frame3": case_name = "frame3";
+        "traffic": case_name = "step1_divide";
+        default: case_name = "step1";
+      endcase
     end
     $display("TEST %s, clk period %0.3f ns, expected hashes from tests/cases/top/%s", test_name, 2.0 * clk_half_ns, case_name);
     case (test_name)
