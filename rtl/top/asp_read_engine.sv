@@ -48,8 +48,7 @@ module asp_read_engine (
 
   // selected request
   logic        selected;
-  logic        selected_turn;
-  logic        selected_layer;
+  logic [23:0] selected_base;
   logic [23:0] selected_value;
   logic [23:0] selected_address;
 
@@ -146,21 +145,22 @@ module asp_read_engine (
     end
   end
 
-  // Hold the lane offset or the corner-turn address for one cycle
+  // Hold the lane offset or the corner-turn address for one cycle, with its region base
+  // The corner turn's addresses are absolute, so their base is zero.
   always_ff @(posedge clk) begin
     if (push) begin
-      selected_turn <= !lane_push;
-      selected_layer <= grant_layer;
       if (lane_push) begin
+        selected_base <= grant_layer ? layer_base : source_base;
         selected_value <= grant_layer ? 24'(layer_offset[grant_lane]) : 24'(field_offset[grant_lane]);
       end else begin
+        selected_base <= 24'd0;
         selected_value <= turn_read_address;
       end
     end
   end
 
   // Add the region base in a cycle of its own
-  assign selected_address = selected_turn ? selected_value : (selected_layer ? layer_base : source_base) + selected_value;
+  assign selected_address = selected_base + selected_value;
 
   // issue queue
   always_ff @(posedge clk) begin

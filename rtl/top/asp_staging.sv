@@ -57,6 +57,8 @@ module asp_staging #(
   logic         field_clk;
   logic [255:0] field_beat;
   logic [95:0]  field_hold;
+  logic [11:0]  field_pick;
+  logic [11:0][31:0] field_words;
   logic [31:0]  field_selected;
 
   // layer stream
@@ -79,6 +81,8 @@ module asp_staging #(
   logic         layer_clk;
   logic [255:0] layer_beat;
   logic [79:0]  layer_hold;
+  logic [21:0]  layer_pick;
+  logic [21:0][15:0] layer_words;
   logic [15:0]  layer_selected;
 
   // macro port
@@ -166,6 +170,8 @@ module asp_staging #(
       layer_load <= 1'b0;
       layer_want <= 1'b0;
       sample_ready <= 1'b0;
+      field_pick <= 12'd1;
+      layer_pick <= 22'd1;
     end else begin
       if (field_grant) begin
         field_requested <= field_requested_up;
@@ -196,6 +202,8 @@ module asp_staging #(
       layer_load <= layer_read;
       layer_want <= layer_grant ? layer_want_granted : layer_want_held;
       sample_ready <= (!use_field || field_available_next != 4'd0) && (!use_layer || layer_available_next != 5'd0);
+      field_pick <= 12'd1 << field_available_next;
+      layer_pick <= 22'd1 << layer_available_next;
     end
   end
 
@@ -225,46 +233,39 @@ module asp_staging #(
   end
 
   // Select the oldest sample, held samples first
-  always_comb begin
-    case (field_available)
-      4'd11: field_selected = field_hold[31:0];
-      4'd10: field_selected = field_hold[63:32];
-      4'd9: field_selected = field_hold[95:64];
-      4'd8: field_selected = field_beat[31:0];
-      4'd7: field_selected = field_beat[63:32];
-      4'd6: field_selected = field_beat[95:64];
-      4'd5: field_selected = field_beat[127:96];
-      4'd4: field_selected = field_beat[159:128];
-      4'd3: field_selected = field_beat[191:160];
-      4'd2: field_selected = field_beat[223:192];
-      default: field_selected = field_beat[255:224];
-    endcase
+  // The level is also kept one-hot, so the selection is a plain AND-OR.
+  assign field_words[11] = field_hold[31:0];
+  assign field_words[10] = field_hold[63:32];
+  assign field_words[9] = field_hold[95:64];
+  assign field_words[0] = field_beat[255:224];
+
+  for (genvar k = 1; k <= 8; k++) begin : field_beat_words
+    assign field_words[k] = field_beat[32 * (8 - k) +: 32];
+  end
+
+  assign layer_words[21] = layer_hold[15:0];
+  assign layer_words[20] = layer_hold[31:16];
+  assign layer_words[19] = layer_hold[47:32];
+  assign layer_words[18] = layer_hold[63:48];
+  assign layer_words[17] = layer_hold[79:64];
+  assign layer_words[0] = layer_beat[255:240];
+
+  for (genvar k = 1; k <= 16; k++) begin : layer_beat_words
+    assign layer_words[k] = layer_beat[16 * (16 - k) +: 16];
   end
 
   always_comb begin
-    case (layer_available)
-      5'd21: layer_selected = layer_hold[15:0];
-      5'd20: layer_selected = layer_hold[31:16];
-      5'd19: layer_selected = layer_hold[47:32];
-      5'd18: layer_selected = layer_hold[63:48];
-      5'd17: layer_selected = layer_hold[79:64];
-      5'd16: layer_selected = layer_beat[15:0];
-      5'd15: layer_selected = layer_beat[31:16];
-      5'd14: layer_selected = layer_beat[47:32];
-      5'd13: layer_selected = layer_beat[63:48];
-      5'd12: layer_selected = layer_beat[79:64];
-      5'd11: layer_selected = layer_beat[95:80];
-      5'd10: layer_selected = layer_beat[111:96];
-      5'd9: layer_selected = layer_beat[127:112];
-      5'd8: layer_selected = layer_beat[143:128];
-      5'd7: layer_selected = layer_beat[159:144];
-      5'd6: layer_selected = layer_beat[175:160];
-      5'd5: layer_selected = layer_beat[191:176];
-      5'd4: layer_selected = layer_beat[207:192];
-      5'd3: layer_selected = layer_beat[223:208];
-      5'd2: layer_selected = layer_beat[239:224];
-      default: layer_selected = layer_beat[255:240];
-    endcase
+    field_selected = 32'd0;
+    for (int k = 0; k < 12; k++) begin
+      field_selected = field_selected | (field_pick[k] ? field_words[k] : 32'd0);
+    end
+  end
+
+  always_comb begin
+    layer_selected = 16'd0;
+    for (int k = 0; k < 22; k++) begin
+      layer_selected = layer_selected | (layer_pick[k] ? layer_words[k] : 16'd0);
+    end
   end
 
   // A stream that the pass does not read gives zero
