@@ -180,6 +180,30 @@ stable while the acknowledge is high. Each synchronized signal passes a two-flop
 synchronizer; the clk reset seen from hclk passes two more hclk flip-flops before the AHB
 logic uses it.
 
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their trees with the flow's tree builder, BUFx12f, BUFx8 and BUFx4f
+buffers and clock wires estimated on M5 (19 ohm/um; the platform's default of 51 ohm/um
+is a lower layer's and makes the tree needlessly deep). In a lane most registers sit behind
+the step clock gate, which the data-driven advance enables, so the tree has two roots: the
+free clock (about 570 sinks, the port registers and the clock gate) and the gated step
+clock (about 7,360 sinks).
+
+The SRAM clock pins (``clk`` of the single-port macros, ``rclk`` and ``wclk`` of the
+register files) are taken off their nets before the tree is built and are then connected
+to the leaf of their own tree that serves the nearest register. Left on the net, they
+would get a macro tree of their own, clocked well before the registers that feed and read
+them. At the top the eight corner-turn banks and the four staging macros are treated the
+same way, while the four lane instances stay on the builder's macro tree, which allows for
+the insertion delay that their timing views give. The lanes' clock arrival against the
+top registers that drive and take their ports is checked by ``scripts/flat_timing.py``.
+
+After the tree, the constraints are read again with the tree built, so that every port
+budget counts from the registers' mean clock arrival, and setup and hold are repaired at
+the slow and fast corners together. In the flow the scan enable is left free, so its tree
+and the shift paths get hold repair, and its setup is left to the shift mode.
+
 Timing budgets
 --------------
 

@@ -5,25 +5,25 @@
 # tree builder then inserts far more buffers than the tree needs.
 set_wire_rc -clock -layer M5
 
-# Take the SRAMs' clock pins off the clock net
+# Take the SRAMs' clock pins off their clock nets
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
-# registers. Their pins are hung on the register tree's leaves once it is built. A lane
-# instance stays on the macro tree, which allows for its own insertion delay.
+# registers. Each pin is hung on a leaf of its own net's register tree once that is built.
+# A lane instance stays on the macro tree, which allows for its own insertion delay.
 set ::asp_macro_clock_pins {}
 set block [ord::get_db_block]
-foreach clock_port {clk} {
-  set bterm [$block findBTerm $clock_port]
-  if {$bterm eq "NULL"} {
-    utl::error FLW 760 "No clock port $clock_port."
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
   }
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || $pin ni {clk rclk wclk}} {
       continue
     }
-    lappend ::asp_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    lappend ::asp_macro_clock_pins [list [$inst getName] $pin [$net getName]]
     $iterm disconnect
   }
 }
-utl::info FLW 761 "Took [llength $::asp_macro_clock_pins] SRAM clock pins off the clock net."
+utl::info FLW 761 "Took [llength $::asp_macro_clock_pins] SRAM clock pins off their clock nets."
