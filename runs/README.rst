@@ -81,3 +81,27 @@ the stage that measures them.
      - 54,121
      - 7,522
      - :doc:`r05_top_advance`
+   * - r06
+     - d2b1ed0
+     - asp_top
+     - placement (3_place)
+     - -200.5
+     - -4.9
+     - not run
+     - not run
+     - not run
+     - 54,890
+     - 7,583
+     - :doc:`r06_top_queue`
+   * - r07
+     - c6d50ea
+     - asp_lane
+     - global route (5_1_grt), flow's figures after repair
+     - +0.8
+     - 0
+     - +10.0 (flow's margin)
+     - 0
+     - not run
+     - 129,865 (placed instances)
+     - 16,406 (at the tree)
+     - :doc:`r07_lane_tree`
