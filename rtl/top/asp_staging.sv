@@ -72,6 +72,8 @@ module asp_staging #(
   logic [4:0]   layer_after_take;
   logic [4:0]   layer_after_hold;
   logic [4:0]   layer_available_next;
+  logic         ready_after_take;
+  logic         ready_after_hold;
   logic         layer_take;
   logic         layer_want_granted;
   logic         layer_want_held;
@@ -112,12 +114,14 @@ module asp_staging #(
   assign field_due = use_field && field_stored != 6'd0 && !field_load && field_available <= 4'd3;
   assign layer_due = use_layer && layer_stored != 6'd0 && !layer_load && layer_available <= 5'd5;
 
-  // Form both next levels, so that consume only selects one
+  // Form both next levels and their decodes, so that consume only selects one
   assign field_after_take = field_load ? field_available + 4'd7 : field_available - 4'd1;
   assign field_after_hold = field_load ? field_available + 4'd8 : field_available;
   assign layer_after_take = layer_load ? layer_available + 5'd15 : layer_available - 5'd1;
   assign layer_after_hold = layer_load ? layer_available + 5'd16 : layer_available;
   assign field_available_next = field_take ? field_after_take : field_after_hold;
+  assign ready_after_take = (!use_field || field_after_take != 4'd0) && (!use_layer || layer_after_take != 5'd0);
+  assign ready_after_hold = (!use_field || field_after_hold != 4'd0) && (!use_layer || layer_after_hold != 5'd0);
   assign layer_available_next = layer_take ? layer_after_take : layer_after_hold;
   assign field_requested_up = field_requested + 16'd1;
   assign layer_requested_up = layer_requested + 15'd1;
@@ -201,9 +205,9 @@ module asp_staging #(
       layer_available <= layer_available_next;
       layer_load <= layer_read;
       layer_want <= layer_grant ? layer_want_granted : layer_want_held;
-      sample_ready <= (!use_field || field_available_next != 4'd0) && (!use_layer || layer_available_next != 5'd0);
-      field_pick <= 12'd1 << field_available_next;
-      layer_pick <= 22'd1 << layer_available_next;
+      sample_ready <= consume ? ready_after_take : ready_after_hold;
+      field_pick <= field_take ? 12'd1 << field_after_take : 12'd1 << field_after_hold;
+      layer_pick <= layer_take ? 22'd1 << layer_after_take : 22'd1 << layer_after_hold;
     end
   end
 
