@@ -105,3 +105,15 @@ the stage that measures them.
      - 129,865 (placed instances)
      - 16,406 (at the tree)
      - :doc:`r07_lane_tree`
+   * - r08
+     - 724d8a4
+     - asp_top
+     - placement (3_place)
+     - -258.0
+     - -8.6
+     - not run
+     - not run
+     - not run
+     - 54,900
+     - 7,641
+     - :doc:`r08_top_onehot`
