@@ -137,7 +137,7 @@ ci: model-check bench four-state script-faults lane-check early
 
 # Sign-off of every level, from the lane's routed views up
 # Each check runs even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff handoff
+.PHONY: signoff handoff power-sources
 SIGNOFF_FULL = $(ROOT)/build/signoff-full
 LANE_FINAL = $(LANE_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
@@ -160,6 +160,10 @@ signoff:
 	  python3 scripts/spare_coverage.py --odb $(ROOT)/build/$$level/results/asap7/$$level/base/6_final.odb --level $$level || status=1; \
 	done; \
 	exit $$status
+
+# Feed points of the top's grid for sign-off's IR check, from its placed database
+power-sources: top-place
+	python3 scripts/power_sources.py --odb $(TOP_RESULTS)/3_place.odb --out signoff/asp_top.sources.toml
 
 # Views for chip integration
 HANDOFF = $(ROOT)/build/handoff

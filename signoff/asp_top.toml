@@ -1,4 +1,4 @@
-include = "signoff/asp_top.limits.toml"
+include = ["signoff/asp_top.limits.toml", "signoff/asp_top.sources.toml"]
 design = "design.json"
 patience = 4
 
