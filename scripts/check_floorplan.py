@@ -170,7 +170,11 @@ class Check:
     def utilization(self):
         print("utilization")
         core = self.layout["core"]
-        cells = sum(area(inst["box"]) for inst in self.layout["inst"].values() if inst["type"].startswith("CORE"))
+        # Fill, decap and tap cells only occupy what the logic left free, so a routed level
+        # is judged on its logic as a placed one is.
+        cells = sum(area(inst["box"]) for inst in self.layout["inst"].values()
+                    if inst["type"].startswith("CORE") and inst["type"] not in ("CORE_SPACER", "CORE_WELLTAP")
+                    and not re.match(r"(FILLER|DECAP|TAPCELL)", inst["master"]))
         srams = sum(area(inst["box"]) for inst in self.srams.values())
         blocks = sum(area(inst["box"]) for inst in self.blocks.values())
         placed = 100.0 * (cells + srams) / (area(core) - blocks)

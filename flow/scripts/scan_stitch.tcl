@@ -69,6 +69,42 @@ namespace eval asp {
     }
   }
 
+  # Add one scan flip-flop to a chain, next to a port
+  # D and SI take the same net, so the flip-flop passes the chain in both modes. It goes
+  # between the port and everything that the port's net reached before, port buffers
+  # included, which the placement left near the lane.
+  proc pin_register {name port} {
+    variable block
+    variable scan_master
+    variable scan_enable
+    variable clock_net
+    set inst [odb::dbInst_create $block $scan_master $name]
+    set port_net [$port getNet]
+    set output [odb::dbNet_create $block "${name}_q"]
+    if {[$port getIoType] eq "INPUT"} {
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    } else {
+      $port disconnect
+      $port connect $output
+    }
+    [$inst findITerm D] connect $port_net
+    [$inst findITerm SI] connect $port_net
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm QN] connect $output
+
+    # Place it at the core's edge beside the port, for detailed placement to legalize
+    set core [$block getCoreArea]
+    set pin [$port getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set y [expr {[$core yMin] + (([$pin yMin] - [$core yMin]) / $row_height) * $row_height}]
+    $inst setLocation [$core xMin] [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
+    $inst setPlacementStatus PLACED
+  }
+
   # Sort the scan registers by clock
   set chain_clocks [dict create {*}$::env(SCAN_CHAINS)]
   set domains [dict create]
@@ -93,5 +129,28 @@ namespace eval asp {
       stitch [lindex $chains $strip] $order
       utl::info FLW 732 "Scan chain [lindex $chains $strip] on $clock: [llength $order] registers."
     }
+  }
+
+  # Register the lanes' chains at their pins
+  # A lane chain runs straight from a west-edge pin to a lane up to 400 um away, too far for
+  # the half cycle that the scan ports get in functional mode, so a scan flip-flop beside
+  # each pin starts and ends it.
+  variable scan_master [[lindex [scan_flops] 0] getMaster]
+  variable scan_enable [[[lindex [scan_flops] 0] findITerm SE] getNet]
+  variable clock_net [port_net clk]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "asp_lane" || ![regexp {lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+      continue
+    }
+    for {set bit 0} {$bit < 4} {incr bit} {
+      set index [expr {4 * $lane + $bit}]
+      pin_register "scan_head_$index" [$block findBTerm scan_in\[$index\]]
+      pin_register "scan_tail_$index" [$block findBTerm scan_out\[$index\]]
+      incr added 2
+    }
+  }
+  if {$added > 0} {
+    utl::info FLW 733 "Registered the lane chains at their pins with $added scan flip-flops."
   }
 }
