@@ -117,3 +117,39 @@ the stage that measures them.
      - 54,900
      - 7,641
      - :doc:`r08_top_onehot`
+   * - r09
+     - a3de196
+     - asp_top
+     - placement, then a clock tree stopped in hold repair
+     - -126.1
+     - -0.44
+     - -186.9 after the tree (stopped)
+     - not run
+     - not run
+     - 54,885
+     - 7,626
+     - :doc:`r09_top_tree`
+   * - r10
+     - c6d50ea
+     - asp_lane
+     - routed and extracted, GDS, full sign-off run (FAIL)
+     - +31.0 (sign-off, SS)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc pass
+     - 120,290 (logic, synthesized)
+     - 14,931
+     - :doc:`r10_lane_route`
+   * - r10
+     - 22b3d24
+     - asp_top
+     - placement (3_place)
+     - -41.8
+     - -0.18
+     - not run
+     - not run
+     - not run
+     - 54,793
+     - 7,628
+     - :doc:`r10_lane_route`

@@ -311,6 +311,20 @@ class Check:
             self.expect(clocks == {clock}, f"chain {index} registers are all on {clock} (are on {', '.join(sorted(map(str, clocks)))})")
             if order:
                 self.expect(not self.first_stage(order[-1]), f"chain {index} ends on {order[-1]}, no synchronizer's first stage")
+        # The lanes' chains pass through the top with one scan register at each pin
+        for name, port in sorted(ports.items()):
+            found = re.fullmatch(r"scan_in\[(\d+)\]", name)
+            if not found or found.group(1) in chains or not self.blocks:
+                continue
+            index = found.group(1)
+            registers, _ = self.reached(port["net"])
+            self.expect(len(registers) == 1, f"lane chain {index} starts at one register on scan_in[{index}] ({', '.join(registers) or 'none'})")
+            seen.update(registers)
+            tail = self.driver(ports.get(f"scan_out[{index}]", {}).get("net"))
+            while tail and self.layout["inst"][tail]["master"].startswith("BUF"):
+                tail = self.driver(next((n for p, n, d in pins[tail] if p == "A"), None))
+            self.expect(tail in scan, f"lane chain {index} ends at a register on scan_out[{index}] ({tail})")
+            seen.add(tail)
         missing = sorted(scan - seen)
         self.expect(not missing, f"every scan register is in a chain ({len(missing)} are not"
                     + (f", first {missing[0]})" if missing else ")"))

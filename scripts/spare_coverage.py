@@ -17,6 +17,7 @@ KINDS = ["nand2", "nor2", "inv", "aoi21", "oai21", "xor2", "ao22", "flop"]
 AREA_PCT = (2.0, 3.0)
 REACH_UM = 25.0
 GRID_UM = 1.0
+BLOCK_HALO_UM = 2.0  # MACRO_ROWS_HALO_X and _Y of flow/common.mk
 SPARE = re.compile(r"spare_(\d+)_(" + "|".join(KINDS) + r")_\d+$")
 SPARE_TIE = re.compile(r"spare_\d+_tie$")
 SRAM = re.compile(r"^fake(ram|regfile)")
@@ -154,8 +155,11 @@ def main():
     grid_x, grid_y = numpy.meshgrid(xs, ys)
     points = numpy.column_stack([grid_x.ravel(), grid_y.ravel()])
     own = numpy.ones(len(points), dtype=bool)
+    # Leave out each hardened block with the halo in which the flow cuts its rows, since no
+    # cell of the level can stand there.
     for x1, y1, x2, y2 in blocks:
-        own &= ~((points[:, 0] > x1) & (points[:, 0] < x2) & (points[:, 1] > y1) & (points[:, 1] < y2))
+        own &= ~((points[:, 0] >= x1 - BLOCK_HALO_UM) & (points[:, 0] <= x2 + BLOCK_HALO_UM)
+                 & (points[:, 1] >= y1 - BLOCK_HALO_UM) & (points[:, 1] <= y2 + BLOCK_HALO_UM))
     points = points[own]
     print(f"  {len(points)} points on a {GRID_UM:g} um grid")
 

@@ -14,37 +14,43 @@ AHB-Lite register block.
 
 The picture is the placed top of run r03: the four lanes (dark blocks), each lane's staging
 macro under it and the eight corner-turn banks in the middle of the band, with the top's
-cells colored by unit in the strip along the pins.
+cells colored by unit in the strip along the pins. The routed lane (run r10) is in
+`runs/asp_lane_final.png`.
 
 ## Targets and results
 
-The design is **not signed off**. It has reached placement at both levels; clock trees,
-routing, GDS and the full `signoff run` have not been run yet. Figures are from the runs
-named in the last column (records in `runs/`); the placements r02 and r03 are of commit 4602c3e.
+The design is **not signed off**. The lane is routed to GDS and has had its first full
+`signoff run` (SIGNOFF FAIL, run r10); the top is placed (run r10) and its first clock tree
+was stopped in hold repair (run r09), so it has no routed database yet. Figures are from the
+runs named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane placement WNS +19.7 ps (r04, commit 510bce0); top placement WNS -457 ps (r03) | r04, r03 |
-| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,261 (bench_step_cycles, commit 510bce0) | top bench `+test=workload` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +31.0 ps at SS, hold +4.7 ps at FF, both modes (sign-off slack 36 of 36); top placement: -41.8 ps | r10 |
+| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,265 (bench_step_cycles) | top bench `+test=workload`, commit a3de196 |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
-| lane size | plan 30,000 cells; limit 1.5 x 60,000 in the synthesized netlist | 50,717 (quick synthesis), 125,987 (flow synthesis) | r01, r02 |
-| SLVT share per level | at most 28% | lane 0.0%, top 0.0% at placement | r02, r03 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.31%, farthest point 21.9 um (scripts/spare_coverage.py on the placement of commit 0e6524b); top not measured | r02 |
-| outline | 1.4:1 | top die 475.7 x 339.9 um; lane 109.4 x 270.8 um | r02, r03 |
-| static IR drop | 0.5% lane, 2.5% top | not run | |
-| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.2% / 97.1% | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20, top 27 / 16 (commit 510bce0) | `make bench` |
+| cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,290, top 49,620 (buffers and ties aside) | r10, sign-off `size` |
+| SLVT share per level | at most 28% | lane 0.12% routed; top 0.0% at placement | r10 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34%, farthest point 21.9 um (routed); top 2.54%, 23.4 um (placed) | r10 |
+| power | | lane 73.6 mW at TT under the lane bench's first run (estimate: SRAMs at 2 mW and their Liberty); top not measured | r10 |
+| outline | 1.4:1 | top die 475.7 x 339.9 um (1.40:1); lane 109.4 x 270.8 um | r02, r03 |
+| static IR drop | 0.5% lane, 2.5% top | not measured: the lane's spare cells had no supply net (fixed in the flow, not rebuilt) | r10 |
+| DRC and LVS | clean | lane: sign-off `drc` and `lvs` pass (drc on 62 of 308 windows); top not routed | r10 |
+| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% | `make bench` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20, top 29 / 17 (four survivors shown equivalent) | `make bench` |
 
 ## Status
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
-both levels, both benches (every run passes, with coverage and mutants at their bars), the
-constraints of both modes, and the flow of both levels through placement on the designed
-floorplan, with the lane meeting 1.0 GHz at placement. Open: the lane's cell count against
-the size limit, the top's placement timing (-457 ps, the lockstep advance enable crosses
-the die in one cycle), and everything from clock-tree synthesis to GDS and sign-off. The
-RTL is not frozen.
+both levels, both benches with coverage and mutants at their bars, the constraints of both
+modes, placement of both levels on the designed floorplan with every functional path
+meeting 1.0 GHz at SS, and the lane through clock tree, routing and GDS. The lane's first
+sign-off run passes timing, equivalence, gate-level simulation, crossings and LVS, and
+fails on its cell count, supply connection of its spare cells, slew and clock slew, and
+unbuffered scan outputs (`signoff/pending`). Open: the top's clock tree, which must line
+the lanes' internal registers up with the top's instead of delaying the top's registers to
+the lanes' insertion delay, and everything after it at the top. The RTL is not frozen.
 `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
@@ -62,6 +68,9 @@ with NumPy.
 | `make bench-lane`, `make bench-top` | `signoff run --only lock,design,bench,coverage,mutants` at one level |
 | `make bench-long` | the top bench's long runs outside sign-off, among them the three-color frame |
 | `make lane-place`, `make top-place` | synthesis, floorplan and placement of each level |
+| `make lane-final`, `make top-final` | the flow on to clock tree, routing and GDS |
+| `make signoff` | every level from the lane's routed views up, `signoff run` in full at each level, and the project's own scripts |
+| `make handoff` | copies GDS, netlist, SPEF, SDC and the lane's LEF and Liberty views into `build/handoff/` |
 | `make lane-check`, `make top-check` | the floorplan and scan check of a placed level |
 
 ## Documents
