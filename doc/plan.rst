@@ -302,4 +302,7 @@ Changes to the plan
 Status
 ------
 
-The RTL is not frozen. The figures of each build are in ``runs/``.
+The RTL is not frozen, so the outline above is not yet part of the limits. The lane is
+routed to GDS and has had a full sign-off run, and the top is placed within 42 ps of the
+period at SS; the top's clock tree is the next step. The figures of each build are in
+``runs/``.
