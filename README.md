@@ -37,8 +37,8 @@ runs named in the last column (records in `runs/`).
 | outline | 1.4:1 | top die 475.7 x 339.9 um (1.40:1); lane 109.4 x 270.8 um | r02, r03 |
 | static IR drop | 0.5% lane, 2.5% top | not measured: the lane's spare cells had no supply net (fixed in the flow, not rebuilt) | r10 |
 | DRC and LVS | clean | lane: sign-off `drc` and `lvs` pass (drc on 62 of 308 windows); top not routed | r10 |
-| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20, top 29 / 17 (four survivors shown equivalent) | `make bench` |
+| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% (commit a3de196) | `make bench` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 16 at commit a3de196 (four survivors shown equivalent, one corner-turn reset mutant open) | `make bench` |
 
 ## Status
 
