@@ -15,7 +15,8 @@ module asp_fft_stage_flops #(
   output logic signed [WIDTH_OUT-1:0] out_q
 );
 
-  logic [2*WIDTH_OUT-1:0] line [SPAN];
+  // A packed array keeps synthesis from taking the line for a memory, which renames its bits
+  logic [SPAN-1:0][2*WIDTH_OUT-1:0] line;
   logic [2*WIDTH_OUT-1:0] out_sample;
   logic [2*WIDTH_OUT-1:0] write_sample;
 
