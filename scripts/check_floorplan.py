@@ -370,7 +370,7 @@ class Check:
         kinds = defaultdict(list)
         for name, inst in self.layout["inst"].items():
             found = re.match(r"spare_\d+_([a-z0-9]+)_\d+$", name)
-            if found:
+            if found and found.group(1) != "tie":
                 b = inst["box"]
                 kinds[found.group(1)].append(((b[0] + b[2]) / 2, (b[1] + b[3]) / 2))
         self.expect(len(kinds) >= 6, f"spare types present: {', '.join(sorted(kinds)) or 'none'}")

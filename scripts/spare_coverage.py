@@ -12,14 +12,14 @@ import numpy
 KINDS = ["nand2", "nor2", "inv", "aoi21", "oai21", "xor2", "ao22", "flop"]
 
 # The area share is taken of all standard cells of the level, spares included and taps,
-# fillers and decaps left out. A cluster's tie cell serves only its spares, so it counts as
+# fillers and decaps left out. A set's tie cell serves only its spares, so it counts as
 # spare area.
 AREA_PCT = (2.0, 3.0)
 REACH_UM = 25.0
 GRID_UM = 1.0
 BLOCK_HALO_UM = 2.0  # MACRO_ROWS_HALO_X and _Y of flow/common.mk
 SPARE = re.compile(r"spare_(\d+)_(" + "|".join(KINDS) + r")_\d+$")
-SPARE_TIE = re.compile(r"spare_\d+_tie$")
+SPARE_TIE = re.compile(r"spare_\d+_tie(_\d+)?$")
 SRAM = re.compile(r"^fake(ram|regfile)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 

@@ -42,12 +42,13 @@ namespace eval asp {
     }
 
     # Replace the constant at scan_out
+    # A port tied to a constant got no port buffer, so one is added here.
     set port [$block findBTerm scan_out\[$index\]]
     set driver [output_driver $port]
     if {$driver eq ""} {
       set old [$port getNet]
       $port disconnect
-      $port connect $net
+      port_buffer $port $net
     } else {
       set old [$driver getNet]
       $driver disconnect
@@ -69,40 +70,68 @@ namespace eval asp {
     }
   }
 
+  # Place a cell in the core row beside a port, for detailed placement to legalize
+  proc beside_port {inst port} {
+    variable block
+    set core [$block getCoreArea]
+    set pin [$port getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - $row_height))}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  # Drive an output port from a net through a new port buffer
+  proc port_buffer {port net} {
+    variable block
+    set name "[string map {[ _ ] {}} [$port getName]]_buffer"
+    set inst [odb::dbInst_create $block [master BUFx2_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $port connect $output
+    beside_port $inst $port
+  }
+
   # Add one scan flip-flop to a chain, next to a port
   # D and SI take the same net, so the flip-flop passes the chain in both modes. It goes
-  # between the port and everything that the port's net reached before, port buffers
-  # included, which the placement left near the lane.
+  # between the port's buffer and everything that the port reached before, which the
+  # placement left near the lane.
   proc pin_register {name port} {
     variable block
     variable scan_master
     variable scan_enable
     variable clock_net
     set inst [odb::dbInst_create $block $scan_master $name]
-    set port_net [$port getNet]
     set output [odb::dbNet_create $block "${name}_q"]
     if {[$port getIoType] eq "INPUT"} {
-      foreach iterm [$port_net getITerms] {
-        $iterm disconnect
-        $iterm connect $output
+      set input [inner_net $port]
+      foreach iterm [$input getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $output
+        }
       }
     } else {
-      $port disconnect
-      $port connect $output
+      set driver [output_driver $port]
+      if {$driver eq ""} {
+        set input [$port getNet]
+        $port disconnect
+        port_buffer $port $output
+      } else {
+        set input [$driver getNet]
+        $driver disconnect
+        $driver connect $output
+      }
     }
-    [$inst findITerm D] connect $port_net
-    [$inst findITerm SI] connect $port_net
+    [$inst findITerm D] connect $input
+    [$inst findITerm SI] connect $input
     [$inst findITerm SE] connect $scan_enable
     [$inst findITerm CLK] connect $clock_net
     [$inst findITerm QN] connect $output
-
-    # Place it at the core's edge beside the port, for detailed placement to legalize
-    set core [$block getCoreArea]
-    set pin [$port getBBox]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set y [expr {[$core yMin] + (([$pin yMin] - [$core yMin]) / $row_height) * $row_height}]
-    $inst setLocation [$core xMin] [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
-    $inst setPlacementStatus PLACED
+    beside_port $inst $port
   }
 
   # Sort the scan registers by clock

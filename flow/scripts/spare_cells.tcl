@@ -189,9 +189,9 @@ namespace eval asp {
   }
 
   # Build one cluster in its box
-  # Sets stand in a grid of two-row bricks, the tie-low cell that every spare input takes at
-  # the west end of the first. The flops' clocks and scan enable are live, and the chains take
-  # their scan inputs later.
+  # Sets stand in a grid of two-row bricks. Each set opens with its own tie-low cell, which
+  # every spare input of the set takes, so that no tie net reaches past its set. The flops'
+  # clocks and scan enable are live, and the chains take their scan inputs later.
   proc build_cluster {index box sets columns flop_clocks scan_enable} {
     variable block
     variable spare_rows
@@ -200,24 +200,26 @@ namespace eval asp {
     lassign $box x1 y1
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-    set tie [odb::dbInst_create $block [master TIELOx1_ASAP7_75t_$flavour] [format spare_%02d_tie $index]]
-    set low [odb::dbNet_create $block [format spare_%02d_low $index]]
-    [$tie findITerm L] connect $low
-    $tie setLocation $x1 $y1
-    $tie setPlacementStatus PLACED
-    $tie setDoNotTouch 1
-    set x0 [expr {$x1 + [[$tie getMaster] getWidth]}]
-
     set count [dict create]
-    set total 1
+    set total 0
     for {set set_index 0} {$set_index < $sets} {incr set_index} {
       set clock [lindex $flop_clocks 0]
       if {$set_index > 0 && $set_index < [llength $flop_clocks]} {
         set clock [lindex $flop_clocks $set_index]
       }
+      set x [expr {$x1 + ($set_index % $columns) * $set_width}]
       set y [expr {$y1 + 2 * ($set_index / $columns) * $row_height}]
+
+      set tie [odb::dbInst_create $block [master TIELOx1_ASAP7_75t_$flavour] [format spare_%02d_tie_%d $index $set_index]]
+      set low [odb::dbNet_create $block [format spare_%02d_low_%d $index $set_index]]
+      [$tie findITerm L] connect $low
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      $tie setDoNotTouch 1
+      incr total
+
+      set row_x [expr {$x + [[$tie getMaster] getWidth]}]
       foreach row $spare_rows {
-        set x [expr {$x0 + ($set_index % $columns) * $set_width}]
         foreach {kind cell} $row {
           dict incr count $kind
           set name [format spare_%02d_%s_%d $index $kind [expr {[dict get $count $kind] - 1}]]
@@ -233,18 +235,19 @@ namespace eval asp {
               default {$iterm connect $low}
             }
           }
-          $inst setLocation $x $y
+          $inst setLocation $row_x $y
           $inst setPlacementStatus PLACED
           if {$kind ne "flop"} {
             $inst setDoNotTouch 1
           }
-          incr x [[$inst getMaster] getWidth]
+          incr row_x [[$inst getMaster] getWidth]
           incr total
         }
+        set row_x [expr {$x + [[$tie getMaster] getWidth]}]
         incr y $row_height
       }
+      $low setDoNotTouch 1
     }
-    $low setDoNotTouch 1
     return $total
   }
 
@@ -265,6 +268,7 @@ namespace eval asp {
   # Sets are shared evenly to bring the spares to SPARE_AREA_PCT of the cell area, with the
   # cluster count that coverage needs. A cluster is at most 8 um wide, so that it fits the
   # rows of a channel between hardened blocks.
+  set tie_width [[master TIELOx1_ASAP7_75t_$flavour] getWidth]
   set set_area 0.0
   set set_width 0
   foreach row $spare_rows {
@@ -274,17 +278,16 @@ namespace eval asp {
       set set_area [expr {$set_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
       incr row_width [$master getWidth]
     }
-    set set_width [expr {max($set_width, $row_width)}]
+    set set_width [expr {max($set_width, $tie_width + $row_width)}]
   }
   set area [cell_area]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set tie_width [[master TIELOx1_ASAP7_75t_$flavour] getWidth]
-  set most_columns [expr {max(1, ([dbu 8] - $tie_width) / $set_width)}]
+  set most_columns [expr {max(1, [dbu 8] / $set_width)}]
   lassign [spare_geometry] blocks keepouts
   set sets 1
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     set columns [expr {min($sets, $most_columns)}]
-    set width [expr {$tie_width + $columns * $set_width}]
+    set width [expr {$columns * $set_width}]
     set height [expr {2 * $row_height * (($sets + $columns - 1) / $columns)}]
     set boxes [cover [seed_boxes $blocks $keepouts $width $height] $blocks $keepouts $width $height]
     set wanted [expr {max(1, int(round($area * $::env(SPARE_AREA_PCT) / 100.0 / $set_area / [llength $boxes])))}]
