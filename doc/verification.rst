@@ -79,3 +79,29 @@ sSTEP_c_q.hash     Q after C
 sSTEP_ct2_p.hash   P after CT2
 sSTEP_d_f.hash     the step's field region after D
 =================  ===============================================
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check draws its mutants from the RTL, so the survivors change with the
+code. The survivors of the last top run (commit a3de196, 29 of 30 and 16 of 20 caught) were
+each traced from the mutated register to every port, and none of them can change a port:
+
+=================================  ==========================================================
+mutant (as the check names it)     result of the trace
+=================================  ==========================================================
+``asp_delay_pair.sv:44``           the mutated bit of ``second`` never reaches a lane output
+``asp_step_sequencer.sv:269``      the lane settings load on the same values either way
+``asp_derive.sv:124``              the derived coefficients reach the lanes unchanged
+``asp_corner_turn.sv:259``         ``read_destination`` does not change within a corner
+                                   turn, so the drain destination is the same either way
+``asp_corner_turn.sv:116``         the clk reset reaches the corner turn through the reset
+                                   synchronizer, so it lasts at least two edges; the first
+                                   clears ``drain_active`` and the second takes the pending
+                                   handoff, so ``handoff_pending`` is 0 when the reset ends
+=================================  ==========================================================
+
+The last one was also run: the traffic run's clk reset lands in the corner turn's handoff
+from tile row 0 to tile row 1, which the run now requires, and the real and the mutated RTL
+give the same memory traffic. Forced to a single-edge reset, which the pin cannot give, the
+mutant runs a stale drain and the bench fails.

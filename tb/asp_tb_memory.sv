@@ -54,6 +54,7 @@ module asp_tb_memory
   longint release_cycle;
   int outstanding_peak;
   longint region_reads [5];
+  longint region_writes [5];
   int errors;
   int error_reports;
 
@@ -148,6 +149,7 @@ module asp_tb_memory
     pace_faults = 0;
     for (int region = 0; region < 5; region++) begin
       region_reads[region] = 0;
+      region_writes[region] = 0;
     end
     clear_tracking();
   end
@@ -417,6 +419,9 @@ module asp_tb_memory
     writes_accepted++;
     last_activity_cycle = cycle;
     region = region_of(address);
+    if (region >= 0 && region < 5) begin
+      region_writes[region]++;
+    end
     if (region_checks && (region < 0 || !write_regions[region])) begin
       report_error($sformatf("write of beat %06h in %s", address, region_name(region)));
     end

@@ -732,6 +732,28 @@ module asp_top_tb;
     run_to_phase_b(0, 0);
   endtask
 
+  // Random latency with both readies high through the first rows of phase A
+  // Every gap in a lane's writes of P is then a lane stall. The run is a probe of the
+  // staging port, which two returns in a row to one lane can hold for two cycles.
+  task automatic test_random_pace();
+    cycle_limit = 400000;
+    if (rows_to_check == 0) begin
+      rows_to_check = 256;
+    end
+    u_memory.latency_mode = LATENCY_RANDOM;
+    u_memory.fill_images(12'h002);
+    set_regions(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    setup_checkpoints(12'h002, KIND_A, 1);
+    stall_watch = 1;
+    poll_enable = 1;
+    u_memory.start_pace_check();
+    pulse_frame_sync();
+    wait_rows(1, KIND_A, rows_to_check);
+    $display("PACE %0d gaps in the lanes' writes of P over %0d rows", u_memory.pace_faults, rows_to_check);
+  endtask
+
   // Random latency and ready with write stalls in A, latency bursts in the rest of CT1, write
   // stalls in B. A clk reset in the corner turn of an earlier frame goes first. The case's
   // geometry puts bins in six of the first 192 rows of B just above a step of the quotient,
@@ -744,12 +766,20 @@ module asp_top_tb;
     program_settings(12'h002);
 
     // reset clk once CT1 has read tile row 0, while it still drains that row and takes row 1
+    // Only CT1 reads P and writes Q in phase A, so both counts place the reset between the
+    // corner turn's acceptance of tile row 1 and the end of the drain of tile row 0. Half a
+    // tile of writes to go keeps the drain's bank reads, not only its last writes, in progress.
     u_memory.latency_mode = LATENCY_FIXED1;
     poll_enable = 1;
     pulse_frame_sync();
     wait_phase(1, PHASE_A);
     wait_region_reads(REGION_P, 4096);
     repeat (16) @(posedge clk);
+    $display("RESET with %0d reads of tile row 1 accepted and %0d writes of tile row 0 to go",
+      u_memory.region_reads[REGION_P] - 4096, 4096 - u_memory.region_writes[REGION_Q]);
+    if (u_memory.region_reads[REGION_P] <= 4096 || u_memory.region_writes[REGION_Q] > 4096 - 64) begin
+      report_error("clk reset outside the corner turn's handoff from tile row 0 to tile row 1");
+    end
     clk_reset_event(2, 0, 0, 1, 0);
     program_settings(12'h002);
     check_registers();
@@ -1242,6 +1272,7 @@ module asp_top_tb;
       "workload": test_workload();
       "traffic": test_traffic();
       "random_latency": test_random_latency();
+      "random_pace": test_random_pace();
       "ct_burst": test_ct_burst();
       "write_stall": test_write_stall();
       "clk_reset_16": test_clk_reset(0);

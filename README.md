@@ -38,7 +38,7 @@ runs named in the last column (records in `runs/`).
 | static IR drop | 0.5% lane, 2.5% top | not measured: the lane's spare cells had no supply net (fixed in the flow, not rebuilt) | r10 |
 | DRC and LVS | clean | lane: sign-off `drc` and `lvs` pass (drc on 62 of 308 windows); top not routed | r10 |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% (commit a3de196) | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 16 at commit a3de196 (four survivors shown equivalent, one corner-turn reset mutant open) | `make bench` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 16 at commit a3de196 (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
 
 ## Status
 
@@ -70,7 +70,7 @@ with NumPy.
 | `make lane-place`, `make top-place` | synthesis, floorplan and placement of each level |
 | `make lane-final`, `make top-final` | the flow on to clock tree, routing and GDS |
 | `make signoff` | every level from the lane's routed views up, `signoff run` in full at each level, and the project's own scripts |
-| `make handoff` | copies GDS, netlist, SPEF, SDC and the lane's LEF and Liberty views into `build/handoff/` |
+| `make handoff` | copies GDS, netlist, SPEF, SDC, LEF and Liberty views of both levels into `build/handoff/` |
 | `make lane-check`, `make top-check` | the floorplan and scan check of a placed level |
 
 ## Documents
