@@ -22,7 +22,7 @@ LANE_RESULTS = $(ROOT)/build/asp_lane/results/asap7/asp_lane/base
 TOP_RESULTS = $(ROOT)/build/asp_top/results/asap7/asp_top/base
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-report
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-report
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check top-report
 
 # Lane partition
 lane-synth:
@@ -37,8 +37,8 @@ lane-place: lane-floorplan
 # Write the lane's abstract and timing views, one session a corner
 lane-views: $(VIEW_STAGE) $(LANE_RESULTS)/asp_lane_fast.lib
 
-$(LANE_RESULTS)/asp_lane_fast.lib: $(LANE_RESULTS)/$(VIEW_SOURCE).odb $(ROOT)/flow/scripts/asp_lane_views.tcl $(ROOT)/constraints/asp_lane.sdc
-	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-lane-views
+$(LANE_RESULTS)/asp_lane_fast.lib: $(LANE_RESULTS)/$(VIEW_SOURCE).odb $(ROOT)/flow/scripts/level_views.tcl $(ROOT)/constraints/asp_lane.sdc
+	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-views
 
 lane-cts: lane-place
 	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' cts
@@ -80,6 +80,10 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' finish
+
+# Write the top's abstract and timing views for chip integration
+top-views: top-final
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' VIEW_SOURCE=6_final do-views
 
 top-check: top-place
 	python3 $(ROOT)/scripts/check_floorplan.py --level asp_top --odb $(TOP_RESULTS)/3_place.odb
@@ -168,7 +172,7 @@ power-sources: top-place
 # Views for chip integration
 HANDOFF = $(ROOT)/build/handoff
 handoff:
-	$(MAKE) VIEW_SOURCE=6_final lane-final lane-views top-final
+	$(MAKE) VIEW_SOURCE=6_final lane-final lane-views top-final top-views
 	mkdir -p $(HANDOFF)/asp_lane $(HANDOFF)/asp_top
 	cp $(LANE_FINAL).gds $(LANE_FINAL).v $(LANE_FINAL).spef $(LANE_FINAL).sdc $(LANE_RESULTS)/asp_lane.lef $(LANE_RESULTS)/asp_lane_*.lib $(HANDOFF)/asp_lane/
-	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).sdc $(HANDOFF)/asp_top/
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).sdc $(TOP_RESULTS)/asp_top.lef $(TOP_RESULTS)/asp_top_*.lib $(HANDOFF)/asp_top/

@@ -62,10 +62,12 @@ First review
        skid register and saves about 1,300 cells. Lane requests alternate between lanes.
      - ``top:workload`` cycle count at latency 16; ``top:hclk_reset`` requires each lane
        to write a beat of P exactly every 8 cycles in phase A under latency bursts. Open
-       weakness: with random latency 1 to 16, two returns in a row can reach one lane's
-       staging while only that lane is reading, and the lanes then stall for a cycle (36
-       one-cycle gaps in 256 rows of phase A in a probe). The step budget is met at the
-       memory's full latency, where this does not occur.
+       weakness: with random latency 1 to 16, a layer return and then a field return can
+       reach one lane's staging in consecutive cycles, the field read that is due waits
+       two cycles, and the lanes stall for a cycle. The probe ``top:random_pace`` (not in
+       the sign-off bench, and failing while this stands) counts 32 gaps, eight stalls, in
+       the lanes' writes of 256 rows of phase A at commit 8b71b6d. The step budget is met
+       at the memory's full latency, where this does not occur.
    * - R6
      - serious
      - The row index was sampled at ``in_first`` but the row leaves about 1,050 steps later,
@@ -200,3 +202,49 @@ Second review
        is what sign-off does for a hardened block by default; the top's configuration
        states it.
      - The ir check of the top (first full run).
+
+Review of the top's clock trunk
+-------------------------------
+
+The top's clock structure (the lanes' trunk, the delay ahead of the top's register tree
+and the SRAM clock buffers, section Clock trees of the plan) was reviewed by reading alone,
+with figures from small OpenSTA cases on the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - serious
+     - An input budget counts from a register's clock pin, and OpenSTA gives such a path
+       no credit for the clock path that it shares with the capturing register, so every
+       input loses 10% of the top's insertion delay to the 5% derates. The delay ahead of
+       the register tree raises that insertion, and with it the loss (about 53 ps of the
+       credit loop's 570 ps at 528 ps of insertion).
+     - The input paths' figure in the timing budgets counts the loss. The delay buffers
+       are no more than the lanes' alignment needs, and the lane trunk stays as short as
+       the pins' order allows.
+     - The top's slack check at SS and FF (first full run).
+   * - T2
+     - minor
+     - A copy of a BUFx4f leaf driving an SRAM clock pin of 25 fF gives about 61 ps of
+       clock slew at TT, over the 60 ps limit.
+     - Every SRAM clock pin is driven by a BUFx8 on its leaf's input net.
+     - The clocks check of both levels.
+   * - T3
+     - minor
+     - The lanes' insertion delay was read as the mean of rising and falling clock tree
+       paths (337.5 ps), but the registers take the rising edge (329.9 ps), so the top's
+       registers were aligned 7.6 ps late.
+     - Only the rising paths are averaged.
+     - The trunk's log line of each top run (FLW-0784).
+
+The review also raised two cases that the design already covers. The lanes' spare
+flip-flops are on the free clock, not behind the step clock gate, so a respin flag can be
+cleared while the lanes are idle. The clk reset that hclk sees comes from the ``rst_n`` pin
+itself, which the constraints bound as an asynchronous input.

@@ -191,13 +191,43 @@ free clock (about 570 sinks, the port registers and the clock gate) and the gate
 clock (about 7,360 sinks).
 
 The SRAM clock pins (``clk`` of the single-port macros, ``rclk`` and ``wclk`` of the
-register files) are taken off their nets before the tree is built and are then connected
-to the leaf of their own tree that serves the nearest register. Left on the net, they
-would get a macro tree of their own, clocked well before the registers that feed and read
-them. At the top the eight corner-turn banks and the four staging macros are treated the
-same way, while the four lane instances stay on the builder's macro tree, which allows for
-the insertion delay that their timing views give. The lanes' clock arrival against the
-top registers that drive and take their ports is checked by ``scripts/flat_timing.py``.
+register files) are taken off their nets before the tree is built. Each is then driven by
+a copy of the leaf buffer that serves the nearest register of its own tree, on that
+buffer's input net. Left on the net, they would get a macro tree of their own, clocked well
+before the registers that feed and read them, and hung on the leaf itself, an SRAM pin's
+load slowed the clock edge at the leaf's registers past the 60 ps limit. At the top the
+eight corner-turn banks and the four staging macros are treated the same way.
+
+The top's registers are spread over 21 clock gates (each lane's staging field and layer
+clocks, its mix clock, its collect shift and ready clocks, and the write path's port clock)
+and the free tree. Two things are done to the tree builder's result at the top. First, the
+50 spare flip-flops that stand in the channels between the lanes are taken off the clock
+before the tree is built, and each channel's flops then hang on a column of BUFx4f buffers
+that starts beside the nearest register leaf. Left in, they stretched the register tree
+over the whole die height: the top's registers were clocked at 600 to 785 ps at SS, and
+hold repair met a spread of about 185 ps between neighbours. Without them the registers
+are clocked at 425 to 531 ps. Second, the tree builder takes the clock gates as macro sinks
+and balances their branches against the free registers only coarsely (branch means from
+439 to 501 ps, the free registers' 480 ps). The top's hook (``clock_balance.tcl``)
+measures each branch's mean arrival at SS and puts BUFx4f delay buffers ahead of each early
+branch's clock gate, or ahead of the free registers' own tree, until every branch is within
+half a buffer (about 10 ps) of the latest. A lane's two branches, the free clock and the
+step clock, are left as the tree builder makes them.
+
+A lane's own tree puts its registers about 340 ps after its clock pin at SS. Left to the
+tree builder, the lanes went on a macro tree and the top's registers were delayed to
+match, to 800 to 1,020 ps, with 250 ps of spread that hold repair could not close. The
+lanes' clock pins are therefore taken off the net too, and after the top's tree is built
+they get a trunk of their own (``block_clock_trunk.tcl``). It leaves the ``clk`` port,
+runs north to the rows just below the lanes and west along them, and splits the four pins
+into halves and the halves into single pins, with a BUFx12f at each split and a repeater
+at least every 70 um. Every lane therefore sees the same buffers and the same wire length.
+The top's registers and the lanes' registers are then lined up at SS: the lane's insertion
+delay is read from its slow timing view (the mean of its shortest and longest clock tree
+paths), and BUFx4f delay buffers go ahead of the top's register tree, or ahead of the
+trunk, until the two mean arrivals differ by less than half a buffer's delay. The lanes'
+clock arrival against the top registers that drive and take their ports is checked by
+``scripts/flat_timing.py``.
 
 After the tree, the constraints are read again with the tree built, so that every port
 budget counts from the registers' mean clock arrival, and setup and hold are repaired at
@@ -223,6 +253,13 @@ The credit loop is the tightest of these paths: ``fmr_rsp_valid`` arrives 400 ps
 cycle, and the count update, the compare with the limit and the issue decision must reach
 the request register in the remaining 570 ps. The limit comes from kept flip-flops with tied
 inputs, so the comparator paths that the 24-credit respin needs are timed in the base.
+
+An input's budget counts from a register's clock pin, and the timer gives such a path no
+credit for the clock path that it shares with the capturing register. With 5% derates each
+way, every input path therefore also loses 10% of the top's insertion delay, which the
+delay ahead of the top's register tree raises to about the lanes' (about 50 ps of the
+credit loop's 570 ps at SS). The delay buffers are therefore kept to what the alignment
+needs.
 
 A lane port is driven by a top register and taken by a lane register beside the pin. The
 600 ps outside budget of the lane's constraints covers the top register's clock-to-output,

@@ -54,6 +54,11 @@ export SPARE_EDGE_PITCH = 26
 export SPARE_REACH = 25
 export SPARE_AREA_PCT = 2.5
 
+# Repair
+# Sign-off's extracted slews ran up to 10% over the flow's estimates on long nets, so the
+# flow repairs to 20% under Liberty's limit.
+export SLEW_MARGIN = 20
+
 # Clock tree
 # Timing repair runs after the hook has read the constraints again with the tree built, so
 # that the port budgets count from the registers' mean clock arrival.
@@ -62,6 +67,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ASP_FLOW_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# A trunk buffer drives at most 70 um of M5 (1.3 kohm), which keeps its edge near 40 ps.
+export ASP_TRUNK_SEGMENT = 70
+export ASP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export ASP_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export ASP_CLOCK_BALANCE ?= 0
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
@@ -69,9 +79,18 @@ export SETUP_SLACK_MARGIN = 0
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(ASP_ROOT)/flow/common.mk $(FLOW_SCRIPTS)/pre_floorplan.tcl $(FLOW_SCRIPTS)/post_floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/design_query.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/spare_cells.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/design_query.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/block_clock_trunk.tcl $(FLOW_SCRIPTS)/clock_balance.tcl
 
 # Placement-stage figures
 .PHONY: do-report-place
 do-report-place:
 	$(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/report_place.tcl 2>&1 | tee $(REPORTS_DIR)/place_figures.txt
+
+# Abstract and timing views of the level
+# Each corner is written in a session of its own, since with both loaded the fast view
+# takes the slow clock-to-output.
+.PHONY: do-views
+do-views:
+	for corner in slow fast typical; do \
+	  CORNERS=$$corner $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/level_views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
+	done

@@ -36,11 +36,5 @@ export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk
 
 # Views for the top
-# These come from the placed database until the lane is routed. Each corner is written in a
-# session of its own, since with both loaded the fast view takes the slow clock-to-output.
+# These come from the placed database until the lane is routed.
 export VIEW_SOURCE ?= 3_place
-.PHONY: do-lane-views
-do-lane-views:
-	for corner in slow fast typical; do \
-	  CORNERS=$$corner $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/asp_lane_views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
-	done

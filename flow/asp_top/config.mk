@@ -10,8 +10,9 @@ export VERILOG_FILES = $(sort $(wildcard $(ASP_ROOT)/rtl/lib/*.sv)) $(sort $(wil
 export SDC_FILE = $(ASP_ROOT)/constraints/asp_top.sdc
 
 # Lanes and SRAMs
-# The lane views come from the lane's placed database until it is routed.
-LANE_VIEWS = $(ASP_ROOT)/build/asp_lane/results/asap7/asp_lane/base
+# The lane views come from the lane's placed database until it is routed. Another lane
+# build can stand in by LANE_VIEWS on make's command line.
+LANE_VIEWS ?= $(ASP_ROOT)/build/asp_lane/results/asap7/asp_lane/base
 TOP_SRAMS = fakeram7_256x32 fakeram7_64x256
 SRAM_LIBS = $(foreach name,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 MACRO_LEFS = $(foreach name,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(name).lef) $(LANE_VIEWS)/asp_lane.lef
@@ -31,6 +32,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+# The tree builder leaves the means of the top's 21 clock gates' branches up to 60 ps
+# apart, so the hook balances them.
+export ASP_CLOCK_BALANCE = 1
 
 # Scan chains, each a scan_in bit and its clock
 # Bits 0 to 15 pass through the lanes, four a lane.

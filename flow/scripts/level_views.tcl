@@ -1,4 +1,4 @@
-# Lane abstract and timing views
+# Abstract and timing views of a level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The driving cell would count into every arc of the timing model, and the scan enable
 # stays free so that the views keep the scan arcs for both modes.
 set constraints [open $::env(CONSTRAINTS)]
-set view_sdc [open $::env(RESULTS_DIR)/asp_lane_views.sdc w]
+set view_sdc [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_views.sdc w]
 foreach line [split [read $constraints] \n] {
   if {![regexp {^\s*(set_driving_cell|set_case_analysis)\s} $line]} {
     puts $view_sdc $line
@@ -16,13 +16,13 @@ close $constraints
 close $view_sdc
 
 # Load the database
-# Once the lane has its clock tree, the views take its propagated clock, and the port
-# budgets count from the tree's mean arrival. A routed lane gives its extracted parasitics.
+# Once the level has its clock tree, the views take its propagated clock, and the port
+# budgets count from the tree's mean arrival. A routed level gives its extracted parasitics.
 set tree [expr {$::env(VIEW_SOURCE) ne "3_place"}]
 if {$tree} {
   set ::clock_tree_built 1
 }
-load_design $::env(VIEW_SOURCE).odb asp_lane_views.sdc
+load_design $::env(VIEW_SOURCE).odb $::env(DESIGN_NAME)_views.sdc
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -36,14 +36,14 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the views of this session's corner
 set corner $::env(CORNERS)
-set view $::env(RESULTS_DIR)/asp_lane_$corner.lib
-write_timing_model -library_name asp_lane_$corner $view
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
 
 # Give the clock pin no insertion delay
-# Before its tree is built, the lane's clock pin carries the delay of one unbuffered net to
-# 6,000 registers (about 19 ns), which OpenSTA would subtract from every lane arc at a top
-# with ideal clocks. The arcs themselves take the lane's clock as ideal, so the insertion
-# delay is zero until the views come from the lane's clock tree.
+# Before its tree is built, the level's clock pin carries the delay of one unbuffered net to
+# thousands of registers (about 19 ns in a lane), which OpenSTA would subtract from every
+# arc at a parent with ideal clocks. The arcs themselves take the clock as ideal, so the
+# insertion delay is zero until the views come from the level's clock tree.
 if {!$tree} {
   set model [open $view]
   set text [read $model]
@@ -59,5 +59,5 @@ if {!$tree} {
 
 # Write the abstract once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/asp_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
