@@ -15,6 +15,63 @@ namespace eval asp {
     return [lmap entry [concat $north $south] {lindex $entry 2}]
   }
 
+  # Take the registers above the band out of a U and visit each channel in one run
+  # Sorted by height with the band's registers, the spare flip-flops in the channels between
+  # hardened blocks alternated between channels, and every step crossed a block, where the
+  # top has no horizontal layer. Each channel's flops now go up in one run and come back
+  # down in another, inserted after the band register nearest the channel's foot.
+  proc with_channels {order band_top} {
+    if {$band_top eq ""} {
+      return $order
+    }
+    set band {}
+    set columns [dict create]
+    foreach inst $order {
+      lassign [$inst getLocation] x y
+      if {$y < $band_top} {
+        lappend band $inst
+      } else {
+        dict lappend columns [expr {int(round($x / double([ord::microns_to_dbu 20])))}] [list $x $y $inst]
+      }
+    }
+    if {![llength $band]} {
+      return $order
+    }
+    set runs [dict create]
+    dict for {column flops} $columns {
+      set flops [lsort -integer -index 1 $flops]
+      set up {}
+      set down {}
+      for {set index 0} {$index < [llength $flops]} {incr index} {
+        if {$index % 2 == 0} {
+          lappend up [lindex $flops $index 2]
+        } else {
+          set down [linsert $down 0 [lindex $flops $index 2]]
+        }
+      }
+      set foot_x [lindex $flops 0 0]
+      set nearest 0
+      set nearest_distance 1e18
+      for {set index 0} {$index < [llength $band]} {incr index} {
+        lassign [[lindex $band $index] getLocation] x y
+        set distance [expr {abs($x - $foot_x) + abs($band_top - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+      }
+      dict lappend runs $nearest {*}$up {*}$down
+    }
+    set result {}
+    for {set index 0} {$index < [llength $band]} {incr index} {
+      lappend result [lindex $band $index]
+      if {[dict exists $runs $index]} {
+        lappend result {*}[dict get $runs $index]
+      }
+    }
+    return $result
+  }
+
   # Keep a synchronizer's first stage from ending a chain
   # Its output would then reach a port as well as the second stage.
   proc safe_end {order} {
@@ -145,6 +202,18 @@ namespace eval asp {
     dict lappend domains $clock $inst
   }
 
+  # Find the top of the band below the hardened blocks
+  set band_top ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      set bottom [[$inst getBBox] yMin]
+      if {$band_top eq "" || $bottom < $band_top} {
+        set band_top $bottom
+      }
+    }
+  }
+
   # Cut each clock's registers into strips of equal count, west to east, one a chain
   dict for {clock registers} $domains {
     set chains [dict keys [dict filter $chain_clocks value $clock]]
@@ -154,7 +223,7 @@ namespace eval asp {
     for {set strip 0} {$strip < $strips} {incr strip} {
       set first [expr {$strip * $count / $strips}]
       set last [expr {($strip + 1) * $count / $strips - 1}]
-      set order [safe_end [u_order [lrange $registers $first $last]]]
+      set order [safe_end [with_channels [u_order [lrange $registers $first $last]] $band_top]]
       stitch [lindex $chains $strip] $order
       utl::info FLW 732 "Scan chain [lindex $chains $strip] on $clock: [llength $order] registers."
     }
@@ -179,7 +248,17 @@ namespace eval asp {
       incr added 2
     }
   }
+
+  # Register the top's own chains at their pins as well
+  # The chains are cut west to east, so the east chain ends up to 470 um from its pins on
+  # the west edge, again too far for half a cycle.
   if {$added > 0} {
-    utl::info FLW 733 "Registered the lane chains at their pins with $added scan flip-flops."
+    dict for {index clock} $chain_clocks {
+      set clock_net [port_net $clock]
+      pin_register "scan_head_$index" [$block findBTerm scan_in\[$index\]]
+      pin_register "scan_tail_$index" [$block findBTerm scan_out\[$index\]]
+      incr added 2
+    }
+    utl::info FLW 733 "Registered the chains at their pins with $added scan flip-flops."
   }
 }
