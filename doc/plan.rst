@@ -314,10 +314,21 @@ Scan uses SDFH flip-flops in chains by clock domain: four in each lane and four 
 are chains ``4k`` to ``4k + 3`` of the top. Clock gates are ICG cells with their test enable
 on ``scan_en``. SLVT cells stay at or below 28% at each level.
 
+The chains are stitched by location after global placement. Each clock's registers are cut
+west to east into strips, one a chain, and each strip runs north through its west half and
+back south through its east half, so that a chain starts and ends near the pins. At the
+top, the spare flip-flops in a channel between two lanes are taken out of that order and
+visited in one run up the channel and one back down, inserted after the band register
+nearest the channel's foot, since a chain that stepped between channels would cross a lane,
+where the top has no horizontal layer. Every top chain, the lanes' included, starts and ends
+at a scan flip-flop beside its pin, so the scan ports' half-cycle paths in functional mode
+are short, and scan outputs leave through a port buffer.
+
 Spare cells take 2 to 3% of the cell area at each level, in clusters on a grid of at most
 35 um (26 um along macro edges), so that every point of a level is within 25 um of each
-spare gate type and of a spare scan flip-flop. Spare flip-flops hang on clock-tree leaves
-and sit in the scan chains; near the register block some are on hclk.
+spare gate type and of a spare scan flip-flop. Spare flip-flops hang on the free clock's
+leaves, not behind a clock gate, and sit in the scan chains; near the register block some
+are on hclk. Each spare set has its own tie-low cell, which every input of the set takes.
 
 Two changes come as a metal-only respin: read credits from 16 to 24 (one tie
 reconnection on the credit-limit flip-flops, with the tag queue and the staging sized for

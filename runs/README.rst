@@ -153,3 +153,27 @@ the stage that measures them.
      - 54,793
      - 7,628
      - :doc:`r10_lane_route`
+   * - r11
+     - a7592dc
+     - asp_lane
+     - routed and extracted, GDS, full sign-off run (FAIL: size, ir, electrical)
+     - +19.3 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc pass
+     - 120,272 (logic, synthesized)
+     - 14,942
+     - :doc:`r11_lane_rebuild`
+   * - r12
+     - a7592dc
+     - asp_top
+     - clock tree, global route stopped in congestion iterations
+     - -112.7 (after the tree)
+     - -12.7
+     - +10 (flow, after 11,097 hold buffers)
+     - 92,624
+     - not run
+     - 55,026 (placed, before the tree)
+     - 7,688 (placed)
+     - :doc:`r12_top_trunk`

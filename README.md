@@ -14,29 +14,30 @@ AHB-Lite register block.
 
 The picture is the placed top of run r03: the four lanes (dark blocks), each lane's staging
 macro under it and the eight corner-turn banks in the middle of the band, with the top's
-cells colored by unit in the strip along the pins. The routed lane (run r10) is in
+cells colored by unit in the strip along the pins. The routed lane (run r11) is in
 `runs/asp_lane_final.png`.
 
 ## Targets and results
 
-The design is **not signed off**. The lane is routed to GDS and has had its first full
-`signoff run` (SIGNOFF FAIL, run r10); the top is placed (run r10) and its first clock tree
-was stopped in hold repair (run r09), so it has no routed database yet. Figures are from the
-runs named in the last column (records in `runs/`).
+The design is **not signed off**. The lane is routed to GDS and has had its second full
+`signoff run` (SIGNOFF FAIL on cell count, IR drop and slew at FF, run r11). The top has its
+own clock tree and meets hold after it (runs r12 and r13), but its global route overflows,
+so it has no routed database, GDS or sign-off run yet. Figures are from the runs named in
+the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +31.0 ps at SS, hold +4.7 ps at FF, both modes (sign-off slack 36 of 36); top placement: -41.8 ps | r10 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +19.3 ps at SS, hold +3.7 ps at FF, both modes (sign-off slack 36 of 36); top after its tree: -94 ps (estimate, placement parasitics) | r11, r13 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,265 (bench_step_cycles) | top bench `+test=workload`, commit a3de196 |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
-| cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,290, top 49,620 (buffers and ties aside) | r10, sign-off `size` |
-| SLVT share per level | at most 28% | lane 0.12% routed; top 0.0% at placement | r10 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34%, farthest point 21.9 um (routed); top 2.54%, 23.4 um (placed) | r10 |
-| power | | lane 73.6 mW at TT under the lane bench's first run (estimate: SRAMs at 2 mW and their Liberty); top not measured | r10 |
+| cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,272, top 49,620 (buffers and ties aside) | r11, sign-off `size` |
+| SLVT share per level | at most 28% | lane 0.10% routed; top 24.9% at placement | r11, r12 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.1 um (routed); top 2.60% (placed) | r11, r13 |
+| power | | lane 73.6 mW at TT under the lane bench's first run (estimate: SRAMs at 2 mW and their Liberty); top not measured | r11 |
 | outline | 1.4:1 | top die 475.7 x 339.9 um (1.40:1); lane 109.4 x 270.8 um | r02, r03 |
-| static IR drop | 0.5% lane, 2.5% top | not measured: the lane's spare cells had no supply net (fixed in the flow, not rebuilt) | r10 |
-| DRC and LVS | clean | lane: sign-off `drc` and `lvs` pass (drc on 62 of 308 windows); top not routed | r10 |
+| static IR drop | 0.5% lane, 2.5% top | lane 1.19% on VDD, 0.96% on VSS (fails); top not routed | r11 |
+| DRC and LVS | clean | lane: sign-off `drc` (0 violations) and `lvs` pass; top not routed | r11 |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% (commit a3de196) | `make bench` |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 16 at commit a3de196 (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
 
@@ -45,13 +46,15 @@ runs named in the last column (records in `runs/`).
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
 both levels, both benches with coverage and mutants at their bars, the constraints of both
 modes, placement of both levels on the designed floorplan with every functional path
-meeting 1.0 GHz at SS, and the lane through clock tree, routing and GDS. The lane's first
-sign-off run passes timing, equivalence, gate-level simulation, crossings and LVS, and
-fails on its cell count, supply connection of its spare cells, slew and clock slew, and
-unbuffered scan outputs (`signoff/pending`). Open: the top's clock tree, which must line
-the lanes' internal registers up with the top's instead of delaying the top's registers to
-the lanes' insertion delay, and everything after it at the top. The RTL is not frozen.
-`signoff/pending` lists each open item with its figure.
+meeting 1.0 GHz at SS, and the lane through clock tree, routing and GDS. The lane's second
+sign-off run passes timing, clocks, the RTL register match, equivalence, gate-level
+simulation, crossings, the grid, DRC and LVS, and fails on its cell count, its IR drop and
+16 pins of slew at FF. The top's clock tree now lines its registers up with the lanes'
+(run r12): the lanes have a trunk of their own, the spare flip-flops between the lanes hang
+on buffer columns, and the gated branches are balanced. Open: the top's global route
+overflows (92,624 in r12, most of it scan wires across the lanes, fixed in the stitching
+for r13), and everything after it at the top. The RTL is not frozen. `signoff/pending`
+lists each open item with its figure.
 
 ## Using the repository
 
