@@ -351,6 +351,9 @@ Status
 ------
 
 The RTL is not frozen, so the outline above is not yet part of the limits. The lane is
-routed to GDS and has had a full sign-off run, and the top is placed within 42 ps of the
-period at SS; the top's clock tree is the next step. The figures of each build are in
-``runs/``.
+routed to GDS and has had two full sign-off runs (the second fails only on its cell count,
+its IR drop and 16 pins of slew at FF). The top meets the period at SS after placement and
+has its own clock tree, but its global route overflows in the middle of the band, whose
+strip and macro rows hold cells at up to 87% of their area. The band's floorplan is
+therefore the next step, and the outline may change with it before the RTL is frozen. The
+figures of each build are in ``runs/``.

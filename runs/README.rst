@@ -177,3 +177,15 @@ the stage that measures them.
      - 55,026 (placed, before the tree)
      - 7,688 (placed)
      - :doc:`r12_top_trunk`
+   * - r13
+     - 76dc3bb
+     - asp_top
+     - clock tree, diagnostic global route (3 congestion iterations)
+     - +3.9 (placement); -94.1 (after the tree)
+     - 0 (placement); -9.0
+     - +10 (flow, after 11,725 hold buffers)
+     - 95,932
+     - not run
+     - placed with 40 pin scan flip-flops
+     - not measured
+     - :doc:`r13_top_band`

@@ -45,7 +45,8 @@ delay buffers, all branch means within 10 ps) and lined the top up with the lane
 
 Hold repair converged (11,097 buffers, final hold slack +10 ps with the 10 ps margin), and
 14 setup endpoints stayed unrepaired. An STA session on ``4_cts.odb`` with the functional
-constraints read the worst setup slack as -112.7 ps (TNS -12.7 ns): the credit loop
+constraints, placement parasitics and the platform's own clock wire estimate (not the M5
+estimate of the tree step) read the worst setup slack as -112.7 ps (TNS -12.7 ns): the credit loop
 (``credit_count``, ``queue_read_pointer``), 51 ``cfg_layer_base`` bits and lane 3's mix
 coefficients. The credit loop is where review finding T1 applies: an input's budget gets no
 credit for the shared clock path, and with 685 ps of insertion the 5% derates take about
@@ -65,10 +66,11 @@ global route of the same database with three iterations and ``-allow_congestion`
 
 Binned by height (first 20,000 entries of the congestion report), 32,670 of the overflow
 lies above y = 70 um, that is over the lanes and in the channels between them, where the
-top has no horizontal layer below M7; 8,713 lies in the macro band and 3,471 in the strip
-along the pins. The nets over the lanes are mostly scan connections between spare
-flip-flops in different channels: the chains sorted each strip's registers by height, so a
-chain stepped from one channel to the next at the same height, straight across a lane.
+top has little horizontal room; 8,713 lies in the macro band and 3,471 in the strip along
+the pins. Among the nets there were scan connections between spare flip-flops in different
+channels: the chains sorted each strip's registers by height, so a chain stepped from one
+channel to the next at the same height, straight across a lane. Run r13 showed that these
+were not the main cause.
 
 Fixes (commit 76dc3bb): each channel's spare flip-flops are stitched as one run up the
 channel and one back down, inserted after the band register nearest the channel's foot,

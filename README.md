@@ -21,8 +21,8 @@ cells colored by unit in the strip along the pins. The routed lane (run r11) is 
 
 The design is **not signed off**. The lane is routed to GDS and has had its second full
 `signoff run` (SIGNOFF FAIL on cell count, IR drop and slew at FF, run r11). The top has its
-own clock tree and meets hold after it (runs r12 and r13), but its global route overflows,
-so it has no routed database, GDS or sign-off run yet. Figures are from the runs named in
+own clock tree and meets hold after it (runs r12 and r13), but its global route overflows
+(run r13), so it has no routed database, GDS or sign-off run yet. Figures are from the runs named in
 the last column (records in `runs/`).
 
 | target | limit | measured | run |
@@ -52,9 +52,10 @@ simulation, crossings, the grid, DRC and LVS, and fails on its cell count, its I
 16 pins of slew at FF. The top's clock tree now lines its registers up with the lanes'
 (run r12): the lanes have a trunk of their own, the spare flip-flops between the lanes hang
 on buffer columns, and the gated branches are balanced. Open: the top's global route
-overflows (92,624 in r12, most of it scan wires across the lanes, fixed in the stitching
-for r13), and everything after it at the top. The RTL is not frozen. `signoff/pending`
-lists each open item with its figure.
+overflows (95,932 in r13), because the middle of the band holds cells at up to 87% of its
+row area and the router detours over the lanes, and everything after it at the top. The
+band's floorplan is the next step. The RTL is not frozen. `signoff/pending` lists each
+open item with its figure.
 
 ## Using the repository
 
