@@ -214,7 +214,7 @@ branch's clock gate, or ahead of the free registers' own tree, until every branc
 half a buffer (about 10 ps) of the latest. A lane's two branches, the free clock and the
 step clock, are left as the tree builder makes them.
 
-A lane's own tree puts its registers about 340 ps after its clock pin at SS. Left to the
+A lane's own tree puts its registers about 330 ps after its clock pin at SS. Left to the
 tree builder, the lanes went on a macro tree and the top's registers were delayed to
 match, to 800 to 1,020 ps, with 250 ps of spread that hold repair could not close. The
 lanes' clock pins are therefore taken off the net too, and after the top's tree is built
