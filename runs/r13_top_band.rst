@@ -50,6 +50,12 @@ x (um)      strip         band
 The middle of the strip and the band, where the frame-memory data pins, the write packing,
 the corner turn and the lanes' collect units meet, holds cells at 77 to 87% of its row
 area, while the channels between the lanes (5 to 7%) and the band's east end stay empty.
+A check of that reading, from the same floorplan with ``PLACE_DENSITY`` 0.45 in place of
+0.60 (placement, tree and the same diagnostic global route, outside the committed flow),
+made it worse: 149,469 overflow and 1,211,565 um of wire against 1,062,513. Spreading the
+cells lengthens the wires that already cross the middle of the band, so the shortage is
+of routing room there, not of placement density.
+
 The top is not routed. The next step is a floorplan change, decided from these figures: a
 taller strip in the middle of the band, or the write path and collect units spread
 along the whole band, with the outline recomputed before RTL freeze.
