@@ -249,3 +249,44 @@ The review also raised two cases that the design already covers. The lanes' spar
 flip-flops are on the free clock, not behind the step clock gate, so a respin flag can be
 cleared while the lanes are idle. The clk reset that hclk sees comes from the ``rst_n`` pin
 itself, which the constraints bound as an asynchronous input.
+
+Review of the band's floorplan
+------------------------------
+
+The change of outline for the band's routes (wider and lower lanes, a band of 125.8 um,
+section Floorplan of the plan) was reviewed by reading the requirements and the plan alone,
+with the reviewer's own arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - The plan claimed 1.9 times the band's tracks from its height alone. The SRAM row
+       does not grow and leaves only M6 along the band over it, and the worst cut of r13
+       (1,900 nets) was not shown to fit even so.
+     - The tracks are counted per layer (about 2,000 before, about 5,800 after), and the
+       outline is accepted only on a global route of the top without overflow. The band
+       cut report (``report_band_cuts.tcl``) counts the nets across each cut.
+     - The top's global route and its cut report (run r14).
+   * - B2
+     - minor
+     - With channels of 11.7 um, a whole number of neither M5 pitches nor sites, the four
+       copies of one lane master could not all have their pins on the top's M5 tracks.
+     - The macro script puts every lane origin on a whole number of M5 pitches (channels of
+       11.856 um). The lanes' south edge lies on a whole row (466 rows above the core's
+       edge).
+     - The floorplan check of the top, and detailed routing of the lane pins.
+   * - B3
+     - minor
+     - The die's slivers beside and above the lanes, if rows, would be out of reach of any
+       spare cluster.
+     - The lanes fill the core to within 0.11 um on the east and stand on its north and
+       west edges, so no sliver holds a row that a cell fits in.
+     - The spare coverage script on the placed top.

@@ -289,10 +289,27 @@ about 62 um high (46.8 um for a fakeram7_64x256 and about 15 um for the strip). 
 then about 302 x 216 um.
 
 The first synthesis corrected this (runs r01 to r03). The lane's cells take 14,625 um2 at
-placement, 3.7 times the estimate, so 54% starting utilization gives a lane of
-109.4 x 270.8 um. Four lanes with channels of at most 12 um and a band of 69 um give a die
-of 475.7 x 339.9 um, which is 1.40:1. The outline is frozen at RTL freeze, which has not
-been declared.
+placement, 3.7 times the estimate, so 54% starting utilization needs a lane core of about
+28,800 um2. The top's cells take only about 7,100 um2, but its global route (r12, r13)
+showed that the band's height is set by its routes. In a 67 um band, each cut across the
+band's middle met 1,000 to 1,900 nets that must pass it (counted from their pins'
+bounding boxes after the tree), against about 2,000 tracks along it: M2 and M4 only on the
+20 um of its height that the SRAMs (which block M1 to M4) leave clear, and M6 over the
+whole height. Cell pins and the router's derating take a large share of these, and the
+route overflowed by 95,932. The lanes block M1 to M6, so no route along the band can pass
+over them.
+
+The band's height can only grow with the die's, and at 1.4:1 the die's height follows
+from the width of four lanes and three channels. The lanes are therefore made wider and
+lower at the same area: 120.96 x 244.62 um (a core of 2,200 sites by 898 rows). With
+channels of 11.86 um the die is 521.7 x 372.6 um (1.40:1), and the band is 125.8 um high.
+Inside the band, a strip of 36 um along
+the pins holds the port registers, the credit logic and the write packing, the SRAMs stand
+on it, and 43 um of rows above them hold the registers that drive and read the lane pins.
+Both the strip and the upper rows then run the whole width free of SRAM blockages, so M2
+and M4 have 79 um of clear height instead of 20 um, and the band has about 2.9 times the
+tracks along it (about 5,800). The outline is frozen at RTL freeze, which has not been
+declared.
 
 Signal routing is M1 to M6 in the lanes and M1 to M7 at the top. The lane's grid has M1 and
 M2 rails with M5 and M6 straps and its power pins on M6. The top adds M7 to M9 over the die

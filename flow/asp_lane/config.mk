@@ -20,11 +20,12 @@ MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
 
 # Outline
 # Synthesis gives 15,551 um2 of cells and SRAMs, so 54% utilization needs a core of
-# 28,797 um2. Four lanes with 12 um channels over a band of about 67 um (15 um strip,
-# 46.8 um staging SRAM, 5 um of rows under the lanes) make a 1.4:1 die when the core is
-# 107.244 x 268.65 um (1,986 sites by 995 rows), with a 1.08 um margin all round.
-export DIE_AREA = 0 0 109.404 270.81
-export CORE_AREA = 1.08 1.08 108.324 269.73
+# 28,797 um2. The top's band needs about 126 um of height for the routes along it (the
+# plan, "Floorplan"), and four lanes with 12 um channels over such a band make a 1.4:1 die
+# when the core is 118.8 x 242.46 um (2,200 sites by 898 rows), with a 1.08 um margin all
+# round.
+export DIE_AREA = 0 0 120.96 244.62
+export CORE_AREA = 1.08 1.08 119.88 243.54
 
 # Routing
 export MAX_ROUTING_LAYER = M6

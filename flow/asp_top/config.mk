@@ -21,11 +21,14 @@ MACRO_FAST_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/asp_lane_fast.lib
 export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
 
 # Outline
-# Four lanes of 109.404 x 270.81 um stand in a core 8,770 sites wide, which leaves channels of
-# 11.988 um. Below them a band of 66.96 um holds the SRAM row over a 15 um strip of cells.
-# The core is 473.58 x 337.77 um and the die, with a 1.08 um margin, 475.74 x 339.93 um (1.3995:1).
-export DIE_AREA = 0 0 475.74 339.93
-export CORE_AREA = 1.08 1.08 474.66 338.85
+# Four lanes of 120.96 x 244.62 um stand in a core 9,621 sites wide, which leaves channels of
+# 11.856 um. Below them a band of 125.82 um holds the SRAM row between a 36 um strip of cells
+# along the pins and 43 um of rows under the lanes. r13's band of 67 um had about 2,000
+# tracks along it for 1,000 to 1,900 nets across each cut and overflowed, so the band's
+# height is set by its routes, not by its cells. The core is 519.534 x 370.44 um and the
+# die, with a 1.08 um margin, 521.694 x 372.6 um (1.4001:1).
+export DIE_AREA = 0 0 521.694 372.6
+export CORE_AREA = 1.08 1.08 520.614 371.52
 
 # Routing
 export MAX_ROUTING_LAYER = M7

@@ -53,8 +53,10 @@ namespace eval asp {
 
   # Band of SRAMs below the lanes
   # The strip along the pins holds the port registers, the credit logic and the write packing.
-  # Between the band and the lanes, rows hold the registers that drive and read the lane pins.
-  set staging_y [expr {[$core yMin] + [dbu 15]}]
+  # Between the SRAMs and the lanes, rows hold the registers that drive and read the lane pins.
+  # The SRAMs block M1 to M4, so the strip and those rows carry the buses along the band on
+  # M2, M4 and M6, and the SRAMs stand in its middle to leave both wide.
+  set staging_y [expr {[$core yMin] + [dbu 36]}]
   set band_top [expr {$staging_y + $staging_height}]
   if {$lane_y - $band_top < [dbu 4]} {
     utl::error FLW 742 "The band leaves [format %.2f [microns [expr {$lane_y - $band_top}]]] um of rows under the lanes, under 4 um."
