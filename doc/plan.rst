@@ -368,9 +368,9 @@ Status
 ------
 
 The RTL is not frozen, so the outline above is not yet part of the limits. The lane is
-routed to GDS and has had two full sign-off runs (the second fails only on its cell count,
-its IR drop and 16 pins of slew at FF). The top meets the period at SS after placement and
-has its own clock tree, but its global route overflows in the middle of the band, whose
-strip and macro rows hold cells at up to 87% of their area. The band's floorplan is
-therefore the next step, and the outline may change with it before the RTL is frozen. The
+routed to GDS in its new outline of 120.96 x 244.62 um, and its last finished sign-off run
+(in the outline before) failed only on its cell count, its IR drop and 16 pins of slew at
+FF. The top meets hold after its tree but at one scan input (-10.8 ps), and its band of 125.8 um routes globally without
+overflow, with -43 ps of setup slack left after the route's repair. Its detailed route,
+GDS and sign-off come next, and the outline is frozen with the RTL once they hold. The
 figures of each build are in ``runs/``.

@@ -189,3 +189,27 @@ the stage that measures them.
      - placed with 40 pin scan flip-flops
      - not measured
      - :doc:`r13_top_band`
+   * - r14
+     - 2541f31
+     - asp_lane
+     - GDS (6_final), new outline 120.96 x 244.62 um
+     - -246.3 (placement); -283 (after the tree)
+     - -1,034 (placement); -8.5
+     - met after global route repair (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
+     - :doc:`r14_band`
+   * - r14
+     - 2541f31
+     - asp_top
+     - global route, band of 125.8 um
+     - -43.15 (after global route repair)
+     - -452
+     - -10.8 (flow, ``scan_head_12`` scan input)
+     - 0
+     - not run
+     - not measured
+     - not measured
+     - :doc:`r14_band`

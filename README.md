@@ -14,28 +14,29 @@ AHB-Lite register block.
 
 The picture is the placed top of run r03: the four lanes (dark blocks), each lane's staging
 macro under it and the eight corner-turn banks in the middle of the band, with the top's
-cells colored by unit in the strip along the pins. The routed lane (run r11) is in
-`runs/asp_lane_final.png`.
+cells colored by unit in the strip along the pins. The band has since grown from 67 to
+125.8 um (run r14). The routed lane (run r11) is in `runs/asp_lane_final.png`.
 
 ## Targets and results
 
 The design is **not signed off**. The lane is routed to GDS and has had its second full
-`signoff run` (SIGNOFF FAIL on cell count, IR drop and slew at FF, run r11). The top has its
-own clock tree and meets hold after it (runs r12 and r13), but its global route overflows
-(run r13), so it has no routed database, GDS or sign-off run yet. Figures are from the runs named in
+`signoff run` (SIGNOFF FAIL on cell count, IR drop and slew at FF, run r11), and was routed
+again in its new outline (run r14) without a finished sign-off run. The top has its own
+clock tree and, with the band of run r14, a global route without overflow, but no detailed
+route, GDS or sign-off run yet. Figures are from the runs named in
 the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +19.3 ps at SS, hold +3.7 ps at FF, both modes (sign-off slack 36 of 36); top after its tree: -94 ps (estimate, placement parasitics) | r11, r13 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +19.3 ps at SS, hold +3.7 ps at FF, both modes (sign-off slack 36 of 36); top after global route and its repair: -43.2 ps (flow report, global route parasitics) | r11, r14 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,265 (bench_step_cycles) | top bench `+test=workload`, commit a3de196 |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
 | cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,272, top 49,620 (buffers and ties aside) | r11, sign-off `size` |
 | SLVT share per level | at most 28% | lane 0.10% routed; top 24.9% at placement | r11, r12 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.1 um (routed); top 2.60% (placed) | r11, r13 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.1 um (routed, r11); in the new outline lane 2.52% and top 2.44%, farthest points 22.2 and 22.5 um (placed, r14) | r11, r14 |
 | power | | lane 73.6 mW at TT under the lane bench's first run (estimate: SRAMs at 2 mW and their Liberty); top not measured | r11 |
-| outline | 1.4:1 | top die 475.7 x 339.9 um (1.40:1); lane 109.4 x 270.8 um | r02, r03 |
+| outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um | r14 |
 | static IR drop | 0.5% lane, 2.5% top | lane 1.19% on VDD, 0.96% on VSS (fails); top not routed | r11 |
 | DRC and LVS | clean | lane: sign-off `drc` (0 violations) and `lvs` pass; top not routed | r11 |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% (commit a3de196) | `make bench` |
@@ -45,17 +46,16 @@ the last column (records in `runs/`).
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
 both levels, both benches with coverage and mutants at their bars, the constraints of both
-modes, placement of both levels on the designed floorplan with every functional path
-meeting 1.0 GHz at SS, and the lane through clock tree, routing and GDS. The lane's second
-sign-off run passes timing, clocks, the RTL register match, equivalence, gate-level
-simulation, crossings, the grid, DRC and LVS, and fails on its cell count, its IR drop and
-16 pins of slew at FF. The top's clock tree now lines its registers up with the lanes'
-(run r12): the lanes have a trunk of their own, the spare flip-flops between the lanes hang
-on buffer columns, and the gated branches are balanced. Open: the top's global route
-overflows (95,932 in r13), because the middle of the band holds cells at up to 87% of its
-row area and the router detours over the lanes, and everything after it at the top. The
-band's floorplan is the next step. The RTL is not frozen. `signoff/pending` lists each
-open item with its figure.
+modes, placement of both levels on the designed floorplan, and the lane through clock
+tree, routing and GDS. The lane's second sign-off run passes timing, clocks, the RTL
+register match, equivalence, gate-level simulation, crossings, the grid, DRC and LVS, and
+fails on its cell count, its IR drop and 16 pins of slew at FF. The top's clock tree lines
+its registers up with the lanes' (run r12). The band under the lanes was 67 um high and
+its global route overflowed (95,932 in r13), because 1,000 to 1,900 nets crossed each cut
+of it on about 2,000 tracks. The lanes are now wider and lower at the same area, and the
+band of 125.8 um routes without overflow (run r14). Open: the top's detailed route, GDS
+and sign-off, the lane's sign-off in its new outline, and RTL freeze. `signoff/pending`
+lists each open item with its figure.
 
 ## Using the repository
 
