@@ -45,4 +45,9 @@ straps at 0.72 um pitch, because r11's three worst IR points were SRAM pins fed 
 straps over the 32 x 46 register file. A sign-off run of this lane was started and did not
 finish, so its IR drop is not measured.
 
+Both levels were built again from the same commit on a new machine, at 8 threads. The
+lane's placement read the same -246.3 ps and TNS -1,034 ns, and the top's placement the
+same -727.44 ps (scan-enable paths, which placement's repair still sees), 133 spare
+clusters at 2.40% and a farthest point of 22.8 um from a spare flip-flop.
+
 Not done in r14: the top's detailed route, GDS and sign-off, and the lane's full sign-off.
