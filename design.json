@@ -24,7 +24,8 @@
       "+test=clk_reset_16 +rows=64",
       "+test=clk_reset_1 +rows=64",
       "+test=hclk_reset +rows=64",
-      "+test=regs"
+      "+test=regs",
+      "+test=random_pace"
     ]
   },
   "spec": "doc/plan.rst",

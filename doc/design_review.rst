@@ -55,19 +55,17 @@ First review
      - serious
      - A return in a staging read cycle took the single port, the staging read slipped and
        all lanes stalled.
-     - A return always takes the staging port, and the staging read that it meets waits
-       one cycle. The staging reads its next beat while three field samples or five
-       layer pixels are still left in its registers, which absorbs that cycle, so no
-       lane stalls. This replaces the plan's
-       skid register and saves about 1,300 cells. Lane requests alternate between lanes.
+     - A return always takes the staging port, and a staging read that meets it waits.
+       Lane requests alternate between lanes, but with random latency a layer return
+       and then a field return can still reach one lane in consecutive cycles. The
+       staging therefore reads its next beat while four field samples or six layer
+       pixels are still left in its registers, which absorbs two cycles, so no lane
+       stalls. This replaces the plan's skid register and saves about 1,300 cells.
      - ``top:workload`` cycle count at latency 16; ``top:hclk_reset`` requires each lane
-       to write a beat of P exactly every 8 cycles in phase A under latency bursts. Open
-       weakness: with random latency 1 to 16, a layer return and then a field return can
-       reach one lane's staging in consecutive cycles, the field read that is due waits
-       two cycles, and the lanes stall for a cycle. The probe ``top:random_pace`` (not in
-       the sign-off bench, and failing while this stands) counts 32 gaps, eight stalls, in
-       the lanes' writes of 256 rows of phase A at commit 8b71b6d. The step budget is met
-       at the memory's full latency, where this does not occur.
+       to write a beat of P exactly every 8 cycles in phase A under latency bursts;
+       ``top:random_pace`` fails on any gap in the lanes' writes of P under random
+       latency 1 to 16. With one cycle of slack it counted 32 gaps (eight stalls) in 256
+       rows; with two it counts none in 256 rows (sign-off bench) and in 1,024 rows.
    * - R6
      - serious
      - The row index was sampled at ``in_first`` but the row leaves about 1,050 steps later,

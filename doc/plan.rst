@@ -152,9 +152,10 @@ tile ``k + 2``, so a read is issued as soon as one slot is free and the turn run
 rate of its drain. Returns have priority at the banks; a tile drains once all 128 of its
 beats have arrived.
 
-Staging and write counts. A returned beat always takes its lane's staging macro; a staging
-read that meets it waits one cycle, which two samples of field read-ahead and four layer
-pixels absorb. Lane ``k`` starts its rows ``2k`` steps after lane 0, so the lanes complete
+Staging and write counts. A returned beat always takes its lane's staging macro, and a
+staging read that meets it waits. With random latency two returns can reach one lane in
+consecutive cycles, a layer beat and then a field beat, so a read is issued while four
+field samples or six layer pixels are left, and a wait of two cycles costs no step. Lane ``k`` starts its rows ``2k`` steps after lane 0, so the lanes complete
 their output beats on different cycles. The sequencer counts accepted writes per lane;
 since each lane writes its rows in order, tile row ``t`` is complete when every lane has
 ``1024 * (t + 1)`` accepted beats in the pass.

@@ -733,8 +733,8 @@ module asp_top_tb;
   endtask
 
   // Random latency with both readies high through the first rows of phase A
-  // Every gap in a lane's writes of P is then a lane stall. The run is a probe of the
-  // staging port, which two returns in a row to one lane can hold for two cycles.
+  // Every gap in a lane's writes of P is then a lane stall. Two returns in a row to one
+  // lane hold its staging port for two cycles.
   task automatic test_random_pace();
     cycle_limit = 400000;
     if (rows_to_check == 0) begin

@@ -56,9 +56,9 @@ module asp_staging #(
   logic         field_load;
   logic         field_clk;
   logic [255:0] field_beat;
-  logic [95:0]  field_hold;
-  logic [11:0]  field_pick;
-  logic [11:0][31:0] field_words;
+  logic [127:0] field_hold;
+  logic [12:0]  field_pick;
+  logic [12:0][31:0] field_words;
   logic [31:0]  field_selected;
 
   // layer stream
@@ -82,9 +82,9 @@ module asp_staging #(
   logic         layer_load;
   logic         layer_clk;
   logic [255:0] layer_beat;
-  logic [79:0]  layer_hold;
-  logic [21:0]  layer_pick;
-  logic [21:0][15:0] layer_words;
+  logic [95:0]  layer_hold;
+  logic [22:0]  layer_pick;
+  logic [22:0][15:0] layer_words;
   logic [15:0]  layer_selected;
 
   // macro port
@@ -105,14 +105,15 @@ module asp_staging #(
   assign field_offset = {field_requested[14:7], LANE, field_requested[6:0]};
   assign layer_offset = {layer_requested[13:6], LANE, layer_requested[5:0]};
 
-  // Read a beat once three field samples or five layer pixels are left
+  // Read a beat once four field samples or six layer pixels are left
   // The beat loads one cycle after its read, so up to that many old samples move to the
   // hold register. The read does not wait for this cycle's consume, which arrives late
-  // from the feed, and one cycle of slack lets it wait behind a return.
+  // from the feed. Two cycles of slack let it wait behind two returns in a row, which
+  // random latency can bring to one lane as a layer beat and then a field beat.
   assign field_take = consume && use_field;
   assign layer_take = consume && use_layer;
-  assign field_due = use_field && field_stored != 6'd0 && !field_load && field_available <= 4'd3;
-  assign layer_due = use_layer && layer_stored != 6'd0 && !layer_load && layer_available <= 5'd5;
+  assign field_due = use_field && field_stored != 6'd0 && !field_load && field_available <= 4'd4;
+  assign layer_due = use_layer && layer_stored != 6'd0 && !layer_load && layer_available <= 5'd6;
 
   // Form both next levels and their decodes, so that consume only selects one
   assign field_after_take = field_load ? field_available + 4'd7 : field_available - 4'd1;
@@ -174,8 +175,8 @@ module asp_staging #(
       layer_load <= 1'b0;
       layer_want <= 1'b0;
       sample_ready <= 1'b0;
-      field_pick <= 12'd1;
-      layer_pick <= 22'd1;
+      field_pick <= 13'd1;
+      layer_pick <= 23'd1;
     end else begin
       if (field_grant) begin
         field_requested <= field_requested_up;
@@ -206,8 +207,8 @@ module asp_staging #(
       layer_load <= layer_read;
       layer_want <= layer_grant ? layer_want_granted : layer_want_held;
       sample_ready <= consume ? ready_after_take : ready_after_hold;
-      field_pick <= field_take ? 12'd1 << field_after_take : 12'd1 << field_after_hold;
-      layer_pick <= layer_take ? 22'd1 << layer_after_take : 22'd1 << layer_after_hold;
+      field_pick <= field_take ? 13'd1 << field_after_take : 13'd1 << field_after_hold;
+      layer_pick <= layer_take ? 23'd1 << layer_after_take : 23'd1 << layer_after_hold;
     end
   end
 
@@ -228,30 +229,32 @@ module asp_staging #(
 
   always_ff @(posedge field_clk) begin
     field_beat <= read_data;
-    field_hold <= field_beat[255:160];
+    field_hold <= field_beat[255:128];
   end
 
   always_ff @(posedge layer_clk) begin
     layer_beat <= read_data;
-    layer_hold <= layer_beat[255:176];
+    layer_hold <= layer_beat[255:160];
   end
 
   // Select the oldest sample, held samples first
   // The level is also kept one-hot, so the selection is a plain AND-OR.
-  assign field_words[11] = field_hold[31:0];
-  assign field_words[10] = field_hold[63:32];
-  assign field_words[9] = field_hold[95:64];
+  assign field_words[12] = field_hold[31:0];
+  assign field_words[11] = field_hold[63:32];
+  assign field_words[10] = field_hold[95:64];
+  assign field_words[9] = field_hold[127:96];
   assign field_words[0] = field_beat[255:224];
 
   for (genvar k = 1; k <= 8; k++) begin : field_beat_words
     assign field_words[k] = field_beat[32 * (8 - k) +: 32];
   end
 
-  assign layer_words[21] = layer_hold[15:0];
-  assign layer_words[20] = layer_hold[31:16];
-  assign layer_words[19] = layer_hold[47:32];
-  assign layer_words[18] = layer_hold[63:48];
-  assign layer_words[17] = layer_hold[79:64];
+  assign layer_words[22] = layer_hold[15:0];
+  assign layer_words[21] = layer_hold[31:16];
+  assign layer_words[20] = layer_hold[47:32];
+  assign layer_words[19] = layer_hold[63:48];
+  assign layer_words[18] = layer_hold[79:64];
+  assign layer_words[17] = layer_hold[95:80];
   assign layer_words[0] = layer_beat[255:240];
 
   for (genvar k = 1; k <= 16; k++) begin : layer_beat_words
@@ -260,14 +263,14 @@ module asp_staging #(
 
   always_comb begin
     field_selected = 32'd0;
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 13; k++) begin
       field_selected = field_selected | (field_pick[k] ? field_words[k] : 32'd0);
     end
   end
 
   always_comb begin
     layer_selected = 16'd0;
-    for (int k = 0; k < 22; k++) begin
+    for (int k = 0; k < 23; k++) begin
       layer_selected = layer_selected | (layer_pick[k] ? layer_words[k] : 16'd0);
     end
   end
