@@ -309,8 +309,7 @@ the pins holds the port registers, the credit logic and the write packing, the S
 on it, and 43 um of rows above them hold the registers that drive and read the lane pins.
 Both the strip and the upper rows then run the whole width free of SRAM blockages, so M2
 and M4 have 79 um of clear height instead of 20 um, and the band has about 2.9 times the
-tracks along it (about 5,800). The outline is frozen at RTL freeze, which has not been
-declared.
+tracks along it (about 5,800). The outline is frozen with the RTL (see Status).
 
 Signal routing is M1 to M6 in the lanes and M1 to M7 at the top. The lane's grid has M1 and
 M2 rails with M5 and M6 straps and its power pins on M6. The top adds M7 to M9 over the die
@@ -368,10 +367,19 @@ Changes to the plan
 Status
 ------
 
-The RTL is not frozen, so the outline above is not yet part of the limits. The lane is
-routed to GDS in its new outline of 120.96 x 244.62 um, and its last finished sign-off run
-(in the outline before) failed only on its cell count, its IR drop and 16 pins of slew at
-FF. The top meets hold after its tree but at one scan input (-10.8 ps), and its band of 125.8 um routes globally without
-overflow, with -43 ps of setup slack left after the route's repair. Its detailed route,
-GDS and sign-off come next, and the outline is frozen with the RTL once they hold. The
-figures of each build are in ``runs/``.
+The RTL is frozen at commit 43d545d, and the outline with it:
+
+=====================  ==========================  ==============================
+item                   width x height (um)         notes
+=====================  ==========================  ==============================
+die (``asp_top``)      521.694 x 372.6             1.4001:1, core inset 1.08 um
+lane (``asp_lane``)    120.96 x 244.62             54% starting utilization
+channels               11.856                      between neighboring lanes
+=====================  ==========================  ==============================
+
+From the freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, and coverage is part of CI. The last change before the freeze let a staging
+read wait two cycles behind returns (see the design review, R5). The lane is routed to GDS
+in its outline, and its last finished sign-off run (in the outline before) failed only on
+its cell count, its IR drop and 16 pins of slew at FF. The top's band of 125.8 um routes
+globally without overflow. The figures of each build are in ``runs/``.

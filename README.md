@@ -53,9 +53,10 @@ fails on its cell count, its IR drop and 16 pins of slew at FF. The top's clock 
 its registers up with the lanes' (run r12). The band under the lanes was 67 um high and
 its global route overflowed (95,932 in r13), because 1,000 to 1,900 nets crossed each cut
 of it on about 2,000 tracks. The lanes are now wider and lower at the same area, and the
-band of 125.8 um routes without overflow (run r14). Open: the top's detailed route, GDS
-and sign-off, the lane's sign-off in its new outline, and RTL freeze. `signoff/pending`
-lists each open item with its figure.
+band of 125.8 um routes without overflow (run r14). The RTL and the outline (die
+521.694 x 372.6 um, lane 120.96 x 244.62 um) are frozen at commit 43d545d. Open: the top's
+detailed route, GDS and sign-off, and the lane's sign-off in its new outline.
+`signoff/pending` lists each open item with its figure.
 
 ## Using the repository
 
