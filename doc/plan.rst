@@ -380,6 +380,6 @@ channels               11.856                      between neighboring lanes
 From the freeze on, an RTL change needs a reason from a report, a review finding or a
 failing test, and coverage is part of CI. The last change before the freeze let a staging
 read wait two cycles behind returns (see the design review, R5). The lane is routed to GDS
-in its outline, and its last finished sign-off run (in the outline before) failed only on
-its cell count, its IR drop and 16 pins of slew at FF. The top's band of 125.8 um routes
-globally without overflow. The figures of each build are in ``runs/``.
+in its outline, and its sign-off run is open only on its cell count and its IR drop. The
+top's band of 125.8 um routes globally without overflow, and its detailed route, GDS and
+sign-off come next. The figures of each build are in ``runs/``.

@@ -84,7 +84,8 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check draws its mutants from the RTL, so the survivors change with the
-code. The survivors of the last top run (commit a3de196, 29 of 30 and 16 of 20 caught) were
+code. The survivors of the last top runs (commits a3de196 and 43d545d, 29 of 30 and 16 of 20 caught,
+the same five each time) were
 each traced from the mutated register to every port, and none of them can change a port:
 
 =================================  ==========================================================

@@ -213,3 +213,27 @@ the stage that measures them.
      - not measured
      - not measured
      - :doc:`r14_band`
+   * - r15
+     - 43d545d
+     - asp_lane
+     - ``signoff run`` in full on the routed lane (6_final)
+     - +27.7 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 120,270 logic (sign-off ``size``)
+     - 14,940.5
+     - :doc:`r15_lane_signoff_top_route`
+   * - r15
+     - 43d545d
+     - asp_top
+     - detailed route, stopped after its first pass
+     - -9.53 (after global route repair)
+     - -0.019
+     - -8.43 (flow, staging SRAM data input)
+     - 0
+     - 27,764 (router, first pass)
+     - 72,344 standard cells
+     - 9,242 (standard cells)
+     - :doc:`r15_lane_signoff_top_route`

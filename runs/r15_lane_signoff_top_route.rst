@@ -1,0 +1,122 @@
+r15: the lane's sign-off in its outline, and the top's first detailed route
+===========================================================================
+
+Both levels at commit 43d545d, where the RTL is frozen, built on a clean machine at 8
+threads. The lane went from synthesis to GDS again in its outline of 120.96 x 244.62 um and
+repeated r14's figures at every stage (placement -246.3 ps, TNS -1,034 ns; after the tree
+-282.97 ps; no overflow in global route, 560,124 um; detailed route without violations).
+The top was placed with the lane's placed views, and built its tree and its global route
+with the lane's tree views. Its detailed route was started on the routed lane's views and
+stopped before it ended (see below). Sign-off reads the routed lane's views throughout.
+
+Staging collision
+-----------------
+
+The last RTL change before the freeze is in the top's staging. Under random latency 1 to
+16 a layer return and then a field return can reach one lane in consecutive cycles. Both
+take the lane's single-port staging macro, and the field read that was due waited two
+cycles, one more than its read-ahead covered. The probe ``top:random_pace`` counted it::
+
+    BENCH ERROR cycle 1995 memory: lane 0 wrote row 0 of P 9 cycles after its previous beat, not 8: the lanes stalled
+    PACE 32 gaps in the lanes' writes of P over 256 rows
+
+The staging now reads its next beat while four field samples or six layer pixels are left
+(three and five before), so a read can wait behind two returns. That costs 50 flip-flops a
+lane, in the hold registers and their one-hot selects. After the change the probe reads ``PACE 0 gaps`` over 256 and
+over 1,024 rows, the workload takes 1,255,266 cycles a step (1,255,265 before), and the
+other top runs, the long ones included, pass. ``top:random_pace`` is now part of the
+sign-off bench, and the top's bench, coverage and mutant checks pass with it.
+
+Lane sign-off
+-------------
+
+``signoff run signoff/asp_lane.toml`` in full, with ``--record``::
+
+    PASS  slack        36 of 36 items passed, 648 s
+    FAIL  electrical   13 of 14 items passed, 642 s
+            fail pending/*: nothing fails under the pending row asp_lane:electrical: remove the row
+    OPEN  ir           0 of 2 items passed, 1962 s
+            fail drop/VDD: 0.60257 % (at most 0.5), 4.22 mV at u_stage4/g_word.u_delay.g_regfile_32.u_memory/u_macro (4.12, 144.624)
+            fail drop/VSS: 0.54343 % (at most 0.5), 3.8 mV at u_stage4/g_word.u_delay.g_regfile_32.u_memory/u_macro (4.12, 143.856)
+    PASS  drc          3 of 3 items passed, 2088 s
+    SIGNOFF FAIL asp_lane (not signed off): 25 passed; failed: electrical; open: size, ir
+
+The only failure is a pending row with nothing left under it, since slew at FF now passes.
+The row was removed, so the lane stands OPEN on its cell count and its IR drop. The denser
+M5 straps over the SRAMs halved the drop, but the 32 x 46 register file on the west edge
+is still the worst point and 0.1% over the lane's share. Note that the DRC deck ran on 65 of
+the die's 325 windows, as the command samples them.
+
+=====================  ==================  ==================
+figure                 r11                 r15
+=====================  ==================  ==================
+setup slack (SS)       +19.3 ps            +27.7 ps
+hold slack (FF)        +3.7 ps             +1.9 ps
+IR drop VDD / VSS      1.19% / 0.96%       0.60% / 0.54%
+slew misses at FF      16 pins             0
+wire length            395,403 um          386,320 um
+power (TT)             73.6 mW             73.5 mW
+=====================  ==================  ==================
+
+The project's own scripts on the routed lane pass: the scan flush (4 chains, 7,571 scan
+flip-flops, every bit matching), the floorplan check, SLVT share (0.12% of cells) and spare
+coverage (2.44% of cell area, farthest point 22.3 um from a spare flip-flop).
+
+Top through global route
+------------------------
+
+The top's placement read -733.75 ps on scan-enable paths, which placement's repair still
+sees, with the functional paths met. The tree lined the registers up as in r14 (block pins
+at 410.8 ps, the lanes' registers at 781.6 ps, the top's at 774.5 ps), and its hold repair
+added 10,928 buffers. The global route needed 9 extra iterations and ended without
+overflow. Its setup repair met every endpoint (+0.27 ps), and the hold repair that
+followed left the flow report at::
+
+    wns max -9.53
+    tns max -19.17
+    setup violation count 7
+    hold violation count 1
+
+==================================  ==================  ==================
+figure (top, global route)          r14                 r15
+==================================  ==================  ==================
+overflow                            0                   0
+wire length                         904,410 um          905,191 um
+worst setup slack                   -43.15 ps           -9.53 ps
+setup TNS                           -452 ns             -19.2 ps
+worst hold slack                    -10.8 ps            -8.43 ps
+==================================  ==================  ==================
+
+The repair after the global route took 46 minutes, most of it in hold repair, which
+inserted 42 buffers and held lane 2's outer spare output register at -28.8 ps for much of
+that time. The one hold miss
+left is at the data input of lane 3's staging SRAM, whose hold time is 50 ps.
+
+The project's scripts on the globally routed top, whose netlist is the routed one: the
+scan flush passes (20 chains, 40,332 scan flip-flops with the lanes', every bit matching), SLVT share 0.55% of cells, and spare coverage within 22.8 um for
+every type. The spare area fails, at 1.99% of 9,242 um2 of standard cells. At placement the
+spares were 2.42% of the cells (133 clusters, one set each), and the tree's hold buffers
+grew the cell area by about a quarter. A cluster holds whole sets, so the next step up is
+about 4.7%. The fix needs a smaller step, for example a second spare flip-flop in each
+cluster, which the respin's new flip-flops can also use.
+
+Detailed route
+--------------
+
+The first pass of the top's detailed route took 36 minutes on 8 threads and left 27,764
+violations, most of them on M2 (5,547 end-of-line keep-outs, 3,971 rechecks, 2,544
+shorts). The second pass ran slower than the first. The route was stopped before it
+ended, so the top has no GDS and no sign-off run yet.
+
+=================  =======  ======  ======  ======  ======  ======
+violations         M2       M3      M4      M5      M6      M7
+=================  =======  ======  ======  ======  ======  ======
+eolKeepOut         5,547    1,153   1,817   147     48      6
+Recheck            3,971    2,820   929     200     52      6
+Short              2,544    964     1,056   220     211     16
+Metal Spacing      654      1,574   740     75      25      4
+EOL                1,078    359     386     23      10      2
+=================  =======  ======  ======  ======  ======  ======
+
+Not done in r15: the top's detailed route, GDS and sign-off, flat timing on routed
+databases, and the top's IR drop and power.

@@ -19,44 +19,42 @@ top's cells colored by unit, most of them in the strip along the pins. The route
 
 ## Targets and results
 
-The design is **not signed off**. The lane is routed to GDS and has had its second full
-`signoff run` (SIGNOFF FAIL on cell count, IR drop and slew at FF, run r11), and was routed
-again in its new outline (run r14) without a finished sign-off run. The top has its own
-clock tree and, with the band of run r14, a global route without overflow, but no detailed
-route, GDS or sign-off run yet. Figures are from the runs named in
-the last column (records in `runs/`).
+The design is **not signed off**. The lane is routed to GDS in its frozen outline, and its
+full `signoff run` (run r15) is open only on its cell count and its IR drop. The top has its
+own clock tree and a global route without overflow, and its first detailed route was
+stopped before it ended, so it has no GDS or sign-off run yet. Figures are from the runs
+named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +19.3 ps at SS, hold +3.7 ps at FF, both modes (sign-off slack 36 of 36); top after global route and its repair: -43.2 ps (flow report, global route parasitics) | r11, r14 |
-| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,265 (bench_step_cycles) | top bench `+test=workload`, commit a3de196 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +27.7 ps at SS, hold +1.9 ps at FF, both modes (sign-off slack 36 of 36); top after global route and its repair: setup -9.5 ps, hold -8.4 ps (flow report, global route parasitics) | r15 |
+| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (bench_step_cycles) | top bench `+test=workload`, commit 43d545d |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
-| cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,272, top 49,620 (buffers and ties aside) | r11, sign-off `size` |
-| SLVT share per level | at most 28% | lane 0.10% routed; top 24.9% at placement | r11, r12 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.1 um (routed, r11); in the new outline lane 2.52% and top 2.44%, farthest points 22.2 and 22.5 um (placed, r14) | r11, r14 |
-| power | | lane 73.6 mW at TT under the lane bench's first run (estimate: SRAMs at 2 mW and their Liberty); top not measured | r11 |
-| outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um | r14 |
-| static IR drop | 0.5% lane, 2.5% top | lane 1.19% on VDD, 0.96% on VSS (fails); top not routed | r11 |
-| DRC and LVS | clean | lane: sign-off `drc` (0 violations) and `lvs` pass; top not routed | r11 |
-| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% (commit a3de196) | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 16 at commit a3de196 (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
+| cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,270, top 49,917 (buffers and ties aside) | r15, sign-off `size` |
+| SLVT share per level | at most 28% | lane 0.12% routed; top 0.55% after global route | r15 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.44% of cell area, farthest point 22.3 um (routed); top 2.42% at placement but 1.99% after the tree's hold buffers (fails), farthest point 22.8 um | r15 |
+| power | | lane 73.5 mW at TT under the lane bench's first run (estimate: SRAMs at 2 mW and their Liberty); top not measured | r15 |
+| outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um; frozen at 43d545d | r14 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top not routed | r15 |
+| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top not routed | r15 |
+| coverage of lines and branches | 90% | lane 99.5% / 98.6% (r15), top 99.3% / 97.1% (commit 43d545d) | `make bench` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20 (r15); top 29 / 16 at commit 43d545d (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
 
 ## Status
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
 both levels, both benches with coverage and mutants at their bars, the constraints of both
 modes, placement of both levels on the designed floorplan, and the lane through clock
-tree, routing and GDS. The lane's second sign-off run passes timing, clocks, the RTL
-register match, equivalence, gate-level simulation, crossings, the grid, DRC and LVS, and
-fails on its cell count, its IR drop and 16 pins of slew at FF. The top's clock tree lines
-its registers up with the lanes' (run r12). The band under the lanes was 67 um high and
-its global route overflowed (95,932 in r13), because 1,000 to 1,900 nets crossed each cut
-of it on about 2,000 tracks. The lanes are now wider and lower at the same area, and the
-band of 125.8 um routes without overflow (run r14). The RTL and the outline (die
-521.694 x 372.6 um, lane 120.96 x 244.62 um) are frozen at commit 43d545d. Open: the top's
-detailed route, GDS and sign-off, and the lane's sign-off in its new outline.
-`signoff/pending` lists each open item with its figure.
+tree, routing and GDS. The RTL and the outline (die 521.694 x 372.6 um, lane
+120.96 x 244.62 um) are frozen at commit 43d545d. The lane's full sign-off run in its
+outline (run r15) passes timing in both modes, clocks, electrical limits, the RTL register
+match, equivalence, gate-level simulation, crossings, the grid, DRC and LVS, and is open on
+its cell count and its IR drop (0.60% against 0.5%). The top's band of 125.8 um routes
+globally without overflow, with -9.5 ps of setup slack and one hold miss of -8.4 ps left
+after the route's repair (run r15). Open: the top's detailed route, GDS and sign-off, flat
+timing on the routed levels, and the top's spare area, which the tree's hold buffers took
+under 2%. `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
 
