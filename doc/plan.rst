@@ -344,8 +344,12 @@ are short, and scan outputs leave through a port buffer.
 Spare cells take 2 to 3% of the cell area at each level, in clusters on a grid of at most
 35 um (26 um along macro edges), so that every point of a level is within 25 um of each
 spare gate type and of a spare scan flip-flop. Spare flip-flops hang on the free clock's
-leaves, not behind a clock gate, and sit in the scan chains; near the register block some
-are on hclk. Each spare set has its own tie-low cell, which every input of the set takes.
+leaves, not behind a clock gate, and sit in the scan chains. Each spare set has its own
+tie-low cell, which every input of the set takes. A lane's clusters hold eight sets each.
+The top needs so many clusters for coverage that one set each is 2.4% of its placed cells,
+and the tree's hold buffers then add about a quarter to its cell area. Its spares
+therefore take 2.8% at placement, and its clusters hold one or two sets. Clusters near
+the register block take the second set first, and that set's flip-flop is on hclk.
 
 Two changes come as a metal-only respin: read credits from 16 to 24 (one tie
 reconnection on the credit-limit flip-flops, with the tag queue and the staging sized for

@@ -96,9 +96,19 @@ The project's scripts on the globally routed top, whose netlist is the routed on
 scan flush passes (20 chains, 40,332 scan flip-flops with the lanes', every bit matching), SLVT share 0.55% of cells, and spare coverage within 22.8 um for
 every type. The spare area fails, at 1.99% of 9,242 um2 of standard cells. At placement the
 spares were 2.42% of the cells (133 clusters, one set each), and the tree's hold buffers
-grew the cell area by about a quarter. A cluster holds whole sets, so the next step up is
-about 4.7%. The fix needs a smaller step, for example a second spare flip-flop in each
-cluster, which the respin's new flip-flops can also use.
+grew the cell area by about a quarter. A cluster held whole sets, so the next step up was
+about 4.7%. Clusters may now differ by one set (``SPARE_UNEVEN_SETS`` at the top), and the
+top's spares take 2.8% of the placed cells. Every cluster reserves the height of two sets,
+and the clusters near the register block get the second set first, so that five of them
+have a spare flip-flop on hclk (scan chain 19 grows from 113 to 118 registers). A trial placement of the top with this change read::
+
+    [INFO FLW-0722] Spares: 127 clusters of 1 sets (30 with one more), 1884 cells, 210.6 um2, 2.80% of 7512 um2.
+    [INFO FLW-0732] Scan chain 19 on hclk: 118 registers.
+      ok   spare cells are 217.5 um2, 2.81% of 7744 um2 of standard cells (2 to 3%)
+      ok   flop: the farthest point, (345.1, 1.1), is 22.3 um from a spare (at most 25 um)
+
+With the same growth that should give about 2.3% once routed. The lane's global placement
+with the changed script is bit for bit the one above (32 clusters of 8 sets).
 
 Detailed route
 --------------

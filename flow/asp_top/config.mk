@@ -36,6 +36,14 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Spare cells
+# The tree's hold buffers add about a quarter to the top's cell area after the spares are
+# placed (1.99% of the routed cells in r15 from 2.42% at placement), so the spares take 2.8%
+# of the placed area. One set a cluster is too little and two too much, so clusters may
+# differ by one set.
+export SPARE_AREA_PCT = 2.8
+export SPARE_UNEVEN_SETS = 1
+
 # Clock tree
 # The tree builder leaves the means of the top's 21 clock gates' branches up to 60 ps
 # apart, so the hook balances them.

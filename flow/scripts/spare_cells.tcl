@@ -267,7 +267,9 @@ namespace eval asp {
   # Size the clusters
   # Sets are shared evenly to bring the spares to SPARE_AREA_PCT of the cell area, with the
   # cluster count that coverage needs. A cluster is at most 8 um wide, so that it fits the
-  # rows of a channel between hardened blocks.
+  # rows of a channel between hardened blocks. With SPARE_UNEVEN_SETS, clusters may differ
+  # by one set, so that a level with one set a cluster can take less than a whole set more
+  # in each. Every cluster then reserves the larger footprint, stacked one set a column.
   set tie_width [[master TIELOx1_ASAP7_75t_$flavour] getWidth]
   set set_area 0.0
   set set_width 0
@@ -284,6 +286,7 @@ namespace eval asp {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set most_columns [expr {max(1, [dbu 8] / $set_width)}]
   lassign [spare_geometry] blocks keepouts
+  set uneven [expr {[info exists ::env(SPARE_UNEVEN_SETS)] && $::env(SPARE_UNEVEN_SETS)}]
   set sets 1
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     set columns [expr {min($sets, $most_columns)}]
@@ -295,6 +298,22 @@ namespace eval asp {
       break
     }
     set sets $wanted
+  }
+  set cluster_sets [lrepeat [llength $boxes] $sets]
+
+  # Reserve the footprint of one set more in every cluster
+  if {$uneven} {
+    set target [expr {$area * $::env(SPARE_AREA_PCT) / 100.0 / $set_area}]
+    set columns 1
+    set height [expr {2 * $row_height * (int($target) / [llength $boxes] + 1)}]
+    set boxes [cover [seed_boxes $blocks $keepouts $set_width $height] $blocks $keepouts $set_width $height]
+    set total_sets [expr {max([llength $boxes], int(round($target)))}]
+    set sets [expr {$total_sets / [llength $boxes]}]
+    set extra [expr {$total_sets % [llength $boxes]}]
+    if {2 * $row_height * ($sets + ($extra > 0)) > $height} {
+      utl::error FLW 723 "[llength $boxes] spare clusters cannot hold $total_sets sets."
+    }
+    set cluster_sets [lrepeat [llength $boxes] $sets]
   }
 
   # Give clusters near the registers of a second clock a flop of that clock too
@@ -334,13 +353,41 @@ namespace eval asp {
     }
   }
 
+  # Give the remaining sets to the clusters with a second clock first, then spread them
+  if {$uneven && $extra > 0} {
+    set order {}
+    for {set index 0} {$index < [llength $boxes]} {incr index} {
+      if {[llength [lindex $flop_clocks $index]] > 1} {
+        lappend order $index
+      }
+    }
+    set step [expr {double([llength $boxes]) / $extra}]
+    for {set index 0} {$index < $extra} {incr index} {
+      set spread [expr {int($index * $step)}]
+      if {$spread ni $order} {
+        lappend order $spread
+      }
+    }
+    for {set index 0} {[llength $order] < [llength $boxes] && $index < [llength $boxes]} {incr index} {
+      if {$index ni $order} {
+        lappend order $index
+      }
+    }
+    foreach index [lrange $order 0 [expr {$extra - 1}]] {
+      lset cluster_sets $index [expr {$sets + 1}]
+    }
+  }
+
   # Build the clusters
   set scan_enable [inner_net [$block findBTerm scan_en]]
   set total 0
+  set all_sets 0
   for {set index 0} {$index < [llength $boxes]} {incr index} {
-    incr total [build_cluster $index [lindex $boxes $index] $sets $columns [lindex $flop_clocks $index] $scan_enable]
+    set count [lindex $cluster_sets $index]
+    incr total [build_cluster $index [lindex $boxes $index] $count $columns [lindex $flop_clocks $index] $scan_enable]
+    incr all_sets $count
   }
-  set spare_area [expr {$set_area * $sets * [llength $boxes]}]
-  utl::info FLW 722 "Spares: [llength $boxes] clusters of $sets sets, $total cells,\
+  set spare_area [expr {$set_area * $all_sets}]
+  utl::info FLW 722 "Spares: [llength $boxes] clusters of $sets sets ([expr {$all_sets - $sets * [llength $boxes]}] with one more), $total cells,\
     [format %.1f $spare_area] um2, [format %.2f [expr {100.0 * $spare_area / $area}]]% of [format %.0f $area] um2."
 }
