@@ -228,12 +228,12 @@ the stage that measures them.
    * - r15
      - 43d545d
      - asp_top
-     - detailed route, stopped after its first pass
+     - detailed route, 0 violations (5_route)
      - -9.53 (after global route repair)
      - -0.019
      - -8.43 (flow, staging SRAM data input)
      - 0
-     - 27,764 (router, first pass)
+     - 0 (router)
      - 72,344 standard cells
      - 9,242 (standard cells)
      - :doc:`r15_lane_signoff_top_route`

@@ -1,13 +1,13 @@
-r15: the lane's sign-off in its outline, and the top's first detailed route
-===========================================================================
+r15: the lane's sign-off in its outline, and the top's detailed route
+=====================================================================
 
 Both levels at commit 43d545d, where the RTL is frozen, built on a clean machine at 8
 threads. The lane went from synthesis to GDS again in its outline of 120.96 x 244.62 um and
 repeated r14's figures at every stage (placement -246.3 ps, TNS -1,034 ns; after the tree
 -282.97 ps; no overflow in global route, 560,124 um; detailed route without violations).
 The top was placed with the lane's placed views, and built its tree and its global route
-with the lane's tree views. Its detailed route was started on the routed lane's views and
-stopped before it ended (see below). Sign-off reads the routed lane's views throughout.
+with the lane's tree views. Its detailed route and its finish used the routed lane's views
+and GDS. Sign-off reads the routed lane's views throughout.
 
 Staging collision
 -----------------
@@ -113,10 +113,15 @@ with the changed script is bit for bit the one above (32 clusters of 8 sets).
 Detailed route
 --------------
 
-The first pass of the top's detailed route took 36 minutes on 8 threads and left 27,764
+The top's detailed route took 2 hours 11 minutes on 8 threads (peak 21 GB) and ended
+without violations after five passes. The first pass took 36 minutes and left 27,764
 violations, most of them on M2 (5,547 end-of-line keep-outs, 3,971 rechecks, 2,544
-shorts). The second pass ran slower than the first. The route was stopped before it
-ended, so the top has no GDS and no sign-off run yet.
+shorts), and the second, slower than the first, brought them to 5,081::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 799114 um.
+    Total number of vias = 764820.
+    [INFO ANT-0002] Found 0 net violations.
 
 =================  =======  ======  ======  ======  ======  ======
 violations         M2       M3      M4      M5      M6      M7
@@ -128,5 +133,5 @@ Metal Spacing      654      1,574   740     75      25      4
 EOL                1,078    359     386     23      10      2
 =================  =======  ======  ======  ======  ======  ======
 
-Not done in r15: the top's detailed route, GDS and sign-off, flat timing on routed
-databases, and the top's IR drop and power.
+Not done in r15: the top's sign-off run, flat timing on routed databases, and the
+top's IR drop and power.

@@ -20,9 +20,8 @@ top's cells colored by unit, most of them in the strip along the pins. The route
 ## Targets and results
 
 The design is **not signed off**. The lane is routed to GDS in its frozen outline, and its
-full `signoff run` (run r15) is open only on its cell count and its IR drop. The top has its
-own clock tree and a global route without overflow, and its first detailed route was
-stopped before it ended, so it has no GDS or sign-off run yet. Figures are from the runs
+full `signoff run` (run r15) is open only on its cell count and its IR drop. The top is routed
+without violations (run r15) and has no sign-off run yet. Figures are from the runs
 named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
@@ -36,8 +35,8 @@ named in the last column (records in `runs/`).
 | spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.44% of cell area, farthest point 22.3 um (routed); top 2.42% at placement but 1.99% after the tree's hold buffers (fails), farthest point 22.8 um | r15 |
 | power | | lane 73.5 mW at TT under the lane bench's first run (estimate: SRAMs at 2 mW and their Liberty); top not measured | r15 |
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um; frozen at 43d545d | r14 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top not routed | r15 |
-| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top not routed | r15 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top not measured | r15 |
+| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: detailed route without violations, no sign-off run | r15 |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6% (r15), top 99.3% / 97.1% (commit 43d545d) | `make bench` |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20 (r15); top 29 / 16 at commit 43d545d (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
 
@@ -52,8 +51,8 @@ outline (run r15) passes timing in both modes, clocks, electrical limits, the RT
 match, equivalence, gate-level simulation, crossings, the grid, DRC and LVS, and is open on
 its cell count and its IR drop (0.60% against 0.5%). The top's band of 125.8 um routes
 globally without overflow, with -9.5 ps of setup slack and one hold miss of -8.4 ps left
-after the route's repair (run r15). Open: the top's detailed route, GDS and sign-off, flat
-timing on the routed levels, and the top's spare area, which the tree's hold buffers took
+after the route's repair, and its detailed route ends without violations (run r15).
+Open: the top's sign-off run, flat timing on the routed levels, and the top's spare area, which the tree's hold buffers took
 under 2%. `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
