@@ -69,7 +69,7 @@ foreach entry $::asp_macro_clock_pins {
   # registers past the limit. A BUFx4f, the smallest leaf buffer, would still give about
   # 61 ps at TT into an SRAM clock pin of 25 fF and its wire.
   set leaf_buffer [[$best getFirstOutput] getInst]
-  set name [string map {/ _ . _ [ _ ] _} "clkbuf_sram_${inst_name}_$pin_name"]
+  set name [string map {\\ {} / _ . _ [ _ ] _} "clkbuf_sram_${inst_name}_$pin_name"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
