@@ -133,5 +133,16 @@ Metal Spacing      654      1,574   740     75      25      4
 EOL                1,078    359     386     23      10      2
 =================  =======  ======  ======  ======  ======  ======
 
+The finish stage then stopped while reading back its own SPEF::
+
+    [ERROR STA-1670] /work/main/build/asp_top/results/asap7/asp_top/base/6_final.spef line 48153, syntax error
+
+The line names ``clkbuf_sram_u_corner_turn_bank\_1\__u_sram_u_macro_clk_net``. The clock
+hook that hangs each SRAM clock pin on the register tree built the buffer's name from the
+instance name and kept the backslashes of the escaped bus index. The hook now drops them.
+For this database the 12 buffers and their nets were renamed in the filled database by a
+one-off step before the finish was run again, so a rebuild from the committed scripts gives
+the same names but is not proved identical in anything else.
+
 Not done in r15: the top's sign-off run, flat timing on routed databases, and the
 top's IR drop and power.

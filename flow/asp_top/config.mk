@@ -49,6 +49,9 @@ export SPARE_UNEVEN_SETS = 1
 # apart, so the hook balances them.
 export ASP_CLOCK_BALANCE = 1
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
+
 # Scan chains, each a scan_in bit and its clock
 # Bits 0 to 15 pass through the lanes, four a lane.
 export SCAN_CHAINS = 16 clk 17 clk 18 clk 19 hclk
