@@ -228,10 +228,10 @@ the stage that measures them.
    * - r15
      - 43d545d
      - asp_top
-     - detailed route, 0 violations (5_route)
-     - -9.53 (after global route repair)
-     - -0.019
-     - -8.43 (flow, staging SRAM data input)
+     - finish report (6_final database), detailed route with 0 violations
+     - -44.64 (flow final report, extracted; -9.53 after global route repair)
+     - -0.334
+     - -80.79 (flow final report, ``scan_tail_2`` from lane 0)
      - 0
      - 0 (router)
      - 72,344 standard cells

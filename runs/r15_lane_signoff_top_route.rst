@@ -144,5 +144,20 @@ For this database the 12 buffers and their nets were renamed in the filled datab
 one-off step before the finish was run again, so a rebuild from the committed scripts gives
 the same names but is not proved identical in anything else.
 
-Not done in r15: the top's sign-off run, flat timing on routed databases, and the
+With the drop analysis given M8 and M9 (see ``flow/scripts/pre_final_report.tcl``), the
+finish ran to its timing report, with parasitics extracted from the routed top::
+
+    tns max -333.87
+    wns max -44.64
+    Startpoint: lane[0].u_lane (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: scan_tail_2 (rising edge-triggered flip-flop clocked by clk)
+                                    -80.79   slack (VIOLATED)
+
+The worst setup path ends at lane 3's staging layer count, from the sequencer. The worst
+hold path runs from lane 0's scan output into the top's scan register at its pin. The top's
+tree was balanced against the lane's tree views, and the routed lane's views now stand in
+for them, so both misses call for a post-route repair on the routed database. The flow's
+own drop analysis, with its default feed points, read 0.89%; it is not the sign-off figure.
+
+Not done in r15: the top's sign-off run, its post-route repair, flat timing on routed databases, and the
 top's IR drop and power.

@@ -26,7 +26,7 @@ named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +27.7 ps at SS, hold +1.9 ps at FF, both modes (sign-off slack 36 of 36); top after global route and its repair: setup -9.5 ps, hold -8.4 ps (flow report, global route parasitics) | r15 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +27.7 ps at SS, hold +1.9 ps at FF, both modes (sign-off slack 36 of 36); top routed, flow's final report with extracted parasitics: setup -44.6 ps, hold -80.8 ps (scan output of a lane), no sign-off run | r15 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (bench_step_cycles) | top bench `+test=workload`, commit 43d545d |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
@@ -50,9 +50,9 @@ tree, routing and GDS. The RTL and the outline (die 521.694 x 372.6 um, lane
 outline (run r15) passes timing in both modes, clocks, electrical limits, the RTL register
 match, equivalence, gate-level simulation, crossings, the grid, DRC and LVS, and is open on
 its cell count and its IR drop (0.60% against 0.5%). The top's band of 125.8 um routes
-globally without overflow, with -9.5 ps of setup slack and one hold miss of -8.4 ps left
-after the route's repair, and its detailed route ends without violations (run r15).
-Open: the top's sign-off run, flat timing on the routed levels, and the top's spare area, which the tree's hold buffers took
+globally without overflow, and its detailed route ends without violations. The flow's
+final report on the routed top reads -44.6 ps of setup and -80.8 ps of hold slack (run
+r15). Open: the top's post-route repair and sign-off run, flat timing on the routed levels, and the top's spare area, which the tree's hold buffers took
 under 2%. `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
