@@ -126,8 +126,8 @@ Top units
 ===================  =========================================================  ==================
 unit                 function                                                   memories
 ===================  =========================================================  ==================
-read engine          request register at the pins, credit counter, tag queue,    none
-                     return routing
+read engine          request register at the pins, credit counter, tag           none
+                     queue, return routing
 staging              read-ahead of field and layer beats, one ring each a lane   4 fakeram7_64x256
                      in one macro; a return takes the port before a staging read
 layer unpack         8-bit amplitude and 7-bit phase to I and Q, silhouette      none
