@@ -129,7 +129,7 @@ unit                 function                                                   
 read engine          request register at the pins, credit counter, tag           none
                      queue, return routing
 staging              read-ahead of field and layer beats, one ring each a lane   4 fakeram7_64x256
-                     in one macro; a return takes the port before a staging read
+                     in one macro; returns take the port before reads
 layer unpack         8-bit amplitude and 7-bit phase to I and Q, silhouette      none
                      mask, add (four copies)
 corner turn          32 x 32 tiles over eight banks, sample (r, c) in bank       8 fakeram7_256x32
@@ -155,8 +155,9 @@ beats have arrived.
 Staging and write counts. A returned beat always takes its lane's staging macro, and a
 staging read that meets it waits. With random latency two returns can reach one lane in
 consecutive cycles, a layer beat and then a field beat, so a read is issued while four
-field samples or six layer pixels are left, and a wait of two cycles costs no step. Lane ``k`` starts its rows ``2k`` steps after lane 0, so the lanes complete
-their output beats on different cycles. The sequencer counts accepted writes per lane;
+field samples or six layer pixels are left, and a wait of two cycles costs no step. Lane
+``k`` starts its rows ``2k`` steps after lane 0, so the lanes complete their output beats on
+different cycles. The sequencer counts accepted writes per lane;
 since each lane writes its rows in order, tile row ``t`` is complete when every lane has
 ``1024 * (t + 1)`` accepted beats in the pass.
 
