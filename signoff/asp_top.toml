@@ -47,10 +47,10 @@ name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "lane*.u_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis. The stitch drives each lane's scan_in from a top scan flip-flop, and the lane reads scan_in only at SI pins, which its own equiv proves unread with scan_en at 0"
 
 [[allow]]
 what = "unread_input"
