@@ -107,7 +107,7 @@ $(STAGE_RESULTS)/5_4_eco.odb: $(STAGE_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/pos
 .PHONY: do-eco eco
 do-eco:
 	set -o pipefail; \
-	$(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/post_route_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_extract.log; \
+	$(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/post_route_extract.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_extract.log && \
 	$(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/post_route_eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
 	cp $(STAGE_RESULTS)/5_4_eco.odb $(STAGE_RESULTS)/5_route.odb
 

@@ -151,15 +151,16 @@ if {[llength $::asp_block_clock_pins]} {
 }
 
 # Time the tree and repair
-# The constraints are read again with the tree built, so that the port budgets count from
-# the registers' mean clock arrival. The scan enable stays free, as in placement, so that
-# its tree and the shift paths get hold repair. Its setup is left to the shift mode, where
-# it has half of 10 ns; at the functional period it would hold up repair of every register.
+# The constraints are read again with the tree built and its wires estimated, so that the
+# port budgets count from the register nearest the mean clock arrival. The scan enable stays
+# free, as in placement, so that its tree and the shift paths get hold repair. Its setup is
+# left to the shift mode, where it has half of 10 ns; at the functional period it would hold
+# up repair of every register.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(ASP_FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

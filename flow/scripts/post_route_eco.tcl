@@ -3,15 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
-# Read the constraints as the tree's repair did
-# The scan enable stays free, so that shift paths keep their hold repair, and its setup is
-# left to the shift mode.
-set ::clock_tree_built 1
-read_sdc $::env(ASP_FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 # Read the routed parasitics for both corners
 # They come from a session of their own, since extraction drops the router's patches from
 # the database. With one read_spef for all corners, the fast corner's hold came out a few
@@ -19,6 +10,18 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
+
+# Read the constraints as the tree's repair did
+# The parasitics must be in first, because the port budgets take as their reference the
+# register nearest the mean clock arrival when the file is read. Read before them, r15's
+# repair took a gated layer-mix register as the reference and stopped on a 37 ps hold miss
+# at scan_head_16, which reads 9 ps with the parasitics in first. The scan enable stays
+# free, so that shift paths keep their hold repair, and its setup is left to the shift mode.
+set ::clock_tree_built 1
+read_sdc $::env(ASP_FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_tns -digits 1
