@@ -76,12 +76,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Unroute the nets of their neighbours too
+# A new or moved cell can take the router's access point from a pin beside it, and the
+# route then stops with DRT-1231 on a net that was not touched (r16, a scan enable pin next
+# to a hold buffer). Cells within 1 um of a changed cell in its row or the rows beside it
+# therefore lose their nets' wires as well.
+set dbu [$block getDbUnitsPerMicron]
+set bucket [expr {5 * $dbu}]
+set grid [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend grid "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+}
+set reach_x [expr {$dbu}]
+set reach_y [expr {int(0.3 * $dbu)}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $grid "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $grid "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        if {[[$other getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+            dict set changed [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+
 set new_cells 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     incr new_cells
   }
 }
+utl::info FLW 782 "Neighbours of changed cells add $neighbours nets."
 utl::info FLW 780 "Post-route repair added $new_cells cells and unroutes [dict size $changed] nets."
 dict for {name net} $changed {
   set wire [$net getWire]
