@@ -252,12 +252,24 @@ the stage that measures them.
    * - r16
      - 97d87a0
      - asp_top
-     - rebuild from synthesis with the routed lane's views; global route, detailed route in its second pass
+     - rebuild from synthesis with the routed lane's views; global route, detailed route (12 threads, 1 h 51 min, 835,263 um)
      - -169.98 (global route, after its repair)
      - -6.62
      - -7.38 (global route, 8 endpoints)
      - 0
-     - 29,711 after the router's first pass
+     - 0 after the router's sixth pass (29,711 after its first)
      - 69,201 placed cells at global route
      - not measured
      - :doc:`r16_top_signoff`
+   * - r17
+     - 97d87a0
+     - asp_top
+     - r16 to GDS from its detailed route, without the post-route repair; ``signoff run`` in five parts, ``drc`` left out
+     - -164.0 (sign-off, SS)
+     - -6.685
+     - -14.7 (sign-off, SS), -25.9 (FF)
+     - 0
+     - 0 (sign-off ``routing``)
+     - 73,887 placed cells (sign-off ``placement``)
+     - 9,376 (standard cells)
+     - :doc:`r17_top_rebuild_signoff`
