@@ -94,8 +94,10 @@ The pin's net was not among those unrouted. A hold buffer placed beside the flip
 the pin's access point, and the old wire of the scan enable net kept it from a new one.
 The repair stage now also unroutes every net of the cells within 1 um of a changed cell
 (16,650 more nets, 18,657 in all). Run again on a copy of the routed database, the route
-went past the point where it had stopped (80% of its first pass at 11,875 violations
-after about 40 minutes), and had not ended at this record. Its result is not signed off.
+went past the point where it had stopped, to 80% of its first pass at 11,875 violations
+after about 40 minutes (23 GB). There the kernel killed it for memory (exit 137), beside
+the five sign-off parts and two flat timing runs. The repair must run alone, and its route
+is still to be seen to its end.
 
 Not run or not finished
 -----------------------
@@ -104,4 +106,4 @@ Not run or not finished
   after 183 of 403 windows).
 - The project part left out bench, coverage and mutants, which CI runs on the same RTL and
   which passed in r16, so goals had no step count to judge.
-- The post-route repair's route, finish and sign-off.
+- The post-route repair's route (killed for memory), finish and sign-off.

@@ -63,7 +63,8 @@ sequencer net that no repair has split), on hold (-25.9 ps at FF, at the scan in
 42 port registers more than 50 ps off their clock's mean arrival, on 31 clock pins and 37
 signal pins over their slew limits, and on IR drop (3.00%), now that each lane counts with
 its own 73.5 mW. A post-route repair stage (`make top-eco`) reaches +1.9 ps of setup on
-that database in its own report, and its route had not ended when this was written.
+that database in its own report. Its route was killed for memory at 80% of its first
+pass, beside the sign-off run, and has not been seen to its end.
 `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
