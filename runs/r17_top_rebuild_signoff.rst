@@ -72,7 +72,17 @@ is the next change to the top's power grid. It needs a new floorplan and so a re
 
 Own scripts on the same database: spare cells are 217.5 um2, 2.32% of 9,376 um2 of
 standard cells, and every point lies within 23.1 um of each spare type (the row
-top_spare_area is removed). SLVT cells are 0.63% of the standard cells.
+top_spare_area is removed). SLVT cells are 0.63% of the standard cells. Flat timing in
+func mode with the routed lanes and their SPEFs agrees with sign-off on setup and shows the
+lanes now clocked with the top::
+
+    FAIL setup: worst slack -164.0 ps, total -6684.5 ps, 72 failing endpoints          (slow)
+    FAIL hold: worst slack -14.0 ps, total -20.6 ps, 3 failing endpoints               (slow)
+    FAIL hold: worst slack -16.9 ps, total -538.2 ps, 108 failing endpoints            (fast)
+    ok   lane insertion: every lane's mean register arrival within 50 ps of the top's (none outside)
+
+r15's flat run had lanes 0 and 1 clocked 58 and 60 ps before the top and hold at -101.7 ps.
+Shift mode was not run with flat timing on r16.
 
 Post-route repair
 -----------------
