@@ -82,7 +82,9 @@ lanes now clocked with the top::
     ok   lane insertion: every lane's mean register arrival within 50 ps of the top's (none outside)
 
 r15's flat run had lanes 0 and 1 clocked 58 and 60 ps before the top and hold at -101.7 ps.
-Shift mode was not run with flat timing on r16.
+Shift mode was not run with flat timing on r16. The scan flush (``scripts/scan_flush.py``)
+shifts every bit of all 20 chains, 40,356 scan flip-flops, on r16's routed netlist
+with the routed lanes (21 passed, 0 failed, 621 s).
 
 Post-route repair
 -----------------
