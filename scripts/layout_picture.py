@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 import argparse
 import os
 import struct
@@ -18,6 +18,9 @@ set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 puts $out "die [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]"
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+    continue
+  }
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
   puts $out "$kind [$inst getName] [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]"
