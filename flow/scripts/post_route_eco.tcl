@@ -41,6 +41,42 @@ repair_design_helper
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# Mend the hold misses that the repair leaves
+# repair_timing -hold gives up on some endpoints (RSZ-0064; on r16, scan_head_15/SI behind
+# its scan input, at -26.5 ps). Each such pin gets buffers in front of it, one a round,
+# until its slack reaches the margin. A pin with less than 150 ps of setup slack is left.
+set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+set mends 0
+for {set round 0} {$round < 6} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set short {}
+  foreach end $ends {
+    if {[$end slack] >= $margin} {
+      break
+    }
+    lappend short [get_full_name [[$end vertex] pin]]
+  }
+
+  # Keep the path ends apart from setup queries, which free them
+  set pins {}
+  foreach pin $short {
+    if {[get_property [get_pins $pin] slack_max] >= 150} {
+      lappend pins $pin
+    }
+  }
+  if {$pins eq {}} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold_mend_$mends -net_name hold_mend_net_$mends
+    incr mends
+  }
+  utl::info FLW 783 "Hold mend round $round: [llength $pins] pins."
+}
+utl::info FLW 784 "Hold mend inserted $mends buffers."
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
 # Legalize new and resized cells only
 set fixed {}
 foreach inst [$block getInsts] {
