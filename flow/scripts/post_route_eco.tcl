@@ -43,8 +43,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Mend the hold misses that the repair leaves
 # repair_timing -hold gives up on some endpoints (RSZ-0064; on r16, scan_head_15/SI behind
-# its scan input, at -26.5 ps). Each such pin gets buffers in front of it, one a round,
-# until its slack reaches the margin. A pin with less than 150 ps of setup slack is left.
+# its scan input, at -26.5 ps with 93 ps of setup slack). Each such pin gets buffers in
+# front of it, one a round, until its slack reaches the margin. A buffer costs about 25 ps
+# at SS, so a pin with less than 40 ps of setup slack is left.
 set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
 set mends 0
 for {set round 0} {$round < 6} {incr round} {
@@ -60,7 +61,7 @@ for {set round 0} {$round < 6} {incr round} {
   # Keep the path ends apart from setup queries, which free them
   set pins {}
   foreach pin $short {
-    if {[get_property [get_pins $pin] slack_max] >= 150} {
+    if {[get_property [get_pins $pin] slack_max] >= 40} {
       lappend pins $pin
     }
   }
