@@ -191,4 +191,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Add M8 straps
+source [file join [file dirname [info script]] post_route_grid.tcl]
+
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
