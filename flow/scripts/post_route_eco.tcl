@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Keep to the flow's cells
+# Each stage script of the flow sets these itself. Without them, r16's repair buffered long
+# wires with HB1xp67 delay cells (609 ps of slew) and took 718 HB4xp67 for hold.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Repair slew, setup and hold
 # The database is taken before the fill, so that new and larger cells have room. Only new
 # and resized cells may move, to keep the rest of the routing.
