@@ -273,3 +273,15 @@ the stage that measures them.
      - 73,887 placed cells (sign-off ``placement``)
      - 9,376 (standard cells)
      - :doc:`r17_top_rebuild_signoff`
+   * - r18
+     - 4164a87
+     - asp_top
+     - r16's detailed route through the post-route repair (hold mend, no dont_use list; 857 cells added, 18,835 nets rerouted in 1 h 56 min at 12 threads) and M8 straps, to GDS; ``signoff run`` in six parts, ``drc`` included
+     - -223.6 (sign-off, SS)
+     - -5.502
+     - passes at SS, -11.7 (FF)
+     - 0
+     - 0 (router); sign-off ``drc`` not finished
+     - 73,887 placed cells before the repair, 857 added
+     - not measured
+     - :doc:`r18_top_post_route_repair`
