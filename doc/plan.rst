@@ -387,5 +387,6 @@ failing test, and coverage is part of CI. The last change before the freeze let 
 read wait two cycles behind returns (see the design review, R5). The lane is routed to GDS
 in its outline, and its sign-off run is open only on its cell count and its IR drop. The
 top's band of 125.8 um routes without overflow or violations, and the sign-off run of its
-rebuild (run r17) fails on slack, port-register skew, slew and IR drop, which
-``signoff/pending`` lists with their figures. The figures of each build are in ``runs/``.
+rebuild after the post-route repair (run r18) passes IR drop and fails on slack,
+port-register skew, slew and capacitance, which ``signoff/pending`` lists with their
+figures. The figures of each build are in ``runs/``.

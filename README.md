@@ -22,23 +22,24 @@ in `runs/asp_lane_final.png`.
 
 The design is **not signed off**. The lane is routed to GDS in its frozen outline, and its
 full `signoff run` (run r15) is open only on its cell count and its IR drop. The top is routed
-without violations (runs r15 and r16). Its sign-off run on the rebuilt top (run r17, on
-r16's routed database, without the post-route repair) fails on slack, clock skew and slew
-at some registers, signal slew and IR drop. Figures are from the runs named in the last
-column (records in `runs/`).
+without violations (runs r15, r16 and r18). Its latest sign-off run (run r18, on r16's
+routed database after the post-route repair and the added M8 straps) passes IR drop and
+hold at SS, and fails on setup, hold at FF, clock skew and slew at some registers, and
+signal slew and capacitance. Figures are from the runs named in the last column (records
+in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +27.7 ps at SS, hold +1.9 ps at FF, both modes (sign-off slack 36 of 36); top routed (r16's database), sign-off: setup -164.0 ps at SS (one slow sequencer net), hold -14.7 ps at SS and -25.9 ps at FF (a scan input), both modes; r15's top: setup -44.6 ps, hold -80.8 ps | r15, r16, r17 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +27.7 ps at SS, hold +1.9 ps at FF, both modes (sign-off slack 36 of 36); top routed, sign-off after the post-route repair: setup -223.6 ps at SS (delay cells that the repair put on long wires), hold passes at SS and reads -11.7 ps at FF, both modes; before the repair: setup -164.0 ps (one slow sequencer net), hold -25.9 ps at FF (the scan inputs) | r15, r17, r18 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (bench_step_cycles) | top bench `+test=workload`, commit 43d545d |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
 | cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,270, top 49,917 (buffers and ties aside) | r15, sign-off `size` |
-| SLVT share per level | at most 28% | lane 0.12% routed; top 0.63% routed | r15, r17 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.44% of cell area, farthest point 22.3 um (routed); top 2.32% of cell area routed, farthest point 23.1 um | r15, r17 |
-| power | | lane 73.5 mW at TT under the lane bench's first run; top 385.4 mW at TT on the workload, each lane with its own run's 73.5 mW (estimates: SRAMs at 2 mW) | r15, r17 |
+| SLVT share per level | at most 28% | lane 0.12% routed; top 0.80% routed | r15, r18 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.44% of cell area, farthest point 22.3 um (routed); top 2.35% of cell area routed, farthest point 23.1 um | r15, r18 |
+| power | | lane 73.5 mW at TT under the lane bench's first run; top 385.4 mW at TT on the workload, each lane with its own run's 73.5 mW (estimates: SRAMs at 2 mW) | r15, r18 |
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um; frozen at 43d545d | r14 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top 2.94% on VDD, 3.00% on VSS at a lane's supply pins (fails) | r15, r17 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top 1.96% on VDD, 2.02% on VSS at lane 0's supply pins, with M8 straps added after routing (r17 without them: 3.00%) | r15, r17, r18 |
 | DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: `lvs` passes, `drc` not run to its end (r16 stopped it after 183 of 403 windows) | r15, r16, r17 |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6% (r15), top 99.3% / 97.1% (commit 43d545d) | `make bench` |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20 (r15); top 29 / 16 at commit 43d545d (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
@@ -61,11 +62,12 @@ Its sign-off run (run r17) passes placement, routing, the grid, power, the lane 
 equivalence, the RTL register match, gate-level simulation, structure, crossings and LVS,
 and the lane boundary no longer limits hold. It fails on setup (-164.0 ps, on one
 sequencer net that no repair has split), on hold (-25.9 ps at FF, at the scan inputs), on
-42 port registers more than 50 ps off their clock's mean arrival, on 31 clock pins and 37
-signal pins over their slew limits, and on IR drop (3.00%), now that each lane counts with
-its own 73.5 mW. A post-route repair stage (`make top-eco`) reaches +1.9 ps of setup on
-that database in its own report. Its route was killed for memory at 80% of its first
-pass, beside the sign-off run, and has not been seen to its end.
+port-register skew, clock and signal slew, and on IR drop (3.00%). The post-route repair
+stage (`make top-eco`) then ran on that database to GDS (run r18). It mends the scan inputs'
+hold and adds M8 straps between the floorplan's, since the top routes no signal above M7.
+Sign-off of r18 passes IR drop (2.02%) and hold at SS, reads -11.7 ps of hold at FF, and
+loses setup (-223.6 ps) on delay cells that the repair put on long wires, because the stage
+did not set the flow's dont_use list. The stage now sets it, and that has not been run yet.
 `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
