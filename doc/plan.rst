@@ -324,6 +324,12 @@ drops add: 0.5% inside a lane, measured from its M6 pins, and 2.5% at the top, m
 the M9 feed points. Every SRAM macro counts 2 mW. At the top each lane draws its own run's
 power (logic and macros under the workload) at its M6 pins.
 
+Most of a lane's current reaches the top's grid through the M7 straps over the middle of
+the lane, and runs along them to the nearest M8 strap. With M8 at a 21.6 um pitch the top
+dropped 3.0% at lane 0's pins (run r17). The top routes no signal above M7, so the
+post-route stage adds M8 straps halfway between the floorplan's, which halves those M7
+segments. The drop is then 2.0% (run r18).
+
 Test, spares and the respin
 ---------------------------
 
