@@ -10,9 +10,9 @@ turn transposes it between the row and column transforms. The top level (`asp_to
 the lanes, the read engine, the staging and corner-turn memories, the step sequencer and an
 AHB-Lite register block.
 
-<img src="runs/asp_top_final.png" width="480" alt="Routed top level of run r16: four lanes side by side over a band with a row of staging and corner-turn macros, top cells colored by unit along the south edge">
+<img src="runs/asp_top_final.png" width="480" alt="Routed top level of run r18: four lanes side by side over a band with a row of staging and corner-turn macros, top cells colored by unit along the south edge">
 
-The picture is the routed top of run r16 (`scripts/layout_picture.py`, fill and tap cells
+The picture is the routed top of run r18 (`scripts/layout_picture.py`, fill and tap cells
 left out): the four lanes (dark blocks) over a band of 125.8 um, with the staging macros
 and the eight corner-turn banks in its SRAM row, the top's cells colored by unit, most of
 them in the strip along the pins, and the spare cells in red. The routed lane (run r11) is
