@@ -81,8 +81,8 @@ timing         OPEN     slack, clocks, electrical fail (listed); parasitics, cor
 layout         PASS     placement, grid, routing (0 violations), power and macros
                         pass, ir passes (2.02%); antenna N/A (the kit has no rules);
                         the part reports FAIL only because asp_top:ir is still listed
-logic          see      equiv, structure, crossings pass; size open; the rest below
-               below
+logic          OPEN     equiv (6 of 6), rtl (6 of 6), gatesim (14 of 14), structure,
+                        crossings pass; size open
 lvs            PASS     7 of 7 items
 project        OPEN     lock, design, bench (11 of 11) and goals pass
                         (bench_step_cycles 1.2553e+06); levels open (the lane says OPEN)
