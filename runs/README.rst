@@ -281,7 +281,7 @@ the stage that measures them.
      - -5.502
      - passes at SS, -11.7 (FF)
      - 0
-     - 0 (router); sign-off ``drc`` not finished
+     - 0 (router); sign-off ``drc`` passes (403 of 2,014 windows)
      - 73,887 placed cells before the repair, 857 added
      - not measured
      - :doc:`r18_top_post_route_repair`

@@ -86,8 +86,9 @@ logic          OPEN     equiv (6 of 6), rtl (6 of 6), gatesim (14 of 14), struct
 lvs            PASS     7 of 7 items
 project        OPEN     lock, design, bench (11 of 11) and goals pass
                         (bench_step_cycles 1.2553e+06); levels open (the lane says OPEN)
-drc            see      below
-               below
+drc            PASS     3 of 3 items, on 403 of the die's 2,014 windows (1 h 50 min
+                        at 7 threads); 395,626 markers lie in 22 rules that stock
+                        blocks break too, which it does not judge
 =============  =======  ============================================================
 
 Timing against r17 (the same routed top before the repair)::

@@ -40,7 +40,7 @@ in `runs/`).
 | power | | lane 73.5 mW at TT under the lane bench's first run; top 385.4 mW at TT on the workload, each lane with its own run's 73.5 mW (estimates: SRAMs at 2 mW) | r15, r18 |
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um; frozen at 43d545d | r14 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top 1.96% on VDD, 2.02% on VSS at lane 0's supply pins, with M8 straps added after routing (r17 without them: 3.00%) | r15, r17, r18 |
-| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: `lvs` passes, `drc` not run to its end (r16 stopped it after 183 of 403 windows) | r15, r16, r17 |
+| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: `drc` passes on the 403 of 2,014 windows that it samples, and `lvs` passes | r15, r18 |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6% (r15), top 99.3% / 97.1% (commit 43d545d) | `make bench` |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20 (r15); top 29 / 16 at commit 43d545d (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
 
@@ -65,7 +65,7 @@ sequencer net that no repair has split), on hold (-25.9 ps at FF, at the scan in
 port-register skew, clock and signal slew, and on IR drop (3.00%). The post-route repair
 stage (`make top-eco`) then ran on that database to GDS (run r18). It mends the scan inputs'
 hold and adds M8 straps between the floorplan's, since the top routes no signal above M7.
-Sign-off of r18 passes IR drop (2.02%) and hold at SS, reads -11.7 ps of hold at FF, and
+Sign-off of r18 passes DRC, LVS, IR drop (2.02%) and hold at SS, reads -11.7 ps of hold at FF, and
 loses setup (-223.6 ps) on delay cells that the repair put on long wires, because the stage
 did not set the flow's dont_use list. The stage now sets it, and that has not been run yet.
 `signoff/pending` lists each open item with its figure.
