@@ -98,11 +98,10 @@ do-views:
 
 # Post-route repair
 # Slew, setup and hold are repaired on the routed database with extracted parasitics, and
-# only the changed nets are routed again. The result, filled and with M8 straps added
-# between the floorplan's, stands in for 5_route.odb.
+# only the changed nets are routed again. The result, filled, stands in for 5_route.odb.
 export ECO_SETUP_MARGIN ?= 10
 export ECO_HOLD_MARGIN ?= 10
-$(STAGE_RESULTS)/5_4_eco.odb: $(STAGE_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/post_route_extract.tcl $(FLOW_SCRIPTS)/post_route_eco.tcl $(FLOW_SCRIPTS)/post_route_grid.tcl
+$(STAGE_RESULTS)/5_4_eco.odb: $(STAGE_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/post_route_extract.tcl $(FLOW_SCRIPTS)/post_route_eco.tcl
 	$(UNSET_AND_MAKE) do-eco
 
 .PHONY: do-eco eco

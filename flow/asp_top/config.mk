@@ -53,6 +53,14 @@ export SETUP_SLACK_MARGIN = 30
 # The tree builder leaves the means of the top's 21 clock gates' branches up to 60 ps
 # apart, so the hook balances them.
 export ASP_CLOCK_BALANCE = 1
+# Sign-off of r16 (run r17) found 42 of the 692 port registers of clk more than 50 ps
+# from the clock's mean arrival, so the hook lines them up.
+export ASP_PORT_CLOCK = 1
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/port_clock.tcl
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_SCRIPTS)/post_global_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl

@@ -8,14 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps up to M9 over the whole die
 # The parent feeds the grid on its M9 straps. The lanes' M1 to M6 are their own, so the
-# top's straps below M7 stop at the lanes.
+# top's straps below M7 stop at the lanes. A lane's current enters at the M7 straps nearest
+# its middle, so M8 runs at the M7 pitch to keep those M7 segments short. At 21.6 um the
+# drop at lane 0's supply pins was 3.0% (r17), and 2.0% with straps added at 10.8 um (r18).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.48 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.48 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.48 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -150,6 +150,11 @@ if {[llength $::asp_block_clock_pins]} {
   source [file join [file dirname [info script]] block_clock_trunk.tcl]
 }
 
+# Line up the port registers
+if {[env_var_equals ASP_PORT_CLOCK 1]} {
+  source [file join [file dirname [info script]] port_clock.tcl]
+}
+
 # Time the tree and repair
 # The constraints are read again with the tree built and its wires estimated, so that the
 # port budgets count from the register nearest the mean clock arrival. The scan enable stays

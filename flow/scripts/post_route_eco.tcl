@@ -47,39 +47,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Mend the hold misses that the repair leaves
-# repair_timing -hold gives up on some endpoints (RSZ-0064; on r16, scan_head_15/SI behind
-# its scan input, at -26.5 ps with 93 ps of setup slack). Each such pin gets buffers in
-# front of it, one a round, until its slack reaches the margin. A buffer costs about 25 ps
-# at SS, so a pin with less than 40 ps of setup slack is left.
-set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
-set mends 0
-for {set round 0} {$round < 6} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
-  set short {}
-  foreach end $ends {
-    if {[$end slack] >= $margin} {
-      break
-    }
-    lappend short [get_full_name [[$end vertex] pin]]
-  }
-
-  # Keep the path ends apart from setup queries, which free them
-  set pins {}
-  foreach pin $short {
-    if {[get_property [get_pins $pin] slack_max] >= 40} {
-      lappend pins $pin
-    }
-  }
-  if {$pins eq {}} {
-    break
-  }
-  foreach pin $pins {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold_mend_$mends -net_name hold_mend_net_$mends
-    incr mends
-  }
-  utl::info FLW 783 "Hold mend round $round: [llength $pins] pins."
-}
-utl::info FLW 784 "Hold mend inserted $mends buffers."
+source [file join [file dirname [info script]] hold_mend.tcl]
+asp_hold_mend $::env(ECO_HOLD_MARGIN) hold_mend
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
@@ -195,8 +164,5 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# Add M8 straps
-source [file join [file dirname [info script]] post_route_grid.tcl]
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
