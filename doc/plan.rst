@@ -326,9 +326,9 @@ power (logic and macros under the workload) at its M6 pins.
 
 Most of a lane's current reaches the top's grid through the M7 straps over the middle of
 the lane, and runs along them to the nearest M8 strap. With M8 at a 21.6 um pitch the top
-dropped 3.0% at lane 0's pins (run r17). The top routes no signal above M7, so the
-post-route stage adds M8 straps halfway between the floorplan's, which halves those M7
-segments. The drop is then 2.0% (run r18).
+dropped 3.0% at lane 0's pins (run r17). M8 therefore runs at the M7 pitch of 10.8 um,
+which halves those M7 segments. With straps added so after routing, the drop was 2.0% (run
+r18). The top routes no signal above M7, so the M8 straps cost no signal tracks.
 
 Test, spares and the respin
 ---------------------------

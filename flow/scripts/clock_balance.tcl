@@ -8,31 +8,28 @@ namespace eval asp_balance {
   variable count 0
 
   # Find the clock gate above a register, or "free" for a register on the root's tree
-  # Also return the nets from the register's clock pin up to the root.
   proc branch_of {inst} {
     set net [[$inst findITerm CLK] getNet]
-    set path {}
     for {set depth 0} {$depth < 64} {incr depth} {
-      lappend path $net
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
-        return [list free $path]
+        return free
       }
       set gate [$driver getInst]
       if {[string match ICG* [[$gate getMaster] getName]]} {
-        return [list $gate $path]
+        return $gate
       }
       set input [$gate findITerm A]
       if {$input eq "NULL"} {
-        return [list free $path]
+        return free
       }
       set net [$input getNet]
     }
     utl::error FLW 791 "The clock path of [$inst getName] is deeper than 64 cells."
   }
 
-  # Sort the registers of each clock into branches, with their mean arrival at SS in ps
-  # Each branch is {clock gate-or-free} -> {arrival sum, count, paths}.
+  # Sort the registers of each clock into branches, with their arrival at SS in ps
+  # Each branch is {clock gate-or-free} -> {arrival sum, count}.
   proc measure {} {
     variable block
 
@@ -50,33 +47,17 @@ namespace eval asp_balance {
         set full [sta::get_full_name $pin]
         set name [string range $full 0 [expr {[string last / $full] - 1}]]
         set inst [dict get $by_name $name]
-        lassign [branch_of $inst] gate path
-        set key [list $clock $gate]
+        set key [list $clock [branch_of $inst]]
         set arrival [expr {[dict get $corners slow] * 1e12}]
         if {[dict exists $branches $key]} {
-          lassign [dict get $branches $key] sum count paths
+          lassign [dict get $branches $key] sum count
         } else {
-          lassign {0.0 0 {}} sum count paths
+          lassign {0.0 0} sum count
         }
-        lappend paths $path
-        dict set branches $key [list [expr {$sum + $arrival}] [expr {$count + 1}] $paths]
+        dict set branches $key [list [expr {$sum + $arrival}] [expr {$count + 1}]]
       }
     }
     return $branches
-  }
-
-  # Find the lowest net that every path of a free branch passes
-  proc common_net {paths} {
-    set common [lreverse [lindex $paths 0]]
-    foreach path $paths {
-      set path [lreverse $path]
-      set depth 0
-      while {$depth < [llength $common] && $depth < [llength $path] && [lindex $common $depth] eq [lindex $path $depth]} {
-        incr depth
-      }
-      set common [lrange $common 0 [expr {$depth - 1}]]
-    }
-    return [lindex $common end]
   }
 
   # Put delay buffers ahead of some loads
@@ -108,19 +89,23 @@ namespace eval asp_balance {
 # Balance the branches of each clock
 # The tree builder takes clock gates as macro sinks and balances their branches against the
 # free registers only coarsely: on the top the gated branches' means ranged from 39 ps
-# before to 21 ps after the free registers'. Each branch whose mean arrival at SS is more
-# than half a delay buffer short of the latest branch's gets delay buffers, ahead of its
-# clock gate or of the free registers' own tree.
-set step 20.0
-for {set round 0} {$round < 4} {incr round} {
+# before to 21 ps after the free registers'. Each gated branch whose mean arrival at SS is
+# more than half a delay buffer short of the free registers' gets delay buffers ahead of its
+# clock gate. The free registers are the reference and get none, because one buffer ahead
+# of their whole tree delayed them by 41 ps, and the gated branches then fell short again.
+# A clock without free registers takes its latest branch as the reference.
+set step 16.0
+for {set round 0} {$round < 5} {incr round} {
   set branches [asp_balance::measure]
-  set latest [dict create]
+  set reference [dict create]
   dict for {key entry} $branches {
     lassign $key clock gate
     lassign $entry sum count
     set mean [expr {$sum / $count}]
-    if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
-      dict set latest $clock $mean
+    if {$gate eq "free"} {
+      dict set reference $clock [list free $mean]
+    } elseif {![dict exists $reference $clock] || ([lindex [dict get $reference $clock] 0] ne "free" && $mean > [lindex [dict get $reference $clock] 1])} {
+      dict set reference $clock [list gated $mean]
     }
   }
   set added 0
@@ -128,20 +113,14 @@ for {set round 0} {$round < 4} {incr round} {
     lassign $key clock gate
     lassign $entry sum count paths
     set mean [expr {$sum / $count}]
-    set short [expr {[dict get $latest $clock] - $mean}]
+    set short [expr {[lindex [dict get $reference $clock] 1] - $mean}]
     set name [expr {$gate eq "free" ? "free registers" : [$gate getName]}]
     utl::info FLW 792 "Clock $clock, $name: $count registers at [format %.1f $mean] ps, [format %.1f $short] ps short."
-    if {$short <= $step / 2} {
+    if {$gate eq "free" || $short <= $step / 2} {
       continue
     }
     set buffers [expr {max(1, int(round($short / $step)))}]
-    if {$gate eq "free"} {
-      set net [asp_balance::common_net $paths]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    } else {
-      set loads [list [$gate findITerm CLK]]
-    }
-    asp_balance::delay_ahead $loads $buffers
+    asp_balance::delay_ahead [list [$gate findITerm CLK]] $buffers
     incr added $buffers
   }
   utl::info FLW 793 "Clock balance round $round: $added delay buffers."

@@ -5,9 +5,20 @@ namespace eval asp_port {
   variable delay_master [[ord::get_db] findMaster $::env(ASP_DELAY_BUFFER)]
   variable count 0
 
-  # Find the standard-cell registers on constrained port paths, as instance names
-  proc port_registers {} {
+  # Map instance names as the timer prints them to database instances
+  proc instances {} {
     variable block
+    set found [dict create]
+    foreach inst [$block getInsts] {
+      dict set found [string map {\\ {}} [$inst getName]] $inst
+    }
+    return $found
+  }
+
+  # Find the standard-cell registers on constrained port paths, by name
+  # The scan enable is held low as in the functional mode, where sign-off judges the skew.
+  proc port_registers {by_name} {
+    set_case_analysis 0 [get_ports scan_en]
     set clock_ports {}
     foreach clock [all_clocks] {
       foreach source [get_property $clock sources] {
@@ -15,99 +26,48 @@ namespace eval asp_port {
       }
     }
     set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
-    set names {}
+    set pins {}
     foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      lappend names [get_full_name [[$end vertex] pin]]
+      lappend pins [get_full_name [[$end vertex] pin]]
     }
-    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      lappend names [get_full_name [lindex [[$end path] pins] 0]]
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
+      lappend pins [get_full_name [lindex [[$end path] pins] 0]]
     }
+    unset_case_analysis [get_ports scan_en]
     set found [dict create]
-    foreach name $names {
-      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
+    foreach pin $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {![dict exists $by_name $name]} {
         continue
       }
-      set master [$inst getMaster]
-      if {[$master isBlock] || ![$master isSequential]} {
-        continue
+      set master [[dict get $by_name $name] getMaster]
+      if {![$master isBlock] && [$master isSequential]} {
+        dict set found $name [dict get $by_name $name]
       }
-      dict set found $inst_name $inst
     }
     return $found
   }
 
-  # Walk up a clock pin's nets to its clock gate, or to the root for a free register
-  proc branch_of {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        return free
-      }
-      set gate [$driver getInst]
-      if {[string match ICG* [[$gate getMaster] getName]]} {
-        return [$gate getName]
-      }
-      set input [$gate findITerm A]
-      if {$input eq "NULL"} {
-        return free
-      }
-      set net [$input getNet]
-    }
-    return free
-  }
-
-  # Measure every register's clock arrival at SS in ps, by instance name
+  # Measure every register's clock arrival at SS in ps, with each clock's mean
   proc arrivals {} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set found [dict create]
+    set times [dict create]
+    set sums [dict create]
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      set sum 0.0
       dict for {pin corners} $pins {
-        set full [string map {\\ {}} [sta::get_full_name $pin]]
-        set name [string range $full 0 [expr {[string last / $full] - 1}]]
-        dict set found $name [list $clock [expr {[dict get $corners slow] * 1e12}]]
+        set full [sta::get_full_name $pin]
+        set arrival [expr {[dict get $corners slow] * 1e12}]
+        dict set times [string range $full 0 [expr {[string last / $full] - 1}]] [list $clock $arrival]
+        set sum [expr {$sum + $arrival}]
       }
+      dict set sums $clock [expr {$sum / [dict size $pins]}]
     }
-    return $found
+    return [list $times $sums]
   }
 
-  # Collect the leaf nets of the tree with their branch, their mean arrival and position
-  proc leaves {times} {
-    variable block
-    set found [dict create]
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || ![$master isSequential]} {
-        continue
-      }
-      set name [$inst getName]
-      if {![dict exists $times $name]} {
-        continue
-      }
-      set iterm [$inst findITerm CLK]
-      if {$iterm eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set key [$net getName]
-      if {![dict exists $found $key]} {
-        lassign [[$driver getInst] getLocation] x y
-        dict set found $key [list $net [branch_of $iterm] $x $y 0.0 0]
-      }
-      lassign [dict get $found $key] leaf branch x y sum count
-      dict set found $key [list $leaf $branch $x $y [expr {$sum + [lindex [dict get $times $name] 1]}] [expr {$count + 1}]]
-    }
-    return $found
-  }
-
-  # Put delay buffers between a register's clock pin and its net
+  # Put delay buffers between a clock buffer's input and its net
   proc delay_ahead {iterm buffers} {
     variable block
     variable delay_master
@@ -131,73 +91,69 @@ namespace eval asp_port {
   }
 }
 
-# Bring the port registers within reach of their clock's mean arrival
+# Bring the port registers' leaves within reach of their clock's mean arrival
 # Sign-off holds every register on a port path within 50 ps of its clock's mean arrival, at
-# each corner. A register early by more than the window gets delay buffers at its clock
-# pin. A late one moves to the nearest leaf net of its own branch whose registers are
-# clocked near the mean.
+# each corner. The tree builder's leaves along the pins spread from 42 ps before to 148 ps
+# after the mean on a trial top. A leaf whose port registers are early on average gets delay
+# buffers ahead of its buffer. A late leaf's buffer moves up one level of the tree, onto
+# the input of the buffer that drove it, but never past a clock gate or onto the root's
+# net. Every register on the leaf moves with it.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set window 20.0
-set step 20.0
-set reach [ord::microns_to_dbu 30]
-set registers [asp_port::port_registers]
+set step 16.0
+set by_name [asp_port::instances]
+set registers [asp_port::port_registers $by_name]
 utl::info FLW 796 "[dict size $registers] registers on port paths."
-for {set round 0} {$round < 3} {incr round} {
-  set times [asp_port::arrivals]
-  set means [dict create]
-  dict for {name entry} $times {
-    lassign $entry clock arrival
-    dict lappend means $clock $arrival
-  }
-  set means [dict map {clock values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-  set leaves [asp_port::leaves $times]
-  set early 0
-  set late 0
-  set moved 0
-  set delayed 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [asp_port::arrivals] times means
+
+  # Group the port registers by leaf
+  set leaves [dict create]
+  set over 0
   dict for {name inst} $registers {
     if {![dict exists $times $name]} {
       continue
     }
     lassign [dict get $times $name] clock arrival
-    set mean [dict get $means $clock]
-    set offset [expr {$arrival - $mean}]
-    set iterm [$inst findITerm CLK]
+    set offset [expr {$arrival - [dict get $means $clock]}]
+    if {abs($offset) > 50} {
+      incr over
+    }
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $offset
+  }
+  utl::info FLW 797 "Port clock round $round: $over of [dict size $registers] port registers more than 50 ps from the mean."
+
+  set delayed 0
+  set lifted 0
+  dict for {leaf offsets} $leaves {
+    set net [$asp_port::block findNet $leaf]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     if {$offset < -$window} {
-      incr early
-      asp_port::delay_ahead $iterm [expr {max(1, int(round(-$offset / $step)))}]
+      asp_port::delay_ahead $input [expr {max(1, int(round(-$offset / $step)))}]
       incr delayed
     } elseif {$offset > $window} {
-      incr late
-      set branch [asp_port::branch_of $iterm]
-      lassign [$inst getLocation] x y
-      set best ""
-      set best_off 0
-      dict for {key entry} $leaves {
-        lassign $entry leaf leaf_branch leaf_x leaf_y sum count
-        if {$leaf_branch ne $branch || $leaf eq [$iterm getNet]} {
-          continue
-        }
-        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
-          continue
-        }
-        set leaf_off [expr {abs($sum / $count - $mean)}]
-        if {$leaf_off < $window && ($best eq "" || $leaf_off < $best_off)} {
-          set best $leaf
-          set best_off $leaf_off
-        }
+      set parent [[$input getNet] getFirstOutput]
+      if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        continue
       }
-      if {$best ne ""} {
-        $iterm disconnect
-        $iterm connect $best
-        incr moved
+      set above [[[$parent getInst] findITerm A] getNet]
+      if {[$above getFirstOutput] eq "NULL"} {
+        continue
       }
+      $input disconnect
+      $input connect $above
+      incr lifted
     }
   }
-  utl::info FLW 797 "Port clock round $round: $early early and $late late of [dict size $registers];\
-    $delayed given delay buffers, $moved moved to an earlier leaf."
-  if {$delayed + $moved == 0} {
+  utl::info FLW 798 "Port clock round $round: $delayed leaves delayed, $lifted leaves lifted."
+  if {$delayed + $lifted == 0} {
     break
   }
 }
