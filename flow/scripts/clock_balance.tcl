@@ -92,7 +92,8 @@ namespace eval asp_balance {
 # before to 21 ps after the free registers'. Each gated branch whose mean arrival at SS is
 # more than half a delay buffer short of the free registers' gets delay buffers ahead of its
 # clock gate. The free registers are the reference and get none, because one buffer ahead
-# of their whole tree delayed them by 41 ps, and the gated branches then fell short again.
+# of their whole tree delayed them by 41 ps in run r20, and the gated branches then fell
+# short again.
 # A clock without free registers takes its latest branch as the reference.
 set step 16.0
 for {set round 0} {$round < 5} {incr round} {

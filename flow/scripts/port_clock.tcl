@@ -94,7 +94,7 @@ namespace eval asp_port {
 # Bring the port registers' leaves within reach of their clock's mean arrival
 # Sign-off holds every register on a port path within 50 ps of its clock's mean arrival, at
 # each corner. The tree builder's leaves along the pins spread from 42 ps before to 148 ps
-# after the mean on a trial top. A leaf whose port registers are early on average gets delay
+# after the mean in run r20. A leaf whose port registers are early on average gets delay
 # buffers ahead of its buffer. A late leaf's buffer moves up one level of the tree, onto
 # the input of the buffer that drove it, but never past a clock gate or onto the root's
 # net. Every register on the leaf moves with it.
