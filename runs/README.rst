@@ -285,3 +285,27 @@ the stage that measures them.
      - 73,887 placed cells before the repair, 857 added
      - not measured
      - :doc:`r18_top_post_route_repair`
+   * - r19
+     - d3614b3
+     - asp_lane
+     - rebuild from synthesis on a new machine (8 threads, 76 min) and ``signoff run`` in full
+     - +35.1 (sign-off, SS)
+     - 0
+     - +1.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc``, 65 of 325 windows)
+     - 120,272 logic (sign-off ``size``)
+     - 14,940.0
+     - :doc:`r19_lane_rebuild`
+   * - r20
+     - d3614b3
+     - asp_top
+     - trial on the placed lane's views, to the clock tree (scratch, 6 threads); tree hooks tried on its placement
+     - +20 (placement, scan enable held low)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - not measured
+     - :doc:`r20_top_tree_trial`
