@@ -1,4 +1,4 @@
-# Port register clock alignment
+# Clock leaves and port registers
 
 namespace eval asp_port {
   variable block [ord::get_db_block]
@@ -67,6 +67,26 @@ namespace eval asp_port {
     return [list $times $sums]
   }
 
+  # Walk up a clock net to its clock gate, or to the root for a free register
+  proc branch_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return free
+      }
+      set gate [$driver getInst]
+      if {[string match ICG* [[$gate getMaster] getName]]} {
+        return [$gate getName]
+      }
+      set input [$gate findITerm A]
+      if {$input eq "NULL"} {
+        return free
+      }
+      set net [$input getNet]
+    }
+    return free
+  }
+
   # Put delay buffers between a clock buffer's input and its net
   proc delay_ahead {iterm buffers} {
     variable block
@@ -90,6 +110,72 @@ namespace eval asp_port {
     $iterm connect $net
   }
 }
+
+# Hang far registers on a nearer leaf
+# The tree builder groups the sparse registers of the SRAM row, most of them spare
+# flip-flops, into leaves up to 97 um across (run r21), and their clock pins reached 96 ps
+# of slew at SS. A register more than 30 um from its leaf buffer moves to the nearest leaf
+# buffer of its own branch, where that one is at most half as far.
+set far [ord::microns_to_dbu 30]
+set leaf_buffers {}
+foreach inst [$asp_port::block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    lappend leaf_buffers [list $net [asp_port::branch_of $net] {*}[$inst getLocation]]
+  }
+}
+set moved 0
+foreach inst [$asp_port::block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $far} {
+    continue
+  }
+  set branch [asp_port::branch_of $net]
+  set best ""
+  set best_distance $distance
+  foreach leaf $leaf_buffers {
+    lassign $leaf leaf_net leaf_branch leaf_x leaf_y
+    set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$leaf_branch eq $branch && $leaf_distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $leaf_distance
+    }
+  }
+  if {$best ne "" && $best_distance <= $distance / 2} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+utl::info FLW 795 "Moved $moved registers to a nearer leaf."
+
+# Drive the channel columns with trunk buffers
+# A column's BUFx4f drives 70 um of wire to the next one and its spare flip-flops, which
+# gave those flip-flops up to 72 ps of slew at SS (run r21).
+set trunk_master [[ord::get_db] findMaster $::env(ASP_TRUNK_BUFFER)]
+set sized 0
+foreach inst [$asp_port::block getInsts] {
+  if {[string match clkcolumn_* [$inst getName]]} {
+    $inst swapMaster $trunk_master
+    incr sized
+  }
+}
+utl::info FLW 794 "Sized $sized column buffers to [$trunk_master getName]."
 
 # Bring the port registers' leaves within reach of their clock's mean arrival
 # Sign-off holds every register on a port path within 50 ps of its clock's mean arrival, at
