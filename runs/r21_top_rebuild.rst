@@ -1,0 +1,56 @@
+r21: the top rebuilt with the new clock hooks, to global route
+==============================================================
+
+The top was built from synthesis on the routed lane of r19 (``make VIEW_SOURCE=6_final
+NUM_CORES=8 top-grt``). Against r16 it brings the M8 straps at the M7 pitch into the
+floorplan's grid (commit d3614b3), the branch balance against the free registers and the
+port-register hook (f209f6b), and a global-route hook that repairs slew and setup once
+more on the final global route and mends hold (6e53126). After its first tree the hook
+was extended to far leaves and the channel columns (32c82f8), and the tree step ran again.
+
+Placement
+---------
+
+With the scan enable held low and ideal clocks, placement meets setup at SS by +6.6 ps
+(worst: lane 3's staging macro address). Spares are 1,884 cells, 2.80% of 7,508 um2; the
+scan chains hold 3,304, 3,304 and 3,305 registers on clk and 119 on hclk.
+
+First tree (commit 6e53126)
+---------------------------
+
+The balance converged in one round (28 delay buffers), the trunk put the lanes' registers
+at 675.6 ps against the top's 674.7 ps, and the port hook brought the port registers in::
+
+    [INFO FLW-0793] Clock balance round 0: 28 delay buffers.
+    [INFO FLW-0793] Clock balance round 1: 0 delay buffers.
+    [INFO FLW-0785] Clock clk: trunk to 4 block pins, 9 delay buffers.
+    [INFO FLW-0797] Port clock round 0: 9 of 461 port registers more than 50 ps from the mean.
+    [INFO FLW-0797] Port clock round 2: 0 of 461 port registers more than 50 ps from the mean.
+    [INFO RSZ-0032] Inserted 11097 hold buffers.
+
+A probe on the repaired tree (4_cts.odb, placement parasitics) read all 460 port registers
+within 41.3 ps of the mean at SS and FF (r17's routed sign-off: 42 of 692 over 50 ps). It
+also read 29 register clock pins over 60 ps of slew at SS, worst 96 ps at
+spare_83_flop_0. The tree builder had put the sparse registers of the SRAM row, most of them
+spare flip-flops, on leaves up to 97 um across::
+
+    spare_83_flop_0 at 434.97 84.24 net clknet_leaf_65_clk_regs driver clkbuf_leaf_65_clk_regs BUFx12f_ASAP7_75t_L at 343.17 78.84, 10 terms, farthest 97.2 um
+
+and the BUFx4f buffers of the channel columns each drive 70 um of wire. The hook now moves a
+register more than 30 um from its leaf buffer to the nearest leaf buffer of its branch
+(where that is at most half as far), and gives the columns BUFx12f. On a copy of the same
+tree this moved 39 registers and resized 12 buffers, leaving 4 pins over 60 ps at SS
+(worst 79 ps, scan_tail_19 on hclk, which no leaf of its own clock stands near). The
+limit is 60 ps at TT, where slews are lower than at SS.
+
+Build incidents
+---------------
+
+Two mistakes cost time here and are recorded so that they are not repeated. Touching the
+lane's results to restore their order after a script edit made the lane's Liberty views
+newer than the top's synthesis, so the top was built again from synthesis (40 minutes
+lost). An edit to clock_balance.tcl after the lane's tree then made the lane's tree stage
+out of date, and the restart began to rebuild the lane. That run was stopped, the files'
+dates were set back in stage order (contents untouched), and the top's tree results were
+removed so that its tree ran again. The stopped run overwrote the lane's 4_1_cts.log with
+a partial log; the lane's tree report and database are r19's.

@@ -21,8 +21,10 @@ in `runs/asp_lane_final.png`.
 ## Targets and results
 
 The design is **not signed off**. The lane is routed to GDS in its frozen outline, and its
-full `signoff run` (run r15) is open only on its cell count and its IR drop. The top is routed
-without violations (runs r15, r16 and r18). Its latest sign-off run (run r18, on r16's
+full `signoff run` (run r19, a rebuild on a new machine, as r15 before it) is open only on
+its cell count and its IR drop. The top is routed without violations (runs r15, r16 and
+r18); its rebuild with new clock hooks (run r21) had reached the global route when this was
+written, so its figures below are still r18's. Its latest sign-off run (run r18, on r16's
 routed database after the post-route repair and the added M8 straps) passes IR drop and
 hold at SS, and fails on setup, hold at FF, clock skew and slew at some registers, and
 signal slew and capacitance. Figures are from the runs named in the last column (records
@@ -30,19 +32,19 @@ in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +27.7 ps at SS, hold +1.9 ps at FF, both modes (sign-off slack 36 of 36); top routed, sign-off after the post-route repair: setup -223.6 ps at SS (delay cells that the repair put on long wires), hold passes at SS and reads -11.7 ps at FF, both modes; before the repair: setup -164.0 ps (one slow sequencer net), hold -25.9 ps at FF (the scan inputs) | r15, r17, r18 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +35.1 ps at SS, hold +1.5 ps at FF, both modes (sign-off slack 36 of 36); top routed, sign-off after the post-route repair: setup -223.6 ps at SS (delay cells that the repair put on long wires), hold passes at SS and reads -11.7 ps at FF, both modes; before the repair: setup -164.0 ps (one slow sequencer net), hold -25.9 ps at FF (the scan inputs) | r19, r17, r18 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (bench_step_cycles) | top bench `+test=workload`, commit 43d545d |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
-| cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,270, top 49,917 (buffers and ties aside) | r15, sign-off `size` |
-| SLVT share per level | at most 28% | lane 0.12% routed; top 0.80% routed | r15, r18 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.44% of cell area, farthest point 22.3 um (routed); top 2.35% of cell area routed, farthest point 23.1 um | r15, r18 |
-| power | | lane 73.5 mW at TT under the lane bench's first run; top 385.4 mW at TT on the workload, each lane with its own run's 73.5 mW (estimates: SRAMs at 2 mW) | r15, r18 |
+| cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,272, top 49,917 (buffers and ties aside) | r19 and r15, sign-off `size` |
+| SLVT share per level | at most 28% | lane 0.12% routed; top 0.80% routed | r19, r18 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.37% of cell area, farthest point 22.3 um (routed); top 2.35% of cell area routed, farthest point 23.1 um | r19, r18 |
+| power | | lane 73.5 mW at TT under the lane bench's first run; top 385.4 mW at TT on the workload, each lane with its own run's 73.5 mW (estimates: SRAMs at 2 mW) | r19, r18 |
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um; frozen at 43d545d | r14 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top 1.96% on VDD, 2.02% on VSS at lane 0's supply pins, with M8 straps added after routing (r17 without them: 3.00%) | r15, r17, r18 |
-| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: `drc` passes on the 403 of 2,014 windows that it samples, and `lvs` passes | r15, r18 |
-| coverage of lines and branches | 90% | lane 99.5% / 98.6% (r15), top 99.3% / 97.1% (commit 43d545d) | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20 (r15); top 29 / 16 at commit 43d545d (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top 1.96% on VDD, 2.02% on VSS at lane 0's supply pins, with M8 straps added after routing (r17 without them: 3.00%); the floorplan's grid now has them | r19, r17, r18 |
+| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: `drc` passes on the 403 of 2,014 windows that it samples, and `lvs` passes | r19, r18 |
+| coverage of lines and branches | 90% | lane 99.5% / 98.6% (r19), top 99.3% / 97.1% (commit 43d545d) | `make bench` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20 (r19); top 29 / 16 at commit 43d545d (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
 
 ## Status
 
