@@ -212,9 +212,10 @@ are clocked at 425 to 531 ps. Second, the tree builder takes the clock gates as 
 and balances their branches against the free registers only coarsely (branch means from
 439 to 501 ps, the free registers' 480 ps). The top's hook (``clock_balance.tcl``)
 measures each branch's mean arrival at SS and puts BUFx4f delay buffers ahead of each early
-branch's clock gate, or ahead of the free registers' own tree, until every branch is within
-half a buffer (about 10 ps) of the latest. A lane's two branches, the free clock and the
-step clock, are left as the tree builder makes them.
+branch's clock gate until every branch is within half a buffer (about 8 ps) of the free
+registers. The free registers are never delayed, since one buffer ahead of their whole
+tree moves them by about 40 ps and the branches then fall short again (run r20). A lane's
+two branches, the free clock and the step clock, are left as the tree builder makes them.
 
 A lane's own tree puts its registers about 330 ps after its clock pin at SS. Left to the
 tree builder, the lanes went on a macro tree and the top's registers were delayed to
@@ -230,6 +231,15 @@ paths), and BUFx4f delay buffers go ahead of the top's register tree, or ahead o
 trunk, until the two mean arrivals differ by less than half a buffer's delay. The lanes'
 clock arrival against the top registers that drive and take their ports is checked by
 ``scripts/flat_timing.py``.
+
+Last, the hook ``port_clock.tcl`` adjusts leaves at the top. The tree builder puts the
+sparse registers of the SRAM row, most of them spare flip-flops, on leaves up to 97 um
+across, so a register more than 30 um from its leaf buffer moves to the nearest leaf buffer
+of its own branch, and the channel columns get BUFx12f buffers. Then every register on a
+port path must lie within 50 ps of its clock's mean arrival. A leaf whose port registers
+are more than 20 ps early on average gets delay buffers ahead of its buffer, and a late
+leaf's buffer moves one level up the tree, never past a clock gate. In run r21 this left
+every one of the 461 port registers it finds within 42 ps of the mean at the tree.
 
 After the tree, the constraints are read again with the tree built, so that every port
 budget counts from the registers' mean clock arrival, and setup and hold are repaired at
