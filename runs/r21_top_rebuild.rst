@@ -43,6 +43,31 @@ tree this moved 39 registers and resized 12 buffers, leaving 4 pins over 60 ps a
 (worst 79 ps, scan_tail_19 on hclk, which no leaf of its own clock stands near). The
 limit is 60 ps at TT, where slews are lower than at SS.
 
+Second tree (commit 32c82f8)
+----------------------------
+
+::
+
+    [INFO FLW-0795] Moved 39 registers to a nearer leaf.
+    [INFO FLW-0794] Sized 12 column buffers to BUFx12f_ASAP7_75t_L.
+    [INFO FLW-0797] Port clock round 3: 0 of 461 port registers more than 50 ps from the mean.
+    [INFO RSZ-0032] Inserted 11193 hold buffers.
+
+==========================================  ==================  ==================
+figure at the tree (probe, SS)              first tree          second tree
+==========================================  ==================  ==================
+port registers more than 50 ps off          0 of 460            0 of 460
+port registers, spread about the mean       -41.3 to +30.2 ps   -41.1 to +35.3 ps
+register clock pins over 60 ps              29                  4
+worst register clock pin slew               96.2 ps             79.2 ps
+hold buffers from the tree's repair         11,097              11,193
+==========================================  ==================  ==================
+
+The four pins left over 60 ps at SS are scan_tail_19 and scan_head_19 on hclk and two
+spare flip-flops in the die's south-east corner (spare_111_flop_0, spare_99_flop_0).
+These figures come from placement parasitics. Sign-off judges clock slew at TT and port
+skew on extracted parasitics at every corner, which has not been run on this top.
+
 Build incidents
 ---------------
 
