@@ -309,3 +309,15 @@ the stage that measures them.
      - not measured
      - not measured
      - :doc:`r20_top_tree_trial`
+   * - r21
+     - 32c82f8
+     - asp_top
+     - rebuild from synthesis on r19's routed lane, through the tree (run twice) and global route (8 threads); detailed route not started
+     - -24.89 (global route, after the hook's repair)
+     - -0.082
+     - +4.11 (global route)
+     - 0
+     - not run
+     - 73,684 placed cells at global route
+     - not measured
+     - :doc:`r21_top_rebuild`

@@ -68,6 +68,46 @@ spare flip-flops in the die's south-east corner (spare_111_flop_0, spare_99_flop
 These figures come from placement parasitics. Sign-off judges clock slew at TT and port
 skew on extracted parasitics at every corner, which has not been run on this top.
 
+Global route
+------------
+
+The stage took 59 minutes at 8 threads, 41 of them in the flow's own hold repair, which
+stopped at -55.2 ps at u_read_engine/return_data[157]/SI (RSZ-0064). Its report, before the
+hook, read -27.90 ps of setup (TNS -0.122 ns). The hook then repaired 19 slew violations,
+the setup misses and the hold misses, and routed incrementally::
+
+    worst slack max -27.90
+    worst slack min -5.80
+    [INFO RSZ-0038] Inserted 20 buffers in 19 nets.
+    [INFO FLW-0784] Hold mend inserted 47 buffers.
+    worst slack max -24.89
+    worst slack min 4.11
+    tns max -82.1
+
+==================================  ==================  ==================
+figure (top, global route)          r16                 r21
+==================================  ==================  ==================
+overflow                            0                   0
+wire length                         926,765 um          917,600 um
+worst setup, SS                     -169.98 ps          -24.89 ps
+worst hold                          -7.38 ps            +4.11 ps
+==================================  ==================  ==================
+
+The sequencer net of r16 no longer limits setup. Four clock buffer inputs are over the
+320 ps slew limit after the route::
+
+    clkcolumn_0_260_clk/A                 320.0  383.8  -63.8 (VIOLATED)
+    clkbuf_sram_lane_3__u_staging_u_sram_u_macro_clk/A  320.0  344.4  -24.4 (VIOLATED)
+    clkbuf_leaf_121_clk_regs/A            320.0  339.0  -19.0 (VIOLATED)
+    clkbuf_leaf_60_clk_regs/A             320.0  324.3   -4.3 (VIOLATED)
+
+All four hang on one net, clknet_4_13__leaf_clk_regs, whose BUFx12f at (311.4, 34.6) um
+drives 13 loads up to 172.6 um away: the middle channel's column starts on it 170 um off,
+and the column's first buffer is now a BUFx12f, whose input load pushed that net over the
+limit. The next tree should keep the column's first buffer small or start the column from
+a nearer net. The detailed route was not started, because its 2 hours would not have
+ended before this stop.
+
 Build incidents
 ---------------
 
