@@ -104,9 +104,26 @@ The sequencer net of r16 no longer limits setup. Four clock buffer inputs are ov
 All four hang on one net, clknet_4_13__leaf_clk_regs, whose BUFx12f at (311.4, 34.6) um
 drives 13 loads up to 172.6 um away: the middle channel's column starts on it 170 um off,
 and the column's first buffer is now a BUFx12f, whose input load pushed that net over the
-limit. The next tree should keep the column's first buffer small or start the column from
-a nearer net. The detailed route was not started, because its 2 hours would not have
-ended before this stop.
+limit. Two changes were tried on a copy of the tree's database, with placement
+parasitics at SS, and neither was adopted:
+
+==============================================  =========  ==============  ==============
+pin (slew, SS)                                  as built   first column    SRAM and
+                                                           buffers BUFx4f  column buffers
+                                                                           at a leaf
+==============================================  =========  ==============  ==============
+clkcolumn_0_260_clk/A                           477 ps     452 ps          275 ps
+clkbuf_sram_lane_3__u_staging_u_sram_u_macro_clk/A  509 ps  502 ps          234 ps
+clkbuf_leaf_121_clk_regs/A                      78 ps      78 ps           143 ps
+spare_46_flop_1/CLK                             54 ps      77 ps           266 ps
+==============================================  =========  ==============  ==============
+
+The buffer size hardly matters: the net itself is too long. Moving the SRAM and column
+buffers beside a leaf buffer of their net shortens it, but a column's first segment then
+grows by the same distance and its flip-flops get the slew instead. The column needs a
+source near the channel's foot, or a repeater between, which is the next change to the
+tree hooks. The detailed route was not started, because its 2 hours would not have ended
+before this stop.
 
 Build incidents
 ---------------
