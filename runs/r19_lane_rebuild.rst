@@ -1,5 +1,5 @@
 r19: the lane rebuilt on a new machine, and its sign-off
-=======================================================
+========================================================
 
 The build folder was empty on a new machine, so the lane went from synthesis to GDS again
 (``make VIEW_SOURCE=6_final NUM_CORES=8 lane-final lane-views``), with the RTL frozen at

@@ -107,16 +107,14 @@ and the column's first buffer is now a BUFx12f, whose input load pushed that net
 limit. Two changes were tried on a copy of the tree's database, with placement
 parasitics at SS, and neither was adopted:
 
-==============================================  =========  ==============  ==============
-pin (slew, SS)                                  as built   first column    SRAM and
-                                                           buffers BUFx4f  column buffers
-                                                                           at a leaf
-==============================================  =========  ==============  ==============
-clkcolumn_0_260_clk/A                           477 ps     452 ps          275 ps
-clkbuf_sram_lane_3__u_staging_u_sram_u_macro_clk/A  509 ps  502 ps          234 ps
-clkbuf_leaf_121_clk_regs/A                      78 ps      78 ps           143 ps
-spare_46_flop_1/CLK                             54 ps      77 ps           266 ps
-==============================================  =========  ==============  ==============
+==================================================  ========  ===========================  =================================
+pin (slew, SS)                                      as built  first column buffers BUFx4f  SRAM and column buffers at a leaf
+==================================================  ========  ===========================  =================================
+clkcolumn_0_260_clk/A                               477 ps    452 ps                       275 ps
+clkbuf_sram_lane_3__u_staging_u_sram_u_macro_clk/A  509 ps    502 ps                       234 ps
+clkbuf_leaf_121_clk_regs/A                          78 ps     78 ps                        143 ps
+spare_46_flop_1/CLK                                 54 ps     77 ps                        266 ps
+==================================================  ========  ===========================  =================================
 
 The buffer size hardly matters: the net itself is too long. Moving the SRAM and column
 buffers beside a leaf buffer of their net shortens it, but a column's first segment then
