@@ -53,7 +53,7 @@ both levels, both benches with coverage and mutants at their bars, the constrain
 modes, placement of both levels on the designed floorplan, and the lane through clock
 tree, routing and GDS. The RTL and the outline (die 521.694 x 372.6 um, lane
 120.96 x 244.62 um) are frozen at commit 43d545d. The lane's full sign-off run in its
-outline (run r15) passes timing in both modes, clocks, electrical limits, the RTL register
+outline (runs r15 and r19) passes timing in both modes, clocks, electrical limits, the RTL register
 match, equivalence, gate-level simulation, crossings, the grid, DRC and LVS, and is open on
 its cell count and its IR drop (0.60% against 0.5%). The top's band of 125.8 um routes
 globally without overflow, and its detailed route ends without violations. Its first
@@ -65,12 +65,19 @@ equivalence, the RTL register match, gate-level simulation, structure, crossings
 and the lane boundary no longer limits hold. It fails on setup (-164.0 ps, on one
 sequencer net that no repair has split), on hold (-25.9 ps at FF, at the scan inputs), on
 port-register skew, clock and signal slew, and on IR drop (3.00%). The post-route repair
-stage (`make top-eco`) then ran on that database to GDS (run r18). It mends the scan inputs'
-hold and adds M8 straps between the floorplan's, since the top routes no signal above M7.
+stage (`make top-eco`) then ran on that database to GDS (run r18). It mended the scan inputs'
+hold and added M8 straps between the floorplan's, since the top routes no signal above M7.
 Sign-off of r18 passes DRC, LVS, IR drop (2.02%) and hold at SS, reads -11.7 ps of hold at FF, and
 loses setup (-223.6 ps) on delay cells that the repair put on long wires, because the stage
-did not set the flow's dont_use list. The stage now sets it, and that has not been run yet.
-`signoff/pending` lists each open item with its figure.
+did not set the flow's dont_use list. The stage now sets it.
+
+On a new machine the lane was rebuilt and signed off again (run r19, open on the same two
+items). The top was rebuilt (run r21) with the M8 straps in the floorplan's grid, a clock
+balance against the free registers, leaf adjustments for port registers and far registers,
+and a repair after the last global route. Its global route has no overflow, -24.9 ps of
+setup against r16's -170.0 ps and +4.1 ps of hold, and four clock buffer inputs over the
+slew limit on one long tree net. Its detailed route, post-route repair and sign-off have
+not been run. `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
 
