@@ -15,6 +15,9 @@ With the scan enable held low and ideal clocks, placement meets setup at SS by +
 (worst: lane 3's staging macro address). Spares are 1,884 cells, 2.80% of 7,508 um2; the
 scan chains hold 3,304, 3,304 and 3,305 registers on clk and 119 on hclk.
 
+The floorplan and scan check (``make top-check``'s script) passes on the placed top, 99
+items, spares 2.85% of the cell area with every point within 22.8 um of each spare type.
+
 First tree (commit 6e53126)
 ---------------------------
 
