@@ -31,7 +31,7 @@ again. Round 3 added 26 buffers that no round measured::
     [INFO FLW-0792] Clock clk, lane\[0\].u_staging/u_field_gate.u_icg: 384 registers at 491.1 ps, 33.6 ps short.
     [INFO FLW-0793] Clock balance round 3: 26 delay buffers.
 
-A probe on the trial's tree (the sign-off helper's latencies, placement parasitics, scan
+A probe on the trial's tree (latencies from sign-off's own SDC procedures, placement parasitics, scan
 enable held low, after the port hook's first version had moved 10 registers) found 460 registers on port paths, 102 of them more than 50 ps from the
 clock's mean arrival at SS. Whole leaves of the read engine's return registers sat 80 to
 85 ps late and others 35 to 42 ps early, and the west edge's scan heads 135 to 148 ps late.
