@@ -235,7 +235,12 @@ clock arrival against the top registers that drive and take their ports is check
 Last, the hook ``port_clock.tcl`` adjusts leaves at the top. The tree builder puts the
 sparse registers of the SRAM row, most of them spare flip-flops, on leaves up to 97 um
 across, so a register more than 30 um from its leaf buffer moves to the nearest leaf buffer
-of its own branch, and the channel columns get BUFx12f buffers. Then every register on a
+of its own branch, and the channel columns get BUFx12f buffers. The SRAM and column
+buffers stand at their pins but take their clock from a leaf's net, which can then run far
+(172 um and 384 ps of slew at SS in run r21). Where a clock net has a load over 256 ps
+(Liberty's 320 ps less the flow's 20% slew margin), its loads more than 70 um from the
+driver are grouped, and each group gets a chain of BUFx12f repeaters, one every 70 um or
+less. The post-route repair does the same on the routed database. Then every register on a
 port path must lie within 50 ps of its clock's mean arrival. A leaf whose port registers
 are more than 20 ps early on average gets delay buffers ahead of its buffer, and a late
 leaf's buffer moves one level up the tree, never past a clock gate. In run r21 this left

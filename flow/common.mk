@@ -101,7 +101,7 @@ do-views:
 # only the changed nets are routed again. The result, filled, stands in for 5_route.odb.
 export ECO_SETUP_MARGIN ?= 10
 export ECO_HOLD_MARGIN ?= 10
-$(STAGE_RESULTS)/5_4_eco.odb: $(STAGE_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/post_route_extract.tcl $(FLOW_SCRIPTS)/post_route_eco.tcl
+$(STAGE_RESULTS)/5_4_eco.odb: $(STAGE_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/post_route_extract.tcl $(FLOW_SCRIPTS)/post_route_eco.tcl $(FLOW_SCRIPTS)/hold_mend.tcl $(FLOW_SCRIPTS)/clock_repeaters.tcl
 	$(UNSET_AND_MAKE) do-eco
 
 .PHONY: do-eco eco

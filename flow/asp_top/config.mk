@@ -56,7 +56,7 @@ export ASP_CLOCK_BALANCE = 1
 # Sign-off of r16 (run r17) found 42 of the 692 port registers of clk more than 50 ps
 # from the clock's mean arrival, so the hook lines them up.
 export ASP_PORT_CLOCK = 1
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/port_clock.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/port_clock.tcl $(FLOW_SCRIPTS)/clock_repeaters.tcl
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl

@@ -177,6 +177,15 @@ foreach inst [$asp_port::block getInsts] {
 }
 utl::info FLW 794 "Sized $sized column buffers to [$trunk_master getName]."
 
+# Feed the far loads of slow clock nets through repeaters
+# The target is Liberty's 320 ps less the flow's slew margin. The timer is told of the new
+# nets, since the next placement estimate otherwise kept the old slews (r21's tree, probe).
+source [file join [file dirname [info script]] clock_repeaters.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+asp_clock_repeaters $::env(ASP_TRUNK_SEGMENT) [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}] clkrepeat
+sta::network_changed
+
 # Bring the port registers' leaves within reach of their clock's mean arrival
 # Sign-off holds every register on a port path within 50 ps of its clock's mean arrival, at
 # each corner. The tree builder's leaves along the pins spread from 42 ps before to 148 ps

@@ -42,6 +42,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The database is taken before the fill, so that new and larger cells have room. Only new
 # and resized cells may move, to keep the rest of the routing.
 global_route -start_incremental
+
+# Feed the far loads of slow clock nets through repeaters
+# The flow's repair leaves clock nets alone, and r21's global route had four clock buffer
+# inputs over 320 ps on one leaf net. The target is Liberty's limit less the slew margin.
+source [file join [file dirname [info script]] clock_repeaters.tcl]
+asp_clock_repeaters $::env(ASP_TRUNK_SEGMENT) [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}] clkrepeat_eco
 repair_design_helper
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
