@@ -40,7 +40,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair slew, setup and hold
 # The database is taken before the fill, so that new and larger cells have room. Only new
-# and resized cells may move, to keep the rest of the routing.
+# and resized cells may move, so that the rest keeps the placement that was extracted.
 global_route -start_incremental
 
 # Feed the far loads of slow clock nets through repeaters
@@ -79,86 +79,35 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
-# Unroute every net on a changed cell
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-# Unroute the nets of their neighbours too
-# A new or moved cell can take the router's access point from a pin beside it, and the
-# route then stops with DRT-1231 on a net that was not touched (r16, a scan enable pin next
-# to a hold buffer). Cells within 1 um of a changed cell in its row or the rows beside it
-# therefore lose their nets' wires as well.
-set dbu [$block getDbUnitsPerMicron]
-set bucket [expr {5 * $dbu}]
-set grid [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend grid "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
-set reach_x [expr {$dbu}]
-set reach_y [expr {int(0.3 * $dbu)}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach_x}]
-  set x1 [expr {[$box xMax] + $reach_x}]
-  set y0 [expr {[$box yMin] - $reach_y}]
-  set y1 [expr {[$box yMax] + $reach_y}]
-  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
-      if {![dict exists $grid "$bx,$by"]} {
-        continue
-      }
-      foreach other [dict get $grid "$bx,$by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-          continue
-        }
-        if {[[$other getMaster] isBlock]} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-            dict set changed [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-
+# Unroute every signal net
+# Routing only the changed nets failed twice on a pin that found no access point among the
+# routed wires around it (DRT-1231). In r16 it was a scan enable pin next to a new hold
+# buffer. In r23's first try, with every net within 1 um of a changed cell unrouted as well,
+# it was lane[0].u_collect/ready_data[38]/SE, whose 36-pin scan enable net had been
+# unrouted only because one of its pins stood near a changed cell. The detailed route
+# therefore starts again from the global route's guides, which the database keeps for every
+# net, as the flow's own route does. The repair above was made on the extracted wires of
+# r22's route, which the new route follows closely.
 set new_cells 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     incr new_cells
   }
 }
-utl::info FLW 782 "Neighbours of changed cells add $neighbours nets."
-utl::info FLW 780 "Post-route repair added $new_cells cells and unroutes [dict size $changed] nets."
-dict for {name net} $changed {
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
+utl::info FLW 780 "Post-route repair added $new_cells cells and unroutes $unrouted nets."
 
-# Route the changed nets
+# Route again
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
