@@ -345,6 +345,12 @@ dropped 3.0% at lane 0's pins (run r17). M8 therefore runs at the M7 pitch of 10
 which halves those M7 segments. With straps added so after routing, the drop was 2.0% (run
 r18). The top routes no signal above M7, so the M8 straps cost no signal tracks.
 
+Inside a lane each SRAM's current is taken in at its centre, and leaves through the M4 pin
+there, the M5 straps that cross it and their vias to M6. Over the SRAMs the M5 straps are
+therefore three times as dense as over the cells (0.72 um pitch) and 0.216 um wide. With
+0.12 um straps the 32x46 register file dropped 0.60% (run r19), and the wider straps gave
+0.36% on the same routed lane (run r24).
+
 Test, spares and the respin
 ---------------------------
 
@@ -407,7 +413,8 @@ From the freeze on, an RTL change needs a reason from a report, a review finding
 failing test, and coverage is part of CI. The last change before the freeze let a staging
 read wait two cycles behind returns (see the design review, R5). The lane is routed to GDS
 in its outline, and its sign-off run is open only on its cell count and its IR drop. The
-top's band of 125.8 um routes without overflow or violations, and the sign-off run of its
-rebuild after the post-route repair (run r18) passes IR drop and fails on slack,
-port-register skew, slew and capacitance, which ``signoff/pending`` lists with their
-figures. The figures of each build are in ``runs/``.
+top's band of 125.8 um routes without overflow or violations. The sign-off run of its
+rebuild after the post-route repair (run r23) passes setup at every corner, DRC on the
+windows that it samples and LVS, and fails on short hold misses, port-register skew and
+slew, which ``signoff/pending`` lists with their figures. The figures of each build are in
+``runs/``.

@@ -321,3 +321,39 @@ the stage that measures them.
      - 73,684 placed cells at global route
      - not measured
      - :doc:`r21_top_rebuild`
+   * - r22
+     - 32c82f8
+     - asp_top
+     - r21's global route through detailed route (12 threads, 53 min) and finish, without the post-route repair; sign-off in parts
+     - -16.2 (sign-off, SS)
+     - -0.042
+     - -20.8 (sign-off, FF)
+     - 0
+     - 0 (route); sign-off ``drc`` passes, 403 of 2,014 windows
+     - 73,684 placed
+     - 9,402.6
+     - :doc:`r22_top_route`
+   * - r23
+     - 56d65ec
+     - asp_top
+     - post-route repair of r22 with clock repeaters, full route again (8 threads, 82 min), finish; sign-off in parts
+     - +14.7 (sign-off, SS)
+     - 0
+     - -15.8 (sign-off, FF)
+     - 0
+     - 0 (route); sign-off ``drc`` passes, 403 of 2,014 windows
+     - 74,222 standard cells
+     - 9,446
+     - :doc:`r23_top_post_route_repair`
+   * - r24
+     - 56d65ec and the lane grid change
+     - asp_lane
+     - grid trial on r19's routed lane (IR drop only), then the lane with wide SRAM straps to global route (3 threads)
+     - +2.56 (global route)
+     - 0
+     - not run
+     - 0
+     - not run
+     - not measured
+     - not measured
+     - :doc:`r24_lane_sram_straps`

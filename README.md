@@ -10,9 +10,9 @@ turn transposes it between the row and column transforms. The top level (`asp_to
 the lanes, the read engine, the staging and corner-turn memories, the step sequencer and an
 AHB-Lite register block.
 
-<img src="runs/asp_top_final.png" width="480" alt="Routed top level of run r18: four lanes side by side over a band with a row of staging and corner-turn macros, top cells colored by unit along the south edge">
+<img src="runs/asp_top_final.png" width="480" alt="Routed top level of run r23: four lanes side by side over a band with a row of staging and corner-turn macros, top cells colored by unit along the south edge">
 
-The picture is the routed top of run r18 (`scripts/layout_picture.py`, fill and tap cells
+The picture is the routed top of run r23 (`scripts/layout_picture.py`, fill and tap cells
 left out): the four lanes (dark blocks) over a band of 125.8 um, with the staging macros
 and the eight corner-turn banks in its SRAM row, the top's cells colored by unit, most of
 them in the strip along the pins, and the spare cells in red. The routed lane (run r11) is
@@ -22,27 +22,25 @@ in `runs/asp_lane_final.png`.
 
 The design is **not signed off**. The lane is routed to GDS in its frozen outline, and its
 full `signoff run` (run r19, a rebuild on a new machine, as r15 before it) is open only on
-its cell count and its IR drop. The top is routed without violations (runs r15, r16 and
-r18); its rebuild with new clock hooks (run r21) had reached the global route when this was
-written, so its figures below are still r18's. Its latest sign-off run (run r18, on r16's
-routed database after the post-route repair and the added M8 straps) passes IR drop and
-hold at SS, and fails on setup, hold at FF, clock skew and slew at some registers, and
-signal slew and capacitance. Figures are from the runs named in the last column (records
-in `runs/`).
+its cell count and its IR drop. The top is routed without violations and has been through
+its post-route repair (run r23). Its sign-off run passes setup at every corner, DRC on the
+windows that it samples, LVS, equivalence and the grid, and fails on short hold misses
+(13.2 ps at SS, 15.8 ps at FF), port-register skew, clock slew at four registers and signal
+slew at 19 pins. Figures are from the runs named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +35.1 ps at SS, hold +1.5 ps at FF, both modes (sign-off slack 36 of 36); top routed, sign-off after the post-route repair: setup -223.6 ps at SS (delay cells that the repair put on long wires), hold passes at SS and reads -11.7 ps at FF, both modes; before the repair: setup -164.0 ps (one slow sequencer net), hold -25.9 ps at FF (the scan inputs) | r19, r17, r18 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +35.1 ps at SS, hold +1.5 ps at FF, both modes (sign-off slack 36 of 36); top routed, sign-off after the post-route repair: setup +14.7 ps at SS (+167.3 TT, +229.6 FF, shift +667.3), hold -13.2 ps at SS, -5.5 ps at TT and -15.8 ps at FF in both modes (1, 2 and 9 endpoints); before the repair: setup -16.2 ps, hold -20.8 ps at FF | r19, r23, r22 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (bench_step_cycles) | top bench `+test=workload`, commit 43d545d |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
 | cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,272, top 49,917 (buffers and ties aside) | r19 and r15, sign-off `size` |
-| SLVT share per level | at most 28% | lane 0.12% routed; top 0.80% routed | r19, r18 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.37% of cell area, farthest point 22.3 um (routed); top 2.35% of cell area routed, farthest point 23.1 um | r19, r18 |
-| power | | lane 73.5 mW at TT under the lane bench's first run; top 385.4 mW at TT on the workload, each lane with its own run's 73.5 mW (estimates: SRAMs at 2 mW) | r19, r18 |
+| SLVT share per level | at most 28% | lane 0.12% routed; top 19.74% routed | r19, r23 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.37% of cell area, farthest point 22.3 um (routed); top 2.30% of cell area routed, farthest point 23.3 um | r19, r23 |
+| power | | lane 73.5 mW at TT under the lane bench's first run; top 386.1 mW at TT on the workload, each lane with its own run's 73.5 mW (estimates: SRAMs at 2 mW) | r19, r23 |
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um; frozen at 43d545d | r14 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails); top 1.96% on VDD, 2.02% on VSS at lane 0's supply pins, with M8 straps added after routing (r17 without them: 3.00%); the floorplan's grid now has them | r19, r17, r18 |
-| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: `drc` passes on the 403 of 2,014 windows that it samples, and `lvs` passes | r19, r18 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails; 0.36% with the wider SRAM straps on a copy of its routed grid, r24); top 1.96% on VDD, 2.02% on VSS at lane 0's supply pins | r19, r24, r23 |
+| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: `drc` passes on the 403 of 2,014 windows that it samples, and `lvs` passes | r19, r23 |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6% (r19), top 99.3% / 97.1% (commit 43d545d) | `make bench` |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20 (r19); top 29 / 16 at commit 43d545d (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
 
@@ -74,10 +72,15 @@ did not set the flow's dont_use list. The stage now sets it.
 On a new machine the lane was rebuilt and signed off again (run r19, open on the same two
 items). The top was rebuilt (run r21) with the M8 straps in the floorplan's grid, a clock
 balance against the free registers, leaf adjustments for port registers and far registers,
-and a repair after the last global route. Its global route has no overflow, -24.9 ps of
-setup against r16's -170.0 ps and +4.1 ps of hold, and four clock buffer inputs over the
-slew limit on one long tree net. Its detailed route, post-route repair and sign-off have
-not been run. `signoff/pending` lists each open item with its figure.
+and a repair after the last global route. Its detailed route ended without violations in
+53 minutes (run r22, setup -16.2 ps at SS before any post-route repair). The post-route
+repair then put repeaters on the one slow clock net, buffered and resized for slew and
+setup, added 449 hold buffers and routed the whole top again from its guides (run r23).
+Setup now passes at every corner. The repair judged its changed nets without parasitics,
+so short hold misses and 19 signal slew misses remain for a second round. A trial of
+wider M5 straps over the lane's SRAMs brought the lane's IR drop from 0.60% to 0.36% on a
+copy of its routed grid (run r24). The change is in the lane's grid script, and the lane
+and the top must be rebuilt on it. `signoff/pending` lists each open item with its figure.
 
 ## Using the repository
 
