@@ -346,7 +346,7 @@ the stage that measures them.
      - 9,446
      - :doc:`r23_top_post_route_repair`
    * - r24
-     - 56d65ec and the lane grid change
+     - 855db56
      - asp_lane
      - grid trial on r19's routed lane (IR drop only), then the lane with wide SRAM straps to global route (3 threads)
      - +2.56 (global route)
