@@ -2,10 +2,11 @@ r23: post-route repair of the routed top, with clock repeaters, and its sign-off
 ================================================================================
 
 The post-route repair stage (``do-eco`` of the top, 8 threads) ran on r22's routed
-database and its extracted parasitics, then the flow's finish and GDS. This is the
-database that ``make top-final`` builds from commit 56d65ec. The stage now puts
-repeaters on slow clock nets (``clock_repeaters.tcl``, commit bc172c5) and routes every
-signal net again (commit 56d65ec).
+database and its extracted parasitics, then the flow's finish and GDS. The stage is the
+one that ``make top-final`` runs at commit 56d65ec. It now puts repeaters on slow clock
+nets (``clock_repeaters.tcl``, commit bc172c5) and routes every signal net again (commit
+56d65ec). The database under it is r22's, whose tree was built before the tree hook took
+the same repeaters (bc172c5), so a rebuild from 56d65ec differs from the clock tree on.
 
 First try
 ---------
