@@ -33,6 +33,11 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.70
 
+# Repair
+# Extracted hold slack in the lane ran 5 to 8 ps under the global-route estimate (r19), and
+# flat timing reads a few ps less again, so the lane repairs hold to 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
 # Scan chains, each a scan_in bit and its clock
 export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk
 

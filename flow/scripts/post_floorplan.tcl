@@ -22,5 +22,8 @@ read_sdc $::env(CONSTRAINTS)
 
 # Release the scan enable for the rest of the flow
 # The functional constraints hold scan_en at 0, which would leave its fanout unbuffered and the
-# shift paths without hold repair. The flow times both modes at once with scan_en free.
+# shift paths without hold repair. The flow times both modes at once with scan_en free, and
+# leaves scan_en's setup to the shift mode, where it has half of 10 ns. The SDC written after
+# the floorplan carries both, so placement no longer repairs scan_en's paths at 1 ns.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
