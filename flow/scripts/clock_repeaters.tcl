@@ -1,13 +1,26 @@
 # Clock net repeaters
 
+# Tell whether a pin is a load that the repeaters judge
+proc asp_repeater_load {iterm loads} {
+  if {![$iterm isInputSignal]} {
+    return 0
+  }
+  if {$loads eq "all"} {
+    return 1
+  }
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && [$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+
 # Give the far loads of a slow clock net a chain of trunk buffers
 # The tree hooks hang the SRAM and column buffers on the leaf net nearest them, and one such
 # net ran 172 um from its driver to the middle channel and to lane 3's staging SRAM, with
 # 384 ps of slew at SS (run r21). On every clock net with a load over target_ps, the loads
 # more than reach_um from the driver are grouped by nearness, and each group is fed by its
 # own chain of buffers, one every reach_um along the line from the driver. Nets below the
-# target are left alone, so that the rest of the tree keeps its delays.
-proc asp_clock_repeaters {reach_um target_ps prefix} {
+# target are left alone, so that the rest of the tree keeps its delays. With loads set to
+# registers, only the clock pins of standard-cell registers are judged and moved.
+proc asp_clock_repeaters {reach_um target_ps prefix {loads all}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ASP_TRUNK_BUFFER)]
   set reach [ord::microns_to_dbu $reach_um]
@@ -21,7 +34,7 @@ proc asp_clock_repeaters {reach_um target_ps prefix} {
     }
     set worst 0.0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![asp_repeater_load $iterm $loads]} {
         continue
       }
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -43,7 +56,7 @@ proc asp_clock_repeaters {reach_um target_ps prefix} {
     # Group the far loads around the farthest ones
     set far {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![asp_repeater_load $iterm $loads]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y

@@ -30,8 +30,20 @@ namespace eval asp_port {
     foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       lappend pins [get_full_name [[$end vertex] pin]]
     }
+    # Take the launching register of each output path
+    # A path lists its pins from the end back, and with propagated clocks it carries on
+    # through the clock tree to the clock port. Until r23 the hook took the port at the
+    # end of that list, so it found no output register and counted 461 port registers
+    # where sign-off counts 692 of clk and 97 of hclk.
     foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
-      lappend pins [get_full_name [lindex [[$end path] pins] 0]]
+      foreach pin [lrange [[$end path] pins] 1 end] {
+        set name [get_full_name $pin]
+        set name [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {[dict exists $by_name $name] && [[[dict get $by_name $name] getMaster] isSequential]} {
+          lappend pins [get_full_name $pin]
+          break
+        }
+      }
     }
     unset_case_analysis [get_ports scan_en]
     set found [dict create]
@@ -184,6 +196,15 @@ source [file join [file dirname [info script]] clock_repeaters.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 asp_clock_repeaters $::env(ASP_TRUNK_SEGMENT) [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}] clkrepeat
+sta::network_changed
+
+# Feed far register clock pins through repeaters
+# Sign-off holds register clock pins to 60 ps of slew at TT. In r23, scan_head_19 and
+# scan_tail_19 of the hclk chain by the west edge hung on one repair buffer 100 um away,
+# and reached 83.3 ps at TT from 79.2 ps in the tree's placement estimate at SS, so pins
+# over 50 ps at SS get a repeater every 35 um.
+estimate_parasitics -placement
+asp_clock_repeaters [expr {$::env(ASP_TRUNK_SEGMENT) / 2}] $::env(ASP_CLOCK_PIN_SLEW) clkleaf registers
 sta::network_changed
 
 # Bring the port registers' leaves within reach of their clock's mean arrival
