@@ -37,3 +37,49 @@ proc asp_hold_mend {margin_ps prefix} {
   utl::info FLW 784 "Hold mend inserted $mends buffers."
   return $mends
 }
+
+# Give the SRAM inputs extra hold margin
+# The SRAM views ask 50 ps of hold at every corner. The post-route repair of r23 mended the
+# corner-turn banks' data inputs to 10 ps on its estimate, and the extracted route left them
+# at -15.8 ps at FF. Every input
+# pin of an SRAM macro under margin_ps gets a buffer in front of it, one a round, while its
+# setup slack stays over 40 ps.
+proc asp_macro_hold_mend {margin_ps prefix} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fake* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  utl::info FLW 785 "[llength $pins] SRAM input pins."
+
+  set mends 0
+  for {set round 0} {$round < 4} {incr round} {
+    set short 0
+    set chosen {}
+    foreach pin $pins {
+      if {[get_property [get_pins $pin] slack_min] >= $margin_ps} {
+        continue
+      }
+      incr short
+      if {[get_property [get_pins $pin] slack_max] >= 40} {
+        lappend chosen $pin
+      }
+    }
+    if {$chosen eq {}} {
+      break
+    }
+    foreach pin $chosen {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name ${prefix}_$mends -net_name ${prefix}_net_$mends
+      incr mends
+    }
+    utl::info FLW 786 "SRAM hold round $round: [llength $chosen] of $short pins under $margin_ps ps buffered."
+  }
+  utl::info FLW 787 "SRAM hold mend inserted $mends buffers."
+  return $mends
+}

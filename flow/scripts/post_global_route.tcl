@@ -19,6 +19,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 # through the detailed route, and only the post-route repair mended them. Mended here, the
 # router places their buffers with the rest.
 asp_hold_mend $::env(HOLD_SLACK_MARGIN) grt_hold_mend
+asp_macro_hold_mend $::env(ASP_MACRO_HOLD_MARGIN) grt_sram_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_global_route_tcl.rpt
