@@ -56,11 +56,39 @@ export ASP_CLOCK_BALANCE = 1
 # Sign-off of r16 (run r17) found 42 of the 692 port registers of clk more than 50 ps
 # from the clock's mean arrival, so the hook lines them up.
 export ASP_PORT_CLOCK = 1
+# Register clock pins over this slew at SS in the placement estimate get repeaters (ps).
+export ASP_CLOCK_PIN_SLEW = 50
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/port_clock.tcl $(FLOW_SCRIPTS)/clock_repeaters.tcl
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+# The SRAM inputs lost about 26 ps of hold from the post-route repair's estimate to the
+# extracted route (r23), so they are repaired to 35 ps here, where cells can still move.
+export ASP_MACRO_HOLD_MARGIN = 35
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_SCRIPTS)/post_global_route.tcl $(FLOW_SCRIPTS)/hold_mend.tcl
+
+# Post-route repair
+# The first round repairs on the flow's extracted route and routes every net again. Its
+# changed nets had only estimates, and r23 kept 19 slew misses and 9 hold misses at FF, so
+# a second round extracts that route, repairs what is left and routes only the changed
+# nets. The second round's result stands in for 5_route.odb.
+export ECO_INPUT ?= 5_2_route.odb
+export ECO_SPEF ?= 5_4_eco_routed.spef
+export ECO_NAME ?= 5_4_eco
+export ECO_ROUTE ?= full
+export ECO_PREFIX ?= eco
+ECO_ROUND2 = ECO_INPUT=5_4_eco.odb ECO_SPEF=5_5_eco_routed.spef ECO_NAME=5_5_eco ECO_ROUTE=changed ECO_PREFIX=eco2
+$(STAGE_RESULTS)/5_5_eco.odb: $(STAGE_RESULTS)/5_4_eco.odb
+	$(UNSET_AND_MAKE) do-eco2
+
+.PHONY: do-eco2 eco2
+do-eco2:
+	set -o pipefail; \
+	$(ECO_ROUND2) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/post_route_extract.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco_extract.log && \
+	$(ECO_ROUND2) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/post_route_eco.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco.log
+	cp $(STAGE_RESULTS)/5_5_eco.odb $(STAGE_RESULTS)/5_route.odb
+
+eco2: $(STAGE_RESULTS)/5_5_eco.odb
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
