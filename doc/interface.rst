@@ -287,3 +287,149 @@ The static inputs (``inverse``, ``rotate``, ``scale``, ``frac_a``, ``coef_b``, `
 ``k_limit``) must be stable from 8 cycles before the first ``in_first`` of a pass until the
 last ``out_valid`` of the pass. A reset clears every position and valid register; delay-line
 contents are not cleared and never reach ``out_data`` with ``out_valid`` high.
+
+Respin
+------
+
+The block ships in two revisions. The base is the frozen RTL. The respin is a metal-only
+change of the base with two differences: the read engine has 24 read credits instead of 16,
+and each lane has a sticky saturation flag, which you read and clear at the SATURATION
+register. Everything else on this page holds for both revisions, and ID reads the same in
+both.
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+======  ==========  ====  ==================================================================
+offset  name        type  fields
+======  ==========  ====  ==================================================================
+0x0F0   SATURATION  W1C   [3:0] saturation flag of lane 0 to 3, bit ``k`` for ``u_lane<k>``;
+                          [31:4] read 0
+======  ==========  ====  ==================================================================
+
+Lane ``k`` sets its flag when an element of an inverse pass saturates at its narrowing,
+which is the saturation event of the lane arithmetic, section "Inverse transform". Lane
+``k`` transforms rows ``4n + k``, so its flag covers those rows of phase C (rows of Q) and
+of phase D (rows of P). Forward passes never set a flag. The reference model gives the
+flags that a frame must leave when it is run with its respin option.
+
+A flag stays set until it is cleared. Reading SATURATION changes nothing. Writing 1 to bit
+``k`` clears flag ``k``, writing 0 leaves it as it is, and bits 31:4 ignore writes. SATURATION
+is not a step setting, so a write to it is served with OKAY during a frame too. A transfer
+with ``hsize`` other than 2 gets ERROR and changes nothing, as for every register.
+
+When an event and a clear reach a flag in the same cycle, the flag ends set, so an event is
+never lost.
+
+Flag timing
+~~~~~~~~~~~
+
+A flag is one flip-flop in its lane. It reaches the register file through the lane's
+output register of ``spare_out[0]`` and the top's register beside that pin, and a clear
+travels back through the top's register that drives ``spare_in[0]`` and the lane's input
+register. All of them are on ``clk``. In the tables, ``t`` is a cycle in which
+``sat_event`` is high in lane ``k``, and ``S`` is the cycle in which the register file takes
+the transfer (``access`` high, with ``reserved_read`` or ``reserved_write`` high).
+
+===========  =======================================================================
+cycle        setting a flag
+===========  =======================================================================
+``t``        ``sat_event`` high in lane ``k``
+``t + 1``    the lane's flag is set
+``t + 2``    the lane's ``spare_out[0]`` is high
+``t + 3``    the top's register of ``spare_out[0]`` is high, and a read with ``S``
+             at ``t + 3`` or later returns bit ``k`` set
+===========  =======================================================================
+
+===========  =======================================================================
+cycle        clearing a flag with a write of 1 to bit ``k``
+===========  =======================================================================
+``S``        the register file takes the write (``reserved_write`` high)
+``S + 1``    the top's register that drives lane ``k``'s ``spare_in[0]`` is high
+``S + 2``    the lane's register of ``spare_in[0]`` is high, the clear is at the flag
+``S + 3``    the flag is clear, unless ``sat_event`` was high in ``S + 2``
+``S + 5``    a read with its ``S`` at this cycle or later returns bit ``k`` clear, unless
+             ``sat_event`` was high in ``S + 2`` or later
+===========  =======================================================================
+
+So a write clears the events of every cycle up to ``S + 1`` and keeps those from ``S + 2``
+on. A read returns the events of every cycle up to ``S - 3``.
+
+On the bus you see these cycles through the handshake. The request rises at the ``hclk``
+edge that ends the transfer's first wait cycle (later when the previous handshake has not
+yet finished), and ``S`` begins at the third ``clk`` edge after it (the fourth when a
+synchronizer resolves late). A read therefore returns the flags as they stood at the first
+``clk`` edge after the request rose. A testbench that sees only the ports can rely on these
+rules:
+
+- A read returns every event that came before the ``hclk`` edge at which its address phase
+  is sampled, and none that came after its response.
+- A write of 1 clears every event that came before its address phase, and none that comes
+  after its response. An event between the two may or may not be cleared.
+- A read that follows a clearing write returns the bit clear when the lane had no event from
+  the write's address phase to the read's response.
+- Every event of a row comes after the row's first sample enters its lane and before the
+  row's last sample leaves it.
+
+Resets in the respin
+~~~~~~~~~~~~~~~~~~~~
+
+Reset of ``clk`` alone. Every flag clears. A flag is held clear while its lane's reset is
+low, and the registers between the flag and the register file carry the cleared value
+within two more cycles, long before the AHB side serves a transfer again. A clearing write
+that was under way is lost with the flags that it would have cleared. No flag can be set
+again before the first frame after the reset. The read engine's outstanding count returns
+to 0, and the credit limit stays 24, because its register has no reset and loads its
+constant in every cycle, during the reset too. The first frame after the reset therefore
+runs with 24 credits, after the 20-cycle window of the base.
+
+Reset of ``hclk`` alone. The flags and the credits do not change, and a frame in progress
+goes on setting flags. A clearing write that the reset ends may or may not take effect, as
+for any write (see Resets).
+
+First transfer after a reset. After ``rst_n`` alone, transfers get ERROR until the hclk
+view of the clk reset clears, and the first transfer served then reads SATURATION as 0.
+After ``hresetn`` alone, a read presented in the first ``hclk`` cycle after ``hresetn``
+rises is served normally and returns the flags as they stood before the reset, with any
+events that came since.
+
+Read credits
+~~~~~~~~~~~~
+
+The respin has at most 24 reads outstanding at the read port. In every cycle, the requests
+accepted up to and including that cycle, less the beats returned before it, number at most
+24, so a beat that returns in the cycle of an acceptance still counts. The rest of the read
+port is unchanged: each beat returns 1 to 16 cycles after its acceptance, in request order,
+and the 20-cycle window after a clk reset relies on that bound.
+
+A credit comes back in the cycle of its return, and a request that takes it is at the port
+(``fmr_req_valid`` high) in the next cycle. Each credit therefore goes round in ``L + 1``
+cycles at a latency of ``L``, and within the 16-cycle bound at most 17 reads are ever
+outstanding, so the credits no longer limit the port. It carries up to one beat a cycle,
+against 16/17 in the base.
+
+You see the limit itself by returning beats later than the bound, outside any reset window.
+With a latency of 23 cycles or more and a read wanted in every cycle, the count reaches 24
+and never exceeds it. At a longer latency fewer reads need to be wanted, and phase A at a
+latency of 40 cycles reaches 24. After the acceptance that makes 24, ``fmr_req_valid`` is
+low in the next cycle and rises again at the earliest in the cycle after a beat returns.
+The base reaches 16 in the same way at a latency of 15 or more.
+
+Lane ports in the respin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  ====  =============================================================
+port            bits   dir   function in the respin
+==============  =====  ====  =============================================================
+spare_in[0]     1      in    clears the saturation flag, high for one cycle a clear
+spare_out[0]    1      out   the saturation flag
+spare_in[1]     1      in    spare, not read
+spare_out[1]    1      out   spare, low
+==============  =====  ====  =============================================================
+
+At the lane's pins, ``spare_in[0]`` high in cycle ``x`` clears the flag in cycle ``x + 2``
+and makes ``spare_out[0]`` low from ``x + 3``, unless ``sat_event`` is high in ``x + 1``.
+``sat_event`` high in cycle ``t`` makes ``spare_out[0]`` high from ``t + 2``. ``rst_n`` low
+at the pin in cycle ``x`` clears the flag in ``x + 2`` and makes ``spare_out[0]`` low from
+``x + 3``. The number of cycles with ``sat_event`` high in a pass equals the model's count
+of saturated elements at the inverse narrowing.

@@ -1,10 +1,14 @@
 # Propagation engine reference model
 
+import collections
 import math
 
 import numpy as np
 
 SIZE = 1024
+LANES = 4
+READ_CREDITS = 16
+RESPIN_READ_CREDITS = 24
 POSITIONS = np.arange(SIZE, dtype=np.int64)
 PHASE_NAMES = ("a_p", "ct1_q", "b_q", "c_q", "ct2_p", "d_f")
 FNV_OFFSET = 0xCBF29CE484222325
@@ -300,10 +304,21 @@ def run_step(field_i, field_q, pixels, constants, forward_shift, inverse_shift):
     return i, q, checkpoints, saturation
 
 
-def run_frame(registers, fields, layers, progress=None):
+def lane_flags(saturation):
+    # Lane k transforms rows 4n + k of every pass
+    flags = 0
+    for counts in saturation.values():
+        for lane in range(LANES):
+            if np.any(counts[lane::LANES]):
+                flags |= 1 << lane
+    return flags
+
+
+def run_frame(registers, fields, layers, progress=None, respin=False):
     forward_shift, inverse_shift = scale_fields(registers["SCALE"])
     fields = dict(fields)
     results = {}
+    flags = 0
     for step in range(12):
         if not (registers["STEPS"] >> step) & 1:
             continue
@@ -317,9 +332,46 @@ def run_frame(registers, fields, layers, progress=None):
         i, q, checkpoints, saturation = run_step(field_i, field_q, layers[step], constants, forward_shift, inverse_shift)
         fields[colour] = (i, q)
         results[step] = {"constants": constants, "checkpoints": checkpoints, "saturation": saturation}
+
+        # The respin's SATURATION register after the step, cleared before the frame
+        if respin:
+            flags |= lane_flags(saturation)
+            results[step]["flags"] = flags
         if progress:
             progress(step, results[step])
     return fields, results
+
+
+def read_credits(respin=False):
+    return RESPIN_READ_CREDITS if respin else READ_CREDITS
+
+
+def credit_loop(latency, respin=False, cycles=4000):
+    # Run the read engine's credit loop with a read wanted in every cycle and ready high
+    # A credit comes back in the cycle of its return, and the request that takes it is at
+    # the port in the next cycle.
+    credits = read_credits(respin)
+    count = 0
+    request_valid = False
+    due = collections.deque()
+    accepted = 0
+    peak = 0
+    for cycle in range(cycles):
+        if request_valid:
+            due.append(cycle + latency)
+            if cycle >= cycles // 2:
+                accepted += 1
+        peak = max(peak, len(due))
+        returned = bool(due) and due[0] == cycle
+        if returned:
+            due.popleft()
+        load = count < credits or returned
+        if load and not returned:
+            count += 1
+        elif returned and not load:
+            count -= 1
+        request_valid = load
+    return {"peak": peak, "rate": accepted / (cycles - cycles // 2)}
 
 
 def mix32(values):

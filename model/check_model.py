@@ -182,6 +182,31 @@ def check_step(wavelength, dz, step, rms_limit):
     report(name, rms <= rms_limit, detail)
 
 
+def check_respin_flags(generator):
+    # Only row 6, which lane 2 transforms, is loud enough to saturate at i = 0
+    i, q = random_rows(generator, 8, 2**9)
+    i[6], q[6] = random_rows(generator, 1, 2**15)
+    _, _, saturated = model.inverse_transform(i, q, 0)
+    counts = saturated.sum(axis=1)
+    flags = model.lane_flags({"c": counts, "d": np.zeros_like(counts)})
+    quiet = model.lane_flags({"c": np.zeros_like(counts), "d": np.zeros_like(counts)})
+    passed = flags == 0b0100 and quiet == 0 and counts[6] > 0
+    report("respin lane flags", passed, "saturated per row %s, flags %s (expected 0100), %s without events" % (" ".join(str(count) for count in counts), format(flags, "04b"), format(quiet, "04b")))
+
+
+def check_respin_credits():
+    figures = []
+    passed = True
+    for latency in (1, 15, 16, 23, 40):
+        for respin in (False, True):
+            credits = model.read_credits(respin)
+            loop = model.credit_loop(latency, respin)
+            rate = min(1.0, credits / (latency + 1))
+            passed = passed and loop["peak"] == min(credits, latency + 1) and abs(loop["rate"] - rate) < 0.01
+            figures.append("%d/%d peak %d" % (latency, credits, loop["peak"]))
+    report("respin credit loop", passed and model.read_credits(True) == 24, ", ".join(figures))
+
+
 def inject_twiddle():
     cosine, sine = model.STAGE_FACTORS[1][1]
     model.STAGE_FACTORS[1] = ("coefficient", (cosine, -sine))
@@ -224,6 +249,15 @@ def inject_data():
     model.FNV_OFFSET ^= 1
 
 
+def inject_lanes():
+    original = model.lane_flags
+    model.lane_flags = lambda saturation: (original(saturation) << 1) & 0xF
+
+
+def inject_credits():
+    model.RESPIN_READ_CREDITS = 23
+
+
 FAULTS = {
     "twiddle": inject_twiddle,
     "narrowing": inject_narrowing,
@@ -231,6 +265,8 @@ FAULTS = {
     "limit": inject_limit,
     "sqrt": inject_sqrt,
     "data": inject_data,
+    "lanes": inject_lanes,
+    "credits": inject_credits,
 }
 
 
@@ -265,6 +301,10 @@ def main():
     # Test data
     check_test_data()
     check_row_hash(generator)
+
+    # Respin
+    check_respin_flags(generator)
+    check_respin_credits()
 
     # Layer steps
     check_step(8512, 20_000_000, 1, 6.0)

@@ -41,6 +41,12 @@ Top cases (top/NAME/sSTEP_PHASE_REGION.hash), with the bench settings and the be
 map of the verification specification:
 
 {top}
+{respin}"""
+
+RESPIN_README = """Respin files: lane/NAME.flag holds the lane's saturation flag after the case runs
+without a reset (1 when an element of an inverse case saturated at the narrowing, else 0).
+top/NAME/saturation.hex holds SATURATION after each step that the case runs, one line a
+step, with the flags cleared before the frame.
 """
 
 
@@ -158,7 +164,7 @@ def lane_cases():
     return cases
 
 
-def write_lane(folder, case):
+def write_lane(folder, case, respin):
     name, _, inverse, rotate, scale, constants, rows, i, q = case
     out_i, out_q, saturated = model.lane(i, q, inverse, rotate, scale, constants["frac_a"], constants["coef_b"], constants["coef_c"], constants["k_limit"], rows)
     settings = [inverse, rotate, scale, constants["frac_a"], constants["coef_b"], constants["coef_c"], constants["k_limit"], len(rows)]
@@ -167,6 +173,8 @@ def write_lane(folder, case):
     write_lines(os.path.join(folder, name + ".in"), model.pack(i, q).ravel(), 8)
     write_lines(os.path.join(folder, name + ".out"), model.pack(out_i, out_q).ravel(), 8)
     counts = saturated.sum(axis=1)
+    if respin:
+        write_lines(os.path.join(folder, name + ".flag"), [int(inverse and counts.any())], 1)
     kind = "inverse narrowing (sat_event)" if inverse else "forward output narrowing"
     print("  lane %-13s %d rows, saturated samples at the %s: %d (per row %s)" % (name, len(rows), kind, counts.sum(), " ".join(str(count) for count in counts)), flush=True)
 
@@ -201,7 +209,7 @@ def top_cases():
     ]
 
 
-def write_top(folder, case):
+def write_top(folder, case, respin):
     name, steps, geometry, _ = case
     registers = dict(REGISTERS, STEPS=steps, **geometry)
     fields = {colour: model.field_samples(colour) for colour in range(3)}
@@ -209,6 +217,7 @@ def write_top(folder, case):
     case_folder = os.path.join(folder, name)
     os.makedirs(case_folder)
     start = time.time()
+    flags = []
 
     def finish_step(step, result):
         for phase in model.PHASE_NAMES:
@@ -219,13 +228,19 @@ def write_top(folder, case):
         print("  top %s step %d: k_limit %d, frac_a %04x, coef_b %08x, coef_c %08x, saturated samples in C %d, in D %d, %.1f s" % (
             name, step, constants["k_limit"], constants["frac_a"], constants["coef_b"], constants["coef_c"],
             saturation["c"].sum(), saturation["d"].sum(), time.time() - start), flush=True)
+        if respin:
+            flags.append(result["flags"])
+            print("  top %s step %d: SATURATION %x" % (name, step, result["flags"]), flush=True)
 
-    model.run_frame(registers, fields, layers, finish_step)
+    model.run_frame(registers, fields, layers, finish_step, respin)
+    if respin:
+        write_lines(os.path.join(case_folder, "saturation.hex"), flags, 1)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="output folder, normally tests/cases")
+    parser.add_argument("--respin", action="store_true", help="also write the respin's expected saturation flags")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -239,18 +254,18 @@ def main():
     print("lane cases", flush=True)
     lanes = lane_cases()
     for case in lanes:
-        write_lane(lane_folder, case)
+        write_lane(lane_folder, case, arguments.respin)
 
     print("top cases", flush=True)
     check_divide_geometry()
     tops = top_cases()
     for case in tops:
-        write_top(top_folder, case)
+        write_top(top_folder, case, arguments.respin)
 
     lane_lines = "".join("  %-13s %s\n" % (case[0], case[1]) for case in lanes)
     top_lines = "".join("  %-13s STEPS = 0x%03x, %s\n" % (case[0], case[1], case[3]) for case in tops)
     with open(os.path.join(arguments.out, "README.txt"), "w") as handle:
-        handle.write(README.format(lane=lane_lines, top=top_lines))
+        handle.write(README.format(lane=lane_lines, top=top_lines, respin=RESPIN_README if arguments.respin else ""))
     print("generated in %.1f s" % (time.time() - start))
 
 
