@@ -187,7 +187,8 @@ Second review
        timing never sees paths that the 24-credit respin makes live.
      - The limit comes from kept flip-flops with tied D inputs, so every comparator path
        is timed and repaired in the base.
-     - Base timing reports of the credit loop (first full run).
+     - Credit-loop timing of the routed top at SS, every limit bit timed to 35
+       endpoints (runs, r23 credit loop).
    * - S4
      - serious
      - A frame_sync before ``done`` had no defined result.
