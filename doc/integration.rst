@@ -1,0 +1,194 @@
+Integration notes
+=================
+
+Zvolen-ASP is delivered as one hard macro, ``asp_top``, of 521.694 x 372.6 um in ASAP7. It
+holds four placements of the hardened lane ``asp_lane`` (120.96 x 244.62 um), whose
+abstract and timing models you receive too. The block ships in two revisions, the base and
+a metal-only respin, with the same outline, pins and cell placement. This page tells you
+what you get, how to connect it, and what is still open.
+
+Deliverables
+------------
+
+``make handoff`` builds both levels of both revisions and collects the views under
+``build/handoff/``. It fails when any file below is missing, and when a respin file is older
+than the base it was made from.
+
+=====================  ===========================================================================
+folder or file         contents
+=====================  ===========================================================================
+``asp_top/``           base top: ``6_final.gds``, ``6_final.v``, ``6_final.spef``, ``6_final.sdc``,
+                       ``asp_top.lef``, ``asp_top_{slow,typical,fast}.lib``, ``asp_top.sdc``,
+                       ``asp_top_shift.sdc``
+``asp_lane/``          base lane: ``6_final.gds``, ``6_final.v``, ``6_final.spef``, ``6_final.sdc``,
+                       ``asp_lane.lef``, ``asp_lane_{slow,typical,fast}.lib``, ``asp_lane.sdc``,
+                       ``asp_lane_shift.sdc``
+``asp_top_respin/``    respin top: GDS, netlist, SPEF and the two mode constraints
+``asp_lane_respin/``   respin lane: GDS, netlist, SPEF, LEF, the three Liberty views and the two
+                       mode constraints
+``*_spares.csv``       spare-cell map of each level, with the spares that the respin uses
+``*_xor.rpt``          XOR of every layer below M1 between the base and respin GDS of each level
+=====================  ===========================================================================
+
+The top's GDS contains the lane's layout, so you need no separate lane GDS to stream out
+the block. The SRAM macros are abstracts in the kit and have no layout in either GDS.
+
+Pins
+----
+
+Signal pins sit on the south edge (M5, 0.72 um pitch) and the west edge (M4, 0.264 um
+pitch), at the die boundary. Each group below is placed in the order shown, buses from
+bit 0, with a gap of four pitches between groups. The south edge follows the frame-memory
+bridge's port list, running from east to west.
+
+=====  ==============================================================  =====================
+edge   group, in order                                                 x or y (um)
+=====  ==============================================================  =====================
+south  ``clk``, ``rst_n``, ``hclk``, ``hresetn``                       x 519.708 to 517.548
+south  ``fmr_req_valid``, ``fmr_req_ready``, ``fmr_req_addr[0:23]``,   x 513.948 to 495.228
+       ``fmr_rsp_valid``
+south  ``fmr_rsp_data[0:255]``                                         x 491.628 to 308.028
+south  ``fmw_valid``, ``fmw_ready``, ``fmw_addr[0:23]``                x 304.428 to 286.428
+south  ``fmw_data[0:255]``                                             x 282.828 to 99.228
+south  ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,          x 95.628 to 29.388
+       ``hburst``, ``hprot``, ``hwdata``, ``hready``, ``hreadyout``,
+       ``hresp``, ``hrdata``
+west   ``frame_sync``, ``done``                                        y 1.98 and 4.62
+west   ``scan_en``, ``scan_in[0:19]``, ``scan_out[0:19]``              y 17.82 to 123.42
+=====  ==============================================================  =====================
+
+The pin scripts are ``flow/scripts/asp_top_pins.tcl`` and ``flow/scripts/asp_lane_pins.tcl``,
+and the LEF of each level gives the exact shapes. The lane's pins are all on its south edge
+(M5, 0.528 um pitch), from west to east: the input stream with ``row_index``, ``clk`` and
+``rst_n``, the static controls, the output stream, ``spare_in`` and ``spare_out``, and the
+scan ports. The lanes stand at x 1.104, 133.92, 266.736 and 399.552 um, y 126.9 um, all R0,
+as ``lane[0].u_lane`` to ``lane[3].u_lane``.
+
+Clocks and resets
+-----------------
+
+===========  ======  =====================  ===========  ===================================
+port         kind    functional mode        shift mode   notes
+===========  ======  =====================  ===========  ===================================
+``clk``      clock   1.0 ns                 10 ns        lanes, datapath, sequencer
+``hclk``     clock   2.5 ns, asynchronous   10 ns        AHB-Lite slave only
+``rst_n``    reset   active low             held high    asynchronous at the pin, clk domain
+``hresetn``  reset   active low             held high    asynchronous at the pin, hclk domain
+===========  ======  =====================  ===========  ===================================
+
+Each reset is synchronized inside the block, so you may assert and release it at any time.
+What a reset of one domain alone does is given in :doc:`interface`, section "Resets". The
+constraints count each port budget from the mean clock arrival at the block's own
+registers, so clock your registers that face the block at that arrival. The Liberty views
+give it as the clock pins' insertion delay.
+
+Power
+-----
+
+The top has one ``VDD`` and one ``VSS`` pin, each the set of M9 straps over the whole die.
+Feed every strap, with feed points at most 40 um apart along it. The points that the IR
+analysis assumes are listed in ``signoff/asp_top.sources.toml`` (VDD straps at x 7.16 um
+and every 21.6 um after, VSS at x 5.08 um and every 21.6 um after). Each lane has ``VDD``
+and ``VSS`` on its M6 straps, which the top's grid connects.
+
+The static IR drop limit of 3% is shared between the levels because their drops add. A
+lane's cells see the top's drop at the lane's M6 pins plus the lane's own drop behind them.
+
+=====  =====  =================  ================================  ================================
+level  share  measured from      load                              last figures (run)
+=====  =====  =================  ================================  ================================
+lane   0.5%   its M6 pins        its cells, each SRAM at 2 mW      0.60% VDD, 0.54% VSS (r19);
+                                                                   0.36% with wider SRAM straps on
+                                                                   a copy of its grid (r24)
+top    2.5%   the M9 feeds       its cells and SRAMs, and each     1.96% VDD, 2.02% VSS at lane
+                                 lane's 73.5 mW at TT (r19) drawn  0's supply pins (r23)
+                                 at the lane's M6 pins
+=====  =====  =================  ================================  ================================
+
+Any drop of your grid before the M9 feed points comes on top of these. Powers are estimates,
+since each SRAM counts a fixed 2 mW.
+
+Timing models
+-------------
+
+The Liberty views are written by ``flow/scripts/level_views.tcl`` from the routed database
+of each level, with its extracted parasitics and propagated clock, one corner at a time.
+
+============  =========================  ============================================
+view          conditions                 use
+============  =========================  ============================================
+``slow``      SS, 0.63 V, 100 C          setup and hold, with the constraints' 5% OCV
+``fast``      FF, 0.77 V, 0 C            hold
+``typical``   TT, 0.70 V, 25 C           power analysis
+============  =========================  ============================================
+
+Every figure from these views is an estimate. The kit's SRAM views are characterized at the
+typical corner only, so the slow and fast views read the same SRAM timing, which the
+constraints derate by a further 10% either way. The kit's extraction rules hold a single RC
+corner, so each level has one SPEF, and it serves all three timing corners.
+
+The constraints come in one file a mode, ``asp_top.sdc`` (func) and ``asp_top_shift.sdc``
+(shift), and the same for the lane. They take each port budget from the level's mean clock
+arrival through the procedure ``at_mean_arrival``, which they source from the ``signoff``
+installation. If your timer lacks that file, replace the procedure's result with the mean
+register clock arrival of your own analysis. ``6_final.sdc`` is the functional constraint
+set as the flow wrote it for the routed database.
+
+Scan
+----
+
+There are 20 chains, all shifted at 100 MHz with ``scan_en`` high. Chains 0 to 15 pass
+through the lanes, chains ``4k`` to ``4k + 3`` through lane ``k``, and every chain starts
+and ends at a scan flip-flop beside its pin. The counts below are those of the routed
+databases of run r23 and move with each rebuild.
+
+===========  =======  =========================================================
+chains       clock    scan flip-flops
+===========  =======  =========================================================
+0 to 15      clk      2 at the top and one lane chain of 1,892 or 1,893
+16 to 18     clk      3,306, 3,307 and 3,307
+19           hclk     120
+===========  =======  =========================================================
+
+That makes 40,356 scan flip-flops in all. Spare flip-flops are part of the chains, and the
+spare map gives each one's chain and position, so you can check that a respin keeps every
+chain's length and order.
+
+Revisions
+---------
+
+The respin changes only wiring from M1 up. The XOR report of each level shows that every
+layer below M1 is the same as in the base, and the spare map names each spare cell that the
+respin wires in.
+
+======================  ===================================  ===================================
+item                    base                                 respin
+======================  ===================================  ===================================
+read credits            16                                   24
+SATURATION (0x0F0)      reads 0                              sticky flag of each lane, W1C
+lane ``spare_in[0]``    registered, not read                 clears the lane's flag
+lane ``spare_out[0]``   registered, low                      the lane's flag
+pins, outline, power    as above                             the same
+cells below M1          as placed                            the same, see the XOR reports
+======================  ===================================  ===================================
+
+The register and its timing are given in :doc:`interface`, section "Respin". ID reads the
+same in both revisions.
+
+Open items
+----------
+
+The block is not signed off. Each open item stands in ``signoff/pending`` with its figure
+and run, and the README's table of targets gives the latest figures. In short:
+
+- The cell counts of both levels are over the specification's ceiling (``asp_lane:size``,
+  ``asp_top:size``).
+- After its post-route repair (run r23) the top misses hold at SS, TT and FF, has port
+  registers off their clock's mean arrival, and has clock and signal slew over the limits
+  (``asp_top:slack``, ``asp_top:clocks``, ``asp_top:electrical``, ``flat_timing``).
+- The lane's IR drop is over its 0.5% share until the lane is rebuilt with the wider SRAM
+  straps (``asp_lane:ir``).
+- The lane's ports ``out_first`` and ``row_index[1:0]`` have no register at the top
+  (``lane_ports_unregistered``).
+- The respin is not yet routed, so its views, its spare maps and its XOR reports do not
+  exist, and ``make handoff`` lists every missing respin file and stops.
