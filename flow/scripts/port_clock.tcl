@@ -214,8 +214,13 @@ sta::network_changed
 # buffers ahead of its buffer. A late leaf's buffer moves up one level of the tree, onto
 # the input of the buffer that drove it, but never past a clock gate or onto the root's
 # net. Every register on the leaf moves with it.
+# The constraints are read again first, because after the timer is told of the new nets it
+# finds no constrained path until they are (r25's first tree found 0 port registers).
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
+read_sdc $::env(ASP_FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set window 20.0
 set step 16.0
 set by_name [asp_port::instances]
