@@ -24,6 +24,16 @@ CORNER_LIBRARIES = {"slow": "SLOW_LIB_FILES", "fast": "FAST_LIB_FILES"}
 # analysis in both modes.
 UNREGISTERED_PORTS = ["clk", "scan_en", "scan_in", "scan_out"]
 
+# Lane ports without a timed path, by base name, with how the timer must find them and why.
+# An unread output and a constant input carry no timed path. Any other port that is held
+# constant or has no register pair fails, and so does a listed port that is not found so in
+# every lane.
+UNTIMED_PORTS = {
+    "out_first": ("unread", "only simulation reads it (the testbench and a check in the top), so it has no load"
+                            " after synthesis"),
+    "row_index": ("constant", "the top drives bits 1:0 with the lane's number"),
+}
+
 # Registers on port paths stay within 5% of the period or 30 ps of the mean clock arrival,
 # whichever is wider, as sign-off asks of ASAP7 port registers at one level.
 SKEW_PCT = 5.0
@@ -183,6 +193,11 @@ def missing_sides(item):
     top, lane = ("launching", "capturing") if item["direction"] == "input" else ("capturing", "launching")
     count = {"launching": item["launches"], "capturing": item["captures"]}
     missing = [f"no {side} register" for side, role in (("top", top), ("lane", lane)) if count[role] == 0]
+    if item["direction"] == "output" and item["loads"] == 0:
+        # The timer sees nothing of the lane through a pin that the top leaves open.
+        if item["drivers"] == 0:
+            return "open at the top"
+        missing = ["unread at the top"] + [side for side in missing if side != "no top register"]
     if item["drivers"] == 0:
         missing.append("no driver")
     return ", ".join(missing)
@@ -190,6 +205,19 @@ def missing_sides(item):
 
 def number(text):
     return None if text == "none" else float(text)
+
+
+def base_name(port):
+    return re.sub(r"\[.*", "", port)
+
+
+def listed_as(item, kind):
+    listed = UNTIMED_PORTS.get(base_name(item["port"]))
+    if listed is None or listed[0] != kind:
+        return False
+    if kind == "unread":
+        return item["direction"] == "output" and item["loads"] == 0
+    return item["direction"] == "input"
 
 
 def main():
@@ -321,14 +349,26 @@ def main():
                                   capture_time=number(fields[8]), setup=number(fields[9]), hold=number(fields[10])))
             elif kind == "unpaired":
                 unpaired.append(dict(lane=fields[1], port=fields[2], direction=fields[3], drivers=int(fields[4]),
-                                     launches=int(fields[5]), captures=int(fields[6])))
+                                     launches=int(fields[5]), captures=int(fields[6]), loads=int(fields[7])))
             elif kind == "constant":
-                constants.append(dict(lane=fields[1], port=fields[2], value=fields[4]))
+                constants.append(dict(lane=fields[1], port=fields[2], direction=fields[3], value=fields[4]))
             elif kind == "done":
                 done = True
     except (IndexError, ValueError) as error:
         unreadable = f"{error} in {results_path}"
         done = False
+
+    # Set the listed untimed ports aside
+    exempt = [item for item in unpaired if listed_as(item, "unread")]
+    exempt += [item for item in constants if listed_as(item, "constant")]
+    unpaired = [item for item in unpaired if not listed_as(item, "unread")]
+    unlisted = [item for item in constants if not listed_as(item, "constant")]
+    absent = {}
+    for name in UNTIMED_PORTS:
+        found = {item["lane"] for item in exempt if base_name(item["port"]) == name}
+        missing = [lane for lane in lanes if lane not in found]
+        if missing or not lanes:
+            absent[name] = missing
 
     # Judge
     checks = []
@@ -361,7 +401,13 @@ def main():
             judge(slack["worst"] >= 0.0, f"{kind}: worst slack {slack['worst']:.1f} ps,"
                                          f" total {slack['total']:.1f} ps, {slack['failing']} failing endpoints")
     if done:
-        judge(not unpaired, f"every registered lane port has a register on both sides ({len(unpaired)} have not)")
+        judge(not unpaired, f"every registered lane port has a register on both sides ({len(unpaired)} have not,"
+                            f" {len(exempt)} listed untimed ports aside)")
+        judge(not unlisted, f"every lane port that the top holds constant is listed as untimed ({len(unlisted)}"
+                            " are not)")
+        where = "; ".join(f"{name} not in {', '.join(missing) or 'any lane'}" for name, missing in absent.items())
+        judge(not absent, f"every listed untimed port is found untimed in all {len(lanes)} lanes"
+                          f" ({where or 'all found'})")
         # In shift mode scan_en selects every scan register's scan input, so a functional port
         # path into one carries no check there.
         untimed = [pair for pair in pairs if pair["setup"] is None or pair["hold"] is None]
@@ -436,7 +482,8 @@ def main():
     lines.append("")
     untimed = [pair for pair in pairs if pair["setup"] is None or pair["hold"] is None]
     lines.append(f"Lane boundary: {len(pairs)} register pairs ({len(untimed)} untimed), {len(unpaired)} ports"
-                 f" without a register pair, {len(constants)} ports held constant by the top")
+                 f" without a register pair, {len(unlisted)} unlisted ports held constant by the top,"
+                 f" {len(exempt)} listed untimed ports")
     for kind in ("setup", "hold"):
         timed = sorted((pair for pair in pairs if pair[kind] is not None), key=lambda pair: pair[kind])
         if timed:
@@ -448,10 +495,23 @@ def main():
         lines.append(f"  {item['lane']} {item['port']} ({item['direction']}): {missing_sides(item)}")
     if len(unpaired) > 16:
         lines.append(f"  and {len(unpaired) - 16} more ports without a register pair")
-    if constants:
-        held = sorted({f"{item['port']}={item['value']}" for item in constants})
-        copies = len({item["lane"] for item in constants})
-        lines.append(f"  held constant, so not timed: {', '.join(held[:8])} (in {copies} lanes)")
+    for item in unlisted[:16]:
+        lines.append(f"  {item['lane']} {item['port']} ({item['direction']}): held at {item['value']}, not listed"
+                     " as untimed")
+    if len(unlisted) > 16:
+        lines.append(f"  and {len(unlisted) - 16} more unlisted ports held constant")
+    lines.append("")
+    lines.append("Untimed lane ports, listed by name")
+    for name, (kind, reason) in UNTIMED_PORTS.items():
+        found = [item for item in exempt if base_name(item["port"]) == name]
+        copies = len({item["lane"] for item in found})
+        if kind == "unread":
+            how = f"unread in {copies} of {len(lanes)} lanes"
+        else:
+            held = sorted({item["port"] for item in found})
+            how = f"held constant in {copies} of {len(lanes)} lanes ({', '.join(held) or 'no bit'})"
+        lines.append(f"  {name:<10} {how}")
+        lines.append(f"  {'':<10} {reason}")
     lines.append("")
     lines.append("Spare ports (ps)")
     spare = [pair for pair in pairs if re.sub(r"\[.*", "", pair["port"]) in SPARE_PORTS]

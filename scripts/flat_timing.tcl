@@ -344,7 +344,8 @@ foreach lane $lanes name $lane_names {
         record constant $name $port $direction [lindex $values 0]
         continue
       }
-      record unpaired $name $port $direction [llength $drivers] [llength $launches] [llength $captures]
+      record unpaired $name $port $direction [llength $drivers] [llength $launches] [llength $captures] \
+        [llength $loads]
       continue
     }
     foreach launch $launches {

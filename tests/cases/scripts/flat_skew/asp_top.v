@@ -5,6 +5,8 @@ module asp_top (clk, data_in, data_out);
   output [3:0] data_out;
 
   wire clock_tree;
+  wire tie_low;
+  wire tie_high;
   wire clock_late;
   wire [9:0] clock_delay;
   wire data_in_q;
@@ -48,10 +50,17 @@ module asp_top (clk, data_in, data_out);
   BUFx2_ASAP7_75t_L data_delay_12 (.A(data_delay[11]), .Y(data_delay[12]));
   BUFx2_ASAP7_75t_L data_delay_13 (.A(data_delay[12]), .Y(lane_in));
 
-  asp_lane \lane[0].u_lane  (.clk(clock_tree), .in_data(lane_in), .out_data(lane_out[0]));
-  asp_lane \lane[1].u_lane  (.clk(clock_tree), .in_data(lane_in), .out_data(lane_out[1]));
-  asp_lane \lane[2].u_lane  (.clk(clock_late), .in_data(lane_in), .out_data(lane_out[2]));
-  asp_lane \lane[3].u_lane  (.clk(clock_tree), .in_data(lane_in), .out_data(lane_out[3]));
+  // Number the lanes on row_index and leave out_first unread
+  TIELOx1_ASAP7_75t_L tie_low_cell (.L(tie_low));
+  TIEHIx1_ASAP7_75t_L tie_high_cell (.H(tie_high));
+  asp_lane \lane[0].u_lane  (.clk(clock_tree), .in_data(lane_in), .row_index({tie_low, tie_low}),
+    .out_data(lane_out[0]), .out_first());
+  asp_lane \lane[1].u_lane  (.clk(clock_tree), .in_data(lane_in), .row_index({tie_low, tie_high}),
+    .out_data(lane_out[1]), .out_first());
+  asp_lane \lane[2].u_lane  (.clk(clock_late), .in_data(lane_in), .row_index({tie_high, tie_low}),
+    .out_data(lane_out[2]), .out_first());
+  asp_lane \lane[3].u_lane  (.clk(clock_tree), .in_data(lane_in), .row_index({tie_high, tie_high}),
+    .out_data(lane_out[3]), .out_first());
 
   BUFx2_ASAP7_75t_L lane_out_buffer_0 (.A(lane_out[0]), .Y(lane_out_buffered[0]));
   BUFx2_ASAP7_75t_L lane_out_buffer_1 (.A(lane_out[1]), .Y(lane_out_buffered[1]));
