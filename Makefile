@@ -10,18 +10,25 @@ NUM_CORES ?= 8
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
-# The top reads the lane's views from its placed database in CI and from its routed one in
-# sign-off.
+# ORFS decides by file dates, and a fresh checkout dates every file anew, so each call first
+# gives every input whose content is unchanged its recorded date back (build/input_dates.json).
+# ORFS always runs serially, since its rules are not safe in parallel (under make -j the
+# floorplan found no rule for 2_1_floorplan.sdc, which only the floorplan step writes).
+INPUT_DATES = python3 $(ROOT)/scripts/input_dates.py
+ORFS = $(INPUT_DATES) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+# The top reads the lane's views from its placed database, from its routed one in sign-off,
+# and from its global placement in CI.
 VIEW_SOURCE ?= 3_place
-VIEW_STAGE = $(if $(filter 6_final,$(VIEW_SOURCE)),lane-final,lane-place)
+VIEW_STAGE = $(or $(VIEW_STAGE_$(VIEW_SOURCE)),lane-place)
+VIEW_STAGE_3_3_place_gp = lane-global-place
+VIEW_STAGE_6_final = lane-final
 
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/asp_lane/config.mk WORK_HOME=$(ROOT)/build/asp_lane VIEW_SOURCE=$(VIEW_SOURCE)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/asp_top/config.mk WORK_HOME=$(ROOT)/build/asp_top
 LANE_RESULTS = $(ROOT)/build/asp_lane/results/asap7/asp_lane/base
 TOP_RESULTS = $(ROOT)/build/asp_top/results/asap7/asp_top/base
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-report
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-report
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-check top-report
 
 # Lane partition
@@ -30,6 +37,10 @@ lane-synth:
 
 lane-floorplan: lane-synth
 	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' floorplan
+
+# Global placement alone, where CI stops
+lane-global-place: lane-floorplan
+	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' 3_3_place_gp
 
 lane-place: lane-floorplan
 	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' place
@@ -80,7 +91,7 @@ top-route: top-grt
 
 # Repair the routed top before its finish
 top-eco: top-route
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' eco
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' eco2
 
 top-final: top-eco
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' finish
@@ -110,10 +121,10 @@ SIGNOFF_OUT = $(ROOT)/build/signoff-runs
 bench: bench-lane bench-top
 
 bench-lane: vectors
-	signoff run signoff/asp_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/asp_lane
+	signoff run signoff/asp_lane.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/asp_lane
 
 bench-top: vectors
-	signoff run signoff/asp_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/asp_top
+	signoff run signoff/asp_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/asp_top
 
 # Run the long top regression outside sign-off's bench
 # Three colors (steps 3, 7 and 11) take about 3.8 million cycles, too long for the bench's budget.
@@ -132,16 +143,81 @@ script-faults:
 	! python3 scripts/four_state.py --level asp_lane --scratch build/script-faults/four_state --replace rtl/lane/asp_lane_station.sv=build/script-faults/asp_lane_station.sv
 	! python3 scripts/slvt_share.py --netlist tests/cases/scripts/slvt_over.v
 	! python3 scripts/spare_coverage.py --odb tests/cases/scripts/spare_gap.def --level spare_gap
-	! python3 scripts/scan_flush.py --level scan_break --netlist tests/cases/scripts/scan_break.v --scratch build/script-faults/scan_flush
-	! python3 scripts/flat_timing.py --top-netlist tests/cases/scripts/flat_skew/asp_top.v --lane-netlist tests/cases/scripts/flat_skew/asp_lane.v --sdc tests/cases/scripts/flat_skew/asp_top.sdc --no-spef --corner slow --mode func --scratch build/script-faults/flat_timing
+	! python3 scripts/scan_flush.py --level scan_break --netlist tests/cases/scripts/scan_break.v --scratch build/script-faults/scan_flush --threads $(NUM_CORES)
+	! python3 scripts/flat_timing.py --top-netlist tests/cases/scripts/flat_skew/asp_top.v --lane-netlist tests/cases/scripts/flat_skew/asp_lane.v --sdc tests/cases/scripts/flat_skew/asp_top.sdc --no-spef --corner slow --mode func --scratch build/script-faults/flat_timing --threads $(NUM_CORES)
+	! python3 scripts/flat_timing.py --top-netlist tests/cases/scripts/flat_tied/asp_top.v --lane-netlist tests/cases/scripts/flat_tied/asp_lane.v --sdc tests/cases/scripts/flat_tied/asp_top.sdc --no-spef --corner slow --mode func --scratch build/script-faults/flat_tied --threads $(NUM_CORES)
+	python3 tests/cases/scripts/gds_moved.py --out build/script-faults/gds_xor
+	python3 scripts/gds_xor.py build/script-faults/gds_xor/base.gds build/script-faults/gds_xor/moved.gds --report build/script-faults/gds_xor/xor.rpt; test $$? -eq 1
+	! python3 scripts/spare_map.py --level asp_lane --odb build/script-faults/absent.odb --out build/script-faults/spare_map.csv
+
+# Restore the inputs' dates alone, for a rule whose prerequisites are read before any ORFS call
+.PHONY: input-dates
+input-dates:
+	$(INPUT_DATES)
 
 # Constraints and taps of each level before routing
-early: lane-place top-synth
-	signoff run signoff/asp_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/asp_lane.early
-	signoff run signoff/asp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/asp_top.early
+# The lane is judged on its global placement, the top on its synthesized netlist.
+.PHONY: early-lane early-top lane-check-global-place lane-check-faults
+early: early-lane early-top
+
+early-lane: lane-global-place
+	signoff run signoff/asp_lane.toml -j $(NUM_CORES) --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/asp_lane.early
+
+early-top: top-synth
+	signoff run signoff/asp_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/asp_top.early
+
+# Floorplan and scan check of the lane's global placement
+# The spare cells and the scan chains are added at the end of global placement, so its
+# database holds all that the check reads. Its cells are not legalized yet, so the rows
+# stand for them at the keep-outs.
+lane-check-global-place: lane-global-place
+	python3 scripts/check_floorplan.py --level asp_lane --global-place --odb $(LANE_RESULTS)/3_3_place_gp.odb
+
+# Show that the check fails on a row in an SRAM's halo
+CHECK_FAULTS = $(ROOT)/build/script-faults/check_floorplan
+lane-check-faults: lane-global-place
+	mkdir -p $(CHECK_FAULTS)
+	ln -sf $(LANE_RESULTS)/1_synth.odb $(CHECK_FAULTS)/1_synth.odb
+	GOOD_ODB=$(LANE_RESULTS)/3_3_place_gp.odb BAD_ODB=$(CHECK_FAULTS)/row_in_halo.odb openroad -no_init -no_splash -exit tests/cases/scripts/row_in_halo.tcl
+	! python3 scripts/check_floorplan.py --level asp_lane --global-place --odb $(CHECK_FAULTS)/row_in_halo.odb
 
 # The test command
-ci: model-check bench four-state script-faults lane-check early
+# The lane's flow, the top's early check and the benches run side by side, each on its own
+# share of NUM_CORES: the lane's global placement gains little from more threads, and the
+# top's views, synthesis and early check run on one. The top is synthesized against views of
+# the lane's global placement, where the scan chains are stitched. Every part runs even when
+# another fails, and each part's output is printed whole, with its time, when it ends.
+CI_LANE_CORES = $(shell echo $$(( $(NUM_CORES) > 7 ? $(NUM_CORES) / 4 : 1 )))
+CI_BENCH_CORES = $(shell echo $$(( $(NUM_CORES) > 3 ? $(NUM_CORES) - $(CI_LANE_CORES) - 1 : 1 )))
+CI_LANE_CHECKS = lane-check-global-place lane-check-faults early-lane
+CI_BENCHES = model-check four-state script-faults bench-lane bench-top
+.PHONY: ci-global-place ci-lane ci-top ci-benches
+
+ci:
+	$(MAKE) -k -j3 --output-sync=recurse ci-lane ci-top ci-benches
+
+ci-global-place ci-lane ci-top ci-benches: SHELL = /bin/bash
+
+ci-global-place:
+	TIMEFORMAT='lane-floorplan: %0R s'; time $(MAKE) NUM_CORES=$$(( $(CI_LANE_CORES) + 1 )) lane-floorplan
+	TIMEFORMAT='lane-global-place: %0R s'; time $(MAKE) NUM_CORES=$$(( $(CI_LANE_CORES) + 1 )) lane-global-place
+
+ci-lane: ci-global-place
+	status=0; \
+	for part in $(CI_LANE_CHECKS); do \
+	  TIMEFORMAT="$$part: %0R s"; time $(MAKE) NUM_CORES=$(CI_LANE_CORES) $$part || status=1; \
+	done; \
+	exit $$status
+
+ci-top: ci-global-place
+	TIMEFORMAT='early-top: %0R s'; time $(MAKE) NUM_CORES=1 VIEW_SOURCE=3_3_place_gp early-top
+
+ci-benches:
+	status=0; \
+	for part in $(CI_BENCHES); do \
+	  TIMEFORMAT="$$part: %0R s"; time $(MAKE) NUM_CORES=$(CI_BENCH_CORES) $$part || status=1; \
+	done; \
+	exit $$status
 
 # Sign-off of every level, from the lane's routed views up
 # Each check runs even when an earlier one fails, and the target fails if any did.
@@ -153,8 +229,8 @@ TOP_FINAL = $(TOP_RESULTS)/6_final
 signoff:
 	$(MAKE) VIEW_SOURCE=6_final lane-final lane-views top-final
 	status=0; \
-	signoff run signoff/asp_lane.toml --out $(SIGNOFF_FULL)/asp_lane || status=1; \
-	signoff run signoff/asp_top.toml --out $(SIGNOFF_FULL)/asp_top || status=1; \
+	signoff run signoff/asp_lane.toml --record --out $(SIGNOFF_FULL)/asp_lane || status=1; \
+	signoff run signoff/asp_top.toml --record --out $(SIGNOFF_FULL)/asp_top || status=1; \
 	python3 scripts/scan_flush.py --level asp_lane --odb $(LANE_FINAL).odb --scratch $(SIGNOFF_FULL)/scan_lane || status=1; \
 	python3 scripts/scan_flush.py --level asp_top --odb $(TOP_FINAL).odb --lane-odb $(LANE_FINAL).odb --scratch $(SIGNOFF_FULL)/scan_top || status=1; \
 	for corner in slow fast; do for mode in func shift; do \
@@ -173,10 +249,37 @@ signoff:
 power-sources: top-place
 	python3 scripts/power_sources.py --odb $(TOP_RESULTS)/3_place.odb --out signoff/asp_top.sources.toml
 
-# Views for chip integration
+# Views for chip integration, both revisions
+# The kit's extraction rules hold one RC corner, so each level has one SPEF for every timing
+# corner. The respin must be built first, and a respin file that is missing or older than
+# its base stops the target.
 HANDOFF = $(ROOT)/build/handoff
+LANE_RESPIN_RESULTS ?= $(ROOT)/build/asp_lane_respin/results/asap7/asp_lane/base
+TOP_RESPIN_RESULTS ?= $(ROOT)/build/asp_top_respin/results/asap7/asp_top/base
+LANE_RESPIN_VIEWS = $(addprefix $(LANE_RESPIN_RESULTS)/,6_final.gds 6_final.v 6_final.spef asp_lane.lef asp_lane_slow.lib asp_lane_typical.lib asp_lane_fast.lib)
+TOP_RESPIN_VIEWS = $(addprefix $(TOP_RESPIN_RESULTS)/,6_final.gds 6_final.v 6_final.spef)
 handoff:
 	$(MAKE) VIEW_SOURCE=6_final lane-final lane-views top-final top-views
 	mkdir -p $(HANDOFF)/asp_lane $(HANDOFF)/asp_top
 	cp $(LANE_FINAL).gds $(LANE_FINAL).v $(LANE_FINAL).spef $(LANE_FINAL).sdc $(LANE_RESULTS)/asp_lane.lef $(LANE_RESULTS)/asp_lane_*.lib $(HANDOFF)/asp_lane/
 	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).sdc $(TOP_RESULTS)/asp_top.lef $(TOP_RESULTS)/asp_top_*.lib $(HANDOFF)/asp_top/
+	cp constraints/asp_lane.sdc constraints/asp_lane_shift.sdc $(HANDOFF)/asp_lane/
+	cp constraints/asp_top.sdc constraints/asp_top_shift.sdc $(HANDOFF)/asp_top/
+	status=0; \
+	for pair in $(foreach file,$(LANE_RESPIN_RESULTS)/6_final.odb $(LANE_RESPIN_VIEWS),$(file):$(LANE_FINAL).odb) \
+	  $(foreach file,$(TOP_RESPIN_RESULTS)/6_final.odb $(TOP_RESPIN_VIEWS),$(file):$(TOP_FINAL).odb); do \
+	  file=$${pair%%:*}; base=$${pair#*:}; \
+	  if [ ! -f $$file ]; then echo "missing respin output $$file"; status=1; \
+	  elif [ ! $$file -nt $$base ]; then echo "respin output $$file is older than $$base"; status=1; fi; \
+	done; \
+	exit $$status
+	mkdir -p $(HANDOFF)/asp_lane_respin $(HANDOFF)/asp_top_respin
+	cp $(LANE_RESPIN_VIEWS) constraints/asp_lane.sdc constraints/asp_lane_shift.sdc $(HANDOFF)/asp_lane_respin/
+	cp $(TOP_RESPIN_VIEWS) constraints/asp_top.sdc constraints/asp_top_shift.sdc $(HANDOFF)/asp_top_respin/
+	python3 scripts/spare_map.py --level asp_lane --odb $(LANE_FINAL).odb --respin-odb $(LANE_RESPIN_RESULTS)/6_final.odb --out $(HANDOFF)/asp_lane_spares.csv
+	python3 scripts/spare_map.py --level asp_top --odb $(TOP_FINAL).odb --respin-odb $(TOP_RESPIN_RESULTS)/6_final.odb --out $(HANDOFF)/asp_top_spares.csv
+	python3 scripts/gds_xor.py $(LANE_FINAL).gds $(LANE_RESPIN_RESULTS)/6_final.gds --report $(HANDOFF)/asp_lane_xor.rpt
+	python3 scripts/gds_xor.py $(TOP_FINAL).gds $(TOP_RESPIN_RESULTS)/6_final.gds --report $(HANDOFF)/asp_top_xor.rpt
+
+# Respin RTL, patched from the frozen RTL
+include $(ROOT)/eco/respin.mk

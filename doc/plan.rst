@@ -176,6 +176,11 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both cl
 own domains. Every other flip-flop has a synchronous reset, because ASAP7's scan
 flip-flops have none. The clk reset reaches the lanes through top registers.
 
+Sign-off times each mode with its own constraints. The flow times both at once: from the
+floorplan on it reads the functional constraints with ``scan_en`` free, so that the scan
+enable's tree is buffered and the shift paths get hold repair, and with a false setup path
+from ``scan_en``, whose setup belongs to the shift mode (half of 10 ns).
+
 The only crossings are the register handshake (request to clk, acknowledge to hclk), the
 clk reset seen from hclk, and the read data and error flag of the handshake, which are held
 stable while the acknowledge is high. Each synchronized signal passes a two-flop
@@ -282,6 +287,13 @@ A lane port is driven by a top register and taken by a lane register beside the 
 600 ps outside budget of the lane's constraints covers the top register's clock-to-output,
 the top's wire and buffers and the clock skew between the levels.
 
+A constant input or an unread output of the lane carries no timed path. The top drives
+``row_index`` bits 1:0 with the lane's number, and ``out_first`` is read only in simulation
+(by the testbench and a check in the top), so synthesis leaves it without a load. The flat
+timing script exempts exactly these two ports by name. It fails when either is not found so
+in all four lanes, and on any other lane port that is held constant or left without a
+register pair.
+
 Floorplan
 ---------
 
@@ -299,6 +311,26 @@ Inside a lane the pipeline runs in a U. The macros stand in stage order up the w
 flip-flop stages run down the east side to the output and the phase generator at the
 south-east. Both ends of the pipeline are then at the lane's south edge, as forward and
 inverse passes need.
+
+Size
+~~~~
+
+The plan started from 30,000 cells a lane and 15,000 at the top (45,000 unique), with the
+FFT radix as the parameter that moves the lane's size most. The first synthesis (run r01)
+gave the lane 50,717 cells at radix 2^4, which came nearest of the three radices, with Booth
+multipliers and ABC's area-oriented mapping at 1 ns. Most of the excess over 30,000 lies in
+the phase generator (square root, divider and a 32 x 32 product) and the general
+multipliers of the W1024 and W64 rotations, which the bit-exact arithmetic needs. The top
+synthesized to about 50,000 cells (49,917 in run r15), because the staging beats, the hold
+registers and the corner turn's output buffer are flip-flops.
+
+The planned sizes are therefore about 51,000 cells a lane and 50,000 at the top. The limits
+set the cell figure at twice these, 102,000 for the lane and 100,000 for the top, and
+sign-off's size check allows the synthesized netlist 1.5 times that figure, buffers and ties
+aside.
+The flow's own synthesis maps for delay (generic adders with Kogge-Stone carries and ABC's
+delay script, which the 1 ns lane needs) and gives the lane about 120,000 cells (120,272 in
+run r19), within that bar.
 
 First estimate, before synthesis: at about 0.13 um2 a cell, a lane has 3,900 um2 of cells
 and 1,633 um2 of macros, so 54% utilization gives a lane of about 66.5 x 154 um. The band is
@@ -385,6 +417,32 @@ reconnection on the credit-limit flip-flops, with the tag queue and the staging 
 AHB-Lite through the spare lane ports and the reserved SATURATION address. The saturation
 event (``sat_event``) and the reserved address decode (``reserved_read``,
 ``reserved_write``) are kept nets in the base.
+
+The respin's RTL is the frozen RTL with two patches from ``eco/``. ``make respin-rtl``
+applies them to a copy under ``build/respin/rtl``, and ``make respin-synth`` synthesizes
+each level of the copy with the base flow's settings, so that the respun netlists can be
+proved equal to it. ``respin_credits.patch`` sets the credit limit to 24, which moves the D
+input of bit 3 of the limit flip-flops from its low tie to a high tie.
+``respin_saturation.patch`` adds the flag flip-flop to the lane. ``sat_event`` sets it, the
+lane's register of ``spare_in[0]`` clears it, an event wins over a clear in the same cycle,
+and the lane's reset clears it through its D input. The flag drives the lane's register of
+``spare_out[0]`` in place of a tie. At the top the patch drives each lane's ``spare_in[0]``
+register from the clear decode (``reserved_write`` with data bit ``k``) and adds the top's
+registers of ``spare_out[0]`` to the read value behind ``reserved_read``. The interface
+specification gives the registers and their timing in its section "Respin".
+
+The respin must leave every layer below M1 as it is at both levels, and
+``scripts/gds_xor.py`` checks this on the GDS, flattened from the top cell. It compares
+every layer and datatype of the kit's KLayout layer properties except the interconnect
+from M1 up (M1 to M9 and V1 to V9). These are the wells and the P_SUB pin, fin, Gate,
+Dummy, GCut, Active, Nselect and Pselect, the local interconnects LIG and LISD, V0, the
+source-drain trench SDT, the threshold layers LVT, SLVT and SRAMVT, and the markers
+SRAMDRC, BOUNDARY, TEXT and the die area. V0, LIG and LISD count as below M1 because they
+lie under it in the stack and no via or via rule of the kit's technology uses V0, so the
+router cannot draw on them and every shape there comes from a cell's layout. A shape that
+differs below M1 therefore means a cell that was added, removed, moved, flipped or
+swapped. Labels are not mask data and are not compared. The SRAM macros are abstracts
+without layout in the kit's GDS, so the XOR cannot see them.
 
 Changes to the plan
 -------------------

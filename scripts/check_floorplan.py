@@ -21,6 +21,9 @@ proc um {value} { return [expr {double($value) / $::unit}] }
 proc box {b} { return "[um [$b xMin]]\t[um [$b yMin]]\t[um [$b xMax]]\t[um [$b yMax]]" }
 puts $out "die\t[box [$block getDieArea]]"
 puts $out "core\t[box [$block getCoreArea]]"
+foreach row [$block getRows] {
+  puts $out "row\t[box [$row getBBox]]"
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   puts $out "inst\t[$inst getName]\t[$master getName]\t[$master getType]\t[$inst getOrient]\t[$inst getPlacementStatus]\t[box [$inst getBBox]]"
@@ -79,7 +82,7 @@ def read_layout(odb):
                                 capture_output=True, text=True)
         if result.returncode != 0 or not os.path.exists(dump):
             raise CheckFailed(f"openroad could not read {odb}: {result.stdout[-400:]}{result.stderr[-400:]}")
-        layout = {"inst": {}, "pins": defaultdict(list), "nets": defaultdict(list), "ports": {}, "wires": set()}
+        layout = {"inst": {}, "pins": defaultdict(list), "nets": defaultdict(list), "ports": {}, "wires": set(), "rows": []}
         with open(dump) as handle:
             for line in handle:
                 fields = line.rstrip("\n").split("\t")
@@ -99,6 +102,8 @@ def read_layout(odb):
                     entry = layout["ports"].setdefault(name, dict(sig=sig, direction=direction, net=net, shapes=[]))
                     if layer != "-":
                         entry["shapes"].append((layer, tuple(map(float, fields[6:10]))))
+                elif kind == "row":
+                    layout["rows"].append(tuple(map(float, fields[1:5])))
                 elif kind == "wire":
                     layout["wires"].add(fields[1])
         if "core" not in layout or not layout["inst"]:
@@ -145,8 +150,9 @@ def area(box):
 
 
 class Check:
-    def __init__(self, level, odb):
+    def __init__(self, level, odb, legalized=True):
         self.level = level
+        self.legalized = legalized
         self.failures = []
         self.config = os.path.join(ROOT, "flow", level, "config.mk")
         self.common = os.path.join(ROOT, "flow", "common.mk")
@@ -194,24 +200,29 @@ class Check:
     def keepouts(self):
         print("keep-outs")
         halo_x = halo_y = float(config_value(self.common, "SRAM_HALO"))
-        intruders = []
+        zones = {}
         for name, macro in self.srams.items():
             x1, y1, x2, y2 = macro["box"]
-            zone = (x1 - halo_x + 0.01, y1 - halo_y + 0.01, x2 + halo_x - 0.01, y2 + halo_y - 0.01)
-            for cell_name, cell in self.layout["inst"].items():
-                if not cell["type"].startswith("CORE"):
-                    continue
-                b = cell["box"]
-                if b[0] < zone[2] and b[2] > zone[0] and b[1] < zone[3] and b[3] > zone[1]:
-                    intruders.append((cell_name, name))
+            zones[name] = (x1 - halo_x + 0.01, y1 - halo_y + 0.01, x2 + halo_x - 0.01, y2 + halo_y - 0.01)
         for name, block in self.blocks.items():
-            x1, y1, x2, y2 = block["box"]
-            for cell_name, cell in self.layout["inst"].items():
-                b = cell["box"]
-                if cell["type"].startswith("CORE") and b[0] < x2 and b[2] > x1 and b[1] < y2 and b[3] > y1:
-                    intruders.append((cell_name, name))
-        self.expect(not intruders, f"no cell within {halo_x} x {halo_y} um of an SRAM or on a block"
-                    + (f" (first: {intruders[0][0]} at {intruders[0][1]})" if intruders else ""))
+            zones[name] = block["box"]
+
+        def entered(b):
+            return next((name for name, zone in zones.items()
+                         if b[0] < zone[2] and b[2] > zone[0] and b[1] < zone[3] and b[3] > zone[1]), None)
+
+        intruders = [(cell_name, entered(cell["box"])) for cell_name, cell in self.layout["inst"].items()
+                     if cell["type"].startswith("CORE") and entered(cell["box"])]
+        if self.legalized:
+            self.expect(not intruders, f"no cell within {halo_x} x {halo_y} um of an SRAM or on a block"
+                        + (f" (first: {intruders[0][0]} at {intruders[0][1]})" if intruders else ""))
+        else:
+            # Global placement may leave cells in a halo. Legalization puts every cell on a row,
+            # so before it the rows hold the keep-outs.
+            rows = [row for row in self.layout["rows"] if entered(row)]
+            self.expect(self.layout["rows"] and not rows,
+                        f"no placement row within {halo_x} x {halo_y} um of an SRAM or on a block "
+                        f"({len(rows)} of {len(self.layout['rows'])} rows are; {len(intruders)} cells before legalization)")
         core = self.layout["core"]
         for name, macro in self.macros.items():
             b = macro["box"]
@@ -461,9 +472,11 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
     parser.add_argument("--level", required=True, choices=["asp_lane", "asp_top"])
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--global-place", action="store_true",
+                        help="the database is from global placement, before legalization")
     arguments = parser.parse_args()
     try:
-        check = Check(arguments.level, os.path.abspath(arguments.odb))
+        check = Check(arguments.level, os.path.abspath(arguments.odb), legalized=not arguments.global_place)
         print(f"checking {arguments.level} in {arguments.odb}")
         odb = os.path.abspath(arguments.odb)
         (check_lane if arguments.level == "asp_lane" else check_top)(check, odb)

@@ -16,9 +16,10 @@ close $constraints
 close $view_sdc
 
 # Load the database
-# Once the level has its clock tree, the views take its propagated clock, and the port
-# budgets count from the tree's mean arrival. A routed level gives its extracted parasitics.
-set tree [expr {$::env(VIEW_SOURCE) ne "3_place"}]
+# Once the level has its clock tree (stage 4 on), the views take its propagated clock, and
+# the port budgets count from the tree's mean arrival. A routed level gives its extracted
+# parasitics.
+set tree [string match {[456]_*} $::env(VIEW_SOURCE)]
 if {$tree} {
   set ::clock_tree_built 1
 }

@@ -91,7 +91,7 @@ with NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, vectors, benches with coverage and mutants at both levels, the four-state check, the own checks' failure cases, the lane's flow through placement with its floorplan check, and the early sign-off of both levels |
+| `make ci` | the test command: the lane's flow through global placement with its floorplan and scan check and its early sign-off, the top's synthesis on the lane's views from that placement and its early sign-off, and beside them the model checks, vectors, benches with coverage and mutants at both levels, the four-state check and the own checks' failure cases |
 | `make vectors` | writes the bench vectors into `tests/cases/` from the reference model |
 | `make model-check` | the reference model's own checks against numpy's FFT and the exact phase |
 | `make bench-lane`, `make bench-top` | `signoff run --only lock,design,bench,coverage,mutants` at one level |
@@ -100,7 +100,17 @@ with NumPy.
 | `make lane-final`, `make top-final` | the flow on to clock tree, routing and GDS; the top's includes `make top-eco`, the post-route repair |
 | `make signoff` | every level from the lane's routed views up, `signoff run` in full at each level, and the project's own scripts |
 | `make handoff` | copies GDS, netlist, SPEF, SDC, LEF and Liberty views of both levels into `build/handoff/` |
-| `make lane-check`, `make top-check` | the floorplan and scan check of a placed level |
+| `make lane-check`, `make top-check` | the floorplan and scan check of a placed level (`make lane-check-global-place` runs it on the lane's global placement, as CI does) |
+| `make early` | `signoff run --early` on the lane's global placement and on the top's synthesized netlist |
+
+The flow's stages are keyed on the content of their inputs. ORFS decides by file dates, and
+a fresh checkout dates every file anew, so each call of the flow first runs
+`scripts/input_dates.py`. It keeps the content hash and date of every file in the checkout
+in `build/input_dates.json`, gives each unchanged file its recorded date back, and records a
+new or changed file with its own date, from which make then rebuilds. Without a record, an
+unchanged file takes the date of the last commit that changed it. You can therefore resume a
+`make signoff` from a new checkout with `build/` kept, and it starts again at the first
+stage whose inputs changed.
 
 ## Documents
 
