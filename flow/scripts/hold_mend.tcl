@@ -19,9 +19,11 @@ proc asp_hold_mend {margin_ps prefix} {
       lappend short [get_full_name [[$end vertex] pin]]
     }
 
+    # An output port can end a hold path, but takes no buffer here.
     set pins {}
     foreach pin $short {
-      if {[get_property [get_pins $pin] slack_max] >= 40} {
+      set found [get_pins -quiet $pin]
+      if {$found ne "" && [get_property $found slack_max] >= 40} {
         lappend pins $pin
       }
     }
