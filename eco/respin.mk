@@ -102,3 +102,40 @@ $(TOP_RESPIN_RESULTS)/6_final.odb: $(TOP_RESPIN_BASE) $(LANE_RESPIN_RESULTS)/asp
 
 $(TOP_RESPIN_RESULTS)/6_final.gds: $(TOP_RESPIN_RESULTS)/6_final.odb $(LANE_RESPIN_RESULTS)/6_final.gds
 	$(TOP_RESPIN_FLOW) do-gds
+
+# Respin bench and its vectors
+# The frozen tb/ stays as it is. Its copy under build/respin/tb takes the bench patch, which
+# adds the flag and credit tests, and the model writes the vectors with the respin's flags.
+RESPIN_TB = $(RESPIN)/tb
+RESPIN_BENCH_SOURCE ?= $(ROOT)/tb
+RESPIN_BENCH_PATCH = $(ROOT)/eco/respin_bench.patch
+RESPIN_CASES = $(ROOT)/tests/cases/respin
+RESPIN_BENCH_FAULT = $(ROOT)/build/script-faults/respin_bench
+
+.PHONY: respin-bench respin-vectors respin-bench-faults
+
+$(RESPIN_TB)/patched.stamp: $(RESPIN_BENCH_PATCH) $(wildcard $(RESPIN_BENCH_SOURCE)/*.sv)
+	rm -rf $(RESPIN_TB)
+	mkdir -p $(RESPIN)
+	cp -r $(RESPIN_BENCH_SOURCE) $(RESPIN_TB)
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(RESPIN) -i $(RESPIN_BENCH_PATCH)
+	touch $@
+
+$(RESPIN_CASES)/README.txt: $(wildcard $(ROOT)/model/*.py)
+	python3 $(ROOT)/model/gen_vectors.py --out $(RESPIN_CASES) --respin
+
+respin-vectors: $(RESPIN_CASES)/README.txt
+
+respin-bench: respin-rtl respin-vectors $(RESPIN_TB)/patched.stamp
+
+# Show that the respin bench fails on the frozen lane, whose spare_out[0] never rises
+script-faults: respin-bench-faults
+
+respin-bench-faults: respin-bench
+	rm -rf $(RESPIN_BENCH_FAULT)
+	mkdir -p $(RESPIN_BENCH_FAULT)
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module asp_lane_tb --Mdir $(RESPIN_BENCH_FAULT)/obj -o bench \
+	  $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/lane/*.sv) $(wildcard $(ROOT)/models/*.sv) $(RESPIN_TB)/asp_lane_tb.sv > $(RESPIN_BENCH_FAULT)/build.log 2>&1
+	cd $(ROOT) && $(RESPIN_BENCH_FAULT)/obj/bench +case=inv_saturate +gaps=1 +seed=9 +flag=collide +period_ns=1.0 > $(RESPIN_BENCH_FAULT)/run.log 2>&1 || true
+	grep -q "^BENCH FAIL" $(RESPIN_BENCH_FAULT)/run.log
+	grep -q "saturation events, the model's flag is 1" $(RESPIN_BENCH_FAULT)/run.log
