@@ -357,3 +357,15 @@ the stage that measures them.
      - not measured
      - not measured
      - :doc:`r24_lane_sram_straps`
+   * - r25
+     - 3384a71
+     - asp_lane
+     - rebuild from synthesis with the wide SRAM straps and 15 ps hold margin (8 threads, 105 min), ``signoff run`` in full with ``--record``: SIGNOFF PASS
+     - +25.3 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 120,272 logic (sign-off ``size``)
+     - 15,079.4
+     - :doc:`r25_lane_rebuild`
