@@ -173,13 +173,22 @@ early-top: top-synth
 lane-check-global-place: lane-global-place
 	python3 scripts/check_floorplan.py --level asp_lane --global-place --odb $(LANE_RESULTS)/3_3_place_gp.odb
 
-# Show that the check fails on a row in an SRAM's halo
+# Show that the check fails on a row in an SRAM's halo, an SRAM off the grid and an open VDD pin
+# The last two must fail on their own line and on no other.
 CHECK_FAULTS = $(ROOT)/build/script-faults/check_floorplan
 lane-check-faults: lane-global-place
 	mkdir -p $(CHECK_FAULTS)
 	ln -sf $(LANE_RESULTS)/1_synth.odb $(CHECK_FAULTS)/1_synth.odb
 	GOOD_ODB=$(LANE_RESULTS)/3_3_place_gp.odb BAD_ODB=$(CHECK_FAULTS)/row_in_halo.odb openroad -no_init -no_splash -exit tests/cases/scripts/row_in_halo.tcl
 	! python3 scripts/check_floorplan.py --level asp_lane --global-place --odb $(CHECK_FAULTS)/row_in_halo.odb
+	GOOD_ODB=$(LANE_RESULTS)/3_3_place_gp.odb BAD_ODB=$(CHECK_FAULTS)/macro_off_grid.odb openroad -no_init -no_splash -exit tests/cases/scripts/macro_off_grid.tcl
+	! python3 scripts/check_floorplan.py --level asp_lane --global-place --odb $(CHECK_FAULTS)/macro_off_grid.odb > $(CHECK_FAULTS)/macro_off_grid.txt || (cat $(CHECK_FAULTS)/macro_off_grid.txt; false)
+	grep -x "  FAIL .* stands on the placement grid .*" $(CHECK_FAULTS)/macro_off_grid.txt
+	grep -x "FAIL 1 of the checks above" $(CHECK_FAULTS)/macro_off_grid.txt
+	GOOD_ODB=$(LANE_RESULTS)/3_3_place_gp.odb BAD_ODB=$(CHECK_FAULTS)/supply_open.odb openroad -no_init -no_splash -exit tests/cases/scripts/supply_open.tcl
+	! python3 scripts/check_floorplan.py --level asp_lane --global-place --odb $(CHECK_FAULTS)/supply_open.odb > $(CHECK_FAULTS)/supply_open.txt || (cat $(CHECK_FAULTS)/supply_open.txt; false)
+	grep -x "  FAIL every power and ground pin is on VDD or VSS .*" $(CHECK_FAULTS)/supply_open.txt
+	grep -x "FAIL 1 of the checks above" $(CHECK_FAULTS)/supply_open.txt
 
 # The test command
 # The lane's flow, the top's early check and the benches run side by side, each on its own

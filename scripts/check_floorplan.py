@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Floorplan and scan check
 import argparse
+import itertools
 import os
 import re
 import subprocess
@@ -19,20 +20,58 @@ set out [open $::env(CHECK_DUMP) w]
 set unit [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::unit}] }
 proc box {b} { return "[um [$b xMin]]\t[um [$b yMin]]\t[um [$b xMax]]\t[um [$b yMax]]" }
+puts $out "unit\t$unit"
 puts $out "die\t[box [$block getDieArea]]"
 puts $out "core\t[box [$block getCoreArea]]"
 foreach row [$block getRows] {
-  puts $out "row\t[box [$row getBBox]]"
+  puts $out "row\t[box [$row getBBox]]\t[um [[$row getSite] getWidth]]"
 }
+foreach grid [$block getTrackGrids] {
+  set layer [[$grid getTechLayer] getName]
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+    lassign [$grid getGridPatternX $index] origin count step
+    puts $out "track\t$layer\tx\t[um $origin]\t$count\t[um $step]"
+  }
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    lassign [$grid getGridPatternY $index] origin count step
+    puts $out "track\t$layer\ty\t[um $origin]\t$count\t[um $step]"
+  }
+}
+set rails {POWER VDD GROUND VSS}
+set supplies 0
+set macro_layers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set macro [$master isBlock]
   puts $out "inst\t[$inst getName]\t[$master getName]\t[$master getType]\t[$inst getOrient]\t[$inst getPlacementStatus]\t[box [$inst getBBox]]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    puts $out "pin\t[$inst getName]\t[[$iterm getMTerm] getName]\t[$net getName]\t[$iterm getIoType]"
+    set sig [$iterm getSigType]
+    set pin [[$iterm getMTerm] getName]
+    if {$sig in {POWER GROUND}} {
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      incr supplies
+      if {$net_name ne [dict get $rails $sig]} {
+        puts $out "supply\t[$inst getName]\t$pin\t$sig\t$net_name"
+      }
+      if {$macro} {
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry layer shape
+          dict set macro_layers [$layer getName] 1
+          puts $out "supplyshape\t[$inst getName]\t$pin\t$net_name\t[$layer getName]\t[box $shape]"
+        }
+      }
+      continue
+    }
+    if {$macro} {
+      set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+      puts $out "macropin\t[$inst getName]\t$pin\t[$layer getName]\t[$layer getDirection]\t[box [$iterm getBBox]]"
+    }
+    if {$net eq "NULL"} continue
+    puts $out "pin\t[$inst getName]\t$pin\t[$net getName]\t[$iterm getIoType]"
   }
 }
+puts $out "supplies\t$supplies"
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
@@ -46,6 +85,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    set layers {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          dict incr layers [[$shape getTechLayer] getName]
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {[dict exists $macro_layers $bottom]} {
+          puts $out "supplyvia\t[$net getName]\t$bottom\t[box $shape]"
+        }
+      }
+    }
+    puts $out "supplynet\t[$net getName]\t[$net getSigType]\t[$net isSpecial]\t[join [dict keys $layers] ,]"
+  }
   if {[$net getSigType] ne "SIGNAL"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -69,6 +128,10 @@ def config_value(path, name):
     return found.group(1).strip()
 
 
+def setting(path, name):
+    return re.sub(r"\$\((\w+)\)", lambda found: setting(path, found.group(1)), config_value(path, name))
+
+
 def read_layout(odb):
     if not os.path.exists(odb):
         raise CheckFailed(f"cannot read {odb}")
@@ -82,7 +145,9 @@ def read_layout(odb):
                                 capture_output=True, text=True)
         if result.returncode != 0 or not os.path.exists(dump):
             raise CheckFailed(f"openroad could not read {odb}: {result.stdout[-400:]}{result.stderr[-400:]}")
-        layout = {"inst": {}, "pins": defaultdict(list), "nets": defaultdict(list), "ports": {}, "wires": set(), "rows": []}
+        layout = {"inst": {}, "pins": defaultdict(list), "nets": defaultdict(list), "ports": {}, "wires": set(), "rows": [],
+                  "sites": set(), "tracks": defaultdict(list), "macro_pins": defaultdict(list), "supply_faults": [],
+                  "supply_shapes": defaultdict(list), "supply_vias": defaultdict(list), "supply_nets": {}}
         with open(dump) as handle:
             for line in handle:
                 fields = line.rstrip("\n").split("\t")
@@ -104,6 +169,28 @@ def read_layout(odb):
                         entry["shapes"].append((layer, tuple(map(float, fields[6:10]))))
                 elif kind == "row":
                     layout["rows"].append(tuple(map(float, fields[1:5])))
+                    layout["sites"].add(float(fields[5]))
+                elif kind == "unit":
+                    layout["unit"] = int(fields[1])
+                elif kind == "track":
+                    layer, axis, origin, count, step = fields[1:6]
+                    layout["tracks"][(layer, axis)].append((float(origin), int(count), float(step)))
+                elif kind == "macropin":
+                    name, pin, layer, direction = fields[1:5]
+                    layout["macro_pins"][name].append((pin, layer, direction, tuple(map(float, fields[5:9]))))
+                elif kind == "supply":
+                    layout["supply_faults"].append(tuple(fields[1:5]))
+                elif kind == "supplies":
+                    layout["supplies"] = int(fields[1])
+                elif kind == "supplyshape":
+                    name, pin, net, layer = fields[1:5]
+                    layout["supply_shapes"][name].append((pin, net, layer, tuple(map(float, fields[5:9]))))
+                elif kind == "supplyvia":
+                    net, layer = fields[1:3]
+                    layout["supply_vias"][(net, layer)].append(tuple(map(float, fields[3:7])))
+                elif kind == "supplynet":
+                    name, sig, special, layers = fields[1:5]
+                    layout["supply_nets"][name] = dict(sig=sig, special=special == "1", layers=set(filter(None, layers.split(","))))
                 elif kind == "wire":
                     layout["wires"].add(fields[1])
         if "core" not in layout or not layout["inst"]:
@@ -213,21 +300,113 @@ class Check:
 
         intruders = [(cell_name, entered(cell["box"])) for cell_name, cell in self.layout["inst"].items()
                      if cell["type"].startswith("CORE") and entered(cell["box"])]
+        rows = [row for row in self.layout["rows"] if entered(row)]
+        counted = f"{len(rows)} of {len(self.layout['rows'])} rows are"
         if self.legalized:
             self.expect(not intruders, f"no cell within {halo_x} x {halo_y} um of an SRAM or on a block"
                         + (f" (first: {intruders[0][0]} at {intruders[0][1]})" if intruders else ""))
+            self.expect(self.layout["rows"] and not rows, f"no placement row within {halo_x} x {halo_y} um of an SRAM or on a block ({counted})")
         else:
             # Global placement may leave cells in a halo. Legalization puts every cell on a row,
             # so before it the rows hold the keep-outs.
-            rows = [row for row in self.layout["rows"] if entered(row)]
             self.expect(self.layout["rows"] and not rows,
                         f"no placement row within {halo_x} x {halo_y} um of an SRAM or on a block "
-                        f"({len(rows)} of {len(self.layout['rows'])} rows are; {len(intruders)} cells before legalization)")
+                        f"({counted}; {len(intruders)} cells before legalization)")
+        for name in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
+            value = float(setting(self.common, name))
+            self.expect(value >= halo_x, f"{name} {value} um keeps the rows at least the SRAM halo from a macro")
         core = self.layout["core"]
         for name, macro in self.macros.items():
             b = macro["box"]
             inside = b[0] >= core[0] - 0.01 and b[1] >= core[1] - 0.01 and b[2] <= core[2] + 0.01 and b[3] <= core[3] + 0.01
             self.expect(inside, f"{name} lies inside the core")
+
+    def macro_legality(self):
+        print("macro legality")
+        unit = self.layout["unit"]
+        rows = self.layout["rows"]
+        if not rows or len(self.layout["sites"]) != 1:
+            raise CheckFailed(f"the rows hold {len(self.layout['sites'])} site widths, not one")
+
+        def dbu(value):
+            return round(value * unit)
+
+        site = dbu(next(iter(self.layout["sites"])))
+        first_column = dbu(min(row[0] for row in rows))
+        boundaries = {dbu(row[1]) for row in rows} | {dbu(row[3]) for row in rows}
+
+        def on_track(layer, axis, position):
+            for origin, count, step in self.layout["tracks"].get((layer, axis), []):
+                index, rest = divmod(position - dbu(origin), dbu(step))
+                if rest == 0 and 0 <= index < count:
+                    return True
+            return False
+
+        # Judge one axis of a macro's origin
+        # place_macro moves a macro so that its pins sit on their routing tracks, which can take
+        # its origin off the site grid in that axis. Pins on their tracks are then the grid.
+        def placed_on(axis, position, on_grid, grid, grids, pins):
+            where = f"{axis} {position / unit:.3f} um"
+            if on_grid:
+                return True, f"{where} on a {grid}"
+            layers = "/".join(sorted({layer for layer, _ in pins}))
+            off = sum(not on_track(layer, axis, centre) for layer, centre in pins)
+            if pins and not off:
+                return True, f"{where} with its {layers} pins on their tracks"
+            return False, f"{where} off the {grids}" + (f", {off} of {len(pins)} {layers} pins off their tracks" if pins else "")
+
+        for name, macro in sorted(self.macros.items()):
+            status = macro["status"]
+            self.expect(status in ("FIRM", "LOCKED", "COVER"), f"{name} is placed and fixed (is {status})")
+            x, y = dbu(macro["box"][0]), dbu(macro["box"][1])
+            across, along = [], []
+            for pin, layer, direction, box in self.layout["macro_pins"].get(name, []):
+                if direction == "VERTICAL":
+                    across.append((layer, (dbu(box[0]) + dbu(box[2])) // 2))
+                elif direction == "HORIZONTAL":
+                    along.append((layer, (dbu(box[1]) + dbu(box[3])) // 2))
+            x_legal, x_text = placed_on("x", x, (x - first_column) % site == 0, "site column", "site columns", across)
+            y_legal, y_text = placed_on("y", y, y in boundaries, "row boundary", "row boundaries", along)
+            self.expect(x_legal and y_legal, f"{name} stands on the placement grid ({x_text}, {y_text})")
+
+        boxes = sorted((name, tuple(map(dbu, macro["box"]))) for name, macro in self.macros.items())
+        overlaps = [(first, second) for (first, a), (second, b) in itertools.combinations(boxes, 2)
+                    if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]]
+        self.expect(not overlaps, f"no macro overlaps another ({len(overlaps)} {'pair does' if len(overlaps) == 1 else 'pairs do'}"
+                    + (f", first {overlaps[0][0]} and {overlaps[0][1]})" if overlaps else ")"))
+
+    def supply_connection(self, layers):
+        print("supply connection")
+        faults = self.layout["supply_faults"]
+        total = self.layout.get("supplies", 0)
+        named = ", ".join(f"{inst}/{pin} on {net or 'no net'}" for inst, pin, _, net in faults[:5])
+        self.expect(total and not faults, f"every power and ground pin is on VDD or VSS ({len(faults)} of {total} are not"
+                    + (f", first {named})" if faults else ")"))
+        for net, sig in (("VDD", "POWER"), ("VSS", "GROUND")):
+            found = self.layout["supply_nets"].get(net)
+            self.expect(found and found["sig"] == sig and found["special"],
+                        f"{net} is a special {sig.lower()} net" + ("" if found else " (missing)"))
+            missing = sorted(set(layers) - (found["layers"] if found else set()))
+            self.expect(not missing, f"{net} has rails and straps on {', '.join(layers)}"
+                        + (f" (none on {', '.join(missing)})" if missing else ""))
+
+        # Count a macro's supply pin shapes under a via of their net
+        # The grid leaves some stripes next to a macro's north and south edges without a via,
+        # so a pin needs a via on one of its shapes, not on each.
+        vias = {key: numpy.array(boxes) for key, boxes in self.layout["supply_vias"].items()}
+        for name in sorted(self.macros):
+            counts = defaultdict(lambda: [0, 0])
+            for pin, net, layer, box in self.layout["supply_shapes"].get(name, []):
+                found = vias.get((net, layer))
+                counts[(pin, net)][1] += 1
+                if found is not None and numpy.any((found[:, 0] < box[2]) & (found[:, 2] > box[0])
+                                                   & (found[:, 1] < box[3]) & (found[:, 3] > box[1])):
+                    counts[(pin, net)][0] += 1
+            nets = sorted(net for _, net in counts)
+            self.expect(nets == ["VDD", "VSS"] and all(reached for reached, _ in counts.values()),
+                        f"{name} has its VDD and VSS pins under vias of their nets ("
+                        + (", ".join(f"{pin} on {net or 'no net'} {reached} of {shapes} shapes"
+                                      for (pin, net), (reached, shapes) in sorted(counts.items())) or "no supply pins") + ")")
 
     def pin_sides(self, sides, order=None):
         print("pin sides")
@@ -423,8 +602,10 @@ def check_lane(check, odb):
     check.utilization()
     check.starting_utilization(odb, 54.0)
     check.keepouts()
+    check.macro_legality()
     check.pin_sides(lambda name: "south")
     check.supply_pins("M6")
+    check.supply_connection(("M1", "M2", "M5", "M6"))
     check.routing_layers()
     print("macro orientation")
     for name, macro in sorted(check.srams.items()):
@@ -446,7 +627,9 @@ def check_top(check, odb):
 
     check.utilization()
     check.keepouts()
+    check.macro_legality()
     check.pin_sides(side, rank)
+    check.supply_connection(("M1", "M2", "M5", "M6", "M7", "M8", "M9"))
     check.routing_layers()
     print("outline")
     die = check.layout["die"]
