@@ -80,6 +80,47 @@ sSTEP_ct2_p.hash   P after CT2
 sSTEP_d_f.hash     the step's field region after D
 =================  ===============================================
 
+Respin bench
+------------
+
+The respin is tested by the same benches with ``eco/respin_bench.patch`` applied to a copy
+of ``tb/`` (``make respin-bench``, in ``build/respin/tb``), against the patched RTL in
+``build/respin/rtl`` and vectors that the model writes with its respin option
+(``tests/cases/respin/``). The frozen ``tb/`` is left as it is, since its memory model
+fails a bench that has more than 16 reads outstanding. The runs are those of
+``designs/asp_lane_respin.json`` and ``designs/asp_top_respin.json``, so ``signoff run`` on the
+respin configurations runs them.
+
+=====================  ==================================================================
+run                    what it checks
+=====================  ==================================================================
+lane, every case       ``spare_out[0]`` against the flag rules in every cycle: an event
+                       of the inverse output shows three cycles later, a clear on
+                       ``spare_in[0]`` takes effect three cycles later, and a set wins
+lane:inv_saturate      with ``+flag=collide``: ``spare_in[0]`` held high for a pass, so
+                       that every event meets a clear, then a clk reset while the flag is
+                       set, then a pass that leaves it set
+lane, ``+test=reset``  the flag is 0 after a reset of clk
+top:flags              SATURATION read every few thousand cycles during frame3 and
+                       compared with the model's flags after each step, writes of 0 and
+                       of lanes that the model never sets in between, and a clear in
+                       phase A of step 7
+top:flag_clk_reset     clk reset alone with a SATURATION write in its handshake and a
+                       read during the reset (ERROR); the first transfer after it reads 0,
+                       and the next frame reaches 24 reads outstanding
+top:flag_hclk_reset    hclk reset alone during flag reads and a clearing write while the
+                       frame runs; the first read after it gives the flags as they stood,
+                       and the credits stay at 24
+top:credits            phase A at a latency of 40 cycles reaches exactly 24 reads
+                       outstanding, also with ``fmr_req_ready`` low at random
+top:workload_respin    the workload at latency 16 (FIGURE ``step_cycles``), then one step
+                       from a reset at latency 24
+=====================  ==================================================================
+
+The base bench's other top runs (traffic, both clk resets, the hclk reset, registers and
+random pace) run unchanged on the respin. ``make respin-bench-faults`` shows that the lane
+bench fails on the frozen lane, whose ``spare_out[0]`` never rises.
+
 Surviving mutants
 -----------------
 
