@@ -53,13 +53,13 @@ Frame memory
 Addresses count 256-bit beats. A beat carries eight samples or sixteen layer pixels; element
 ``j`` of a beat lies in bits ``32*j+31:32*j`` (samples) or ``16*j+15:16*j`` (pixels).
 
-===========  ====================================  ============================================
-region       size                                  row ``r``, element ``e``
-===========  ====================================  ============================================
-field F0-F2  131,072 beats (1024 rows of 128)      beat ``base + 128*r + e//8``
-scratch P, Q 131,072 beats                         beat ``base + 128*r + e//8``
-layer        65,536 beats (1024 rows of 64)        beat ``base + 64*r + e//16``
-===========  ====================================  ============================================
+============  ====================================  ============================================
+region        size                                  row ``r``, element ``e``
+============  ====================================  ============================================
+field F0-F2   131,072 beats (1024 rows of 128)      beat ``base + 128*r + e//8``
+scratch P, Q  131,072 beats                         beat ``base + 128*r + e//8``
+layer         65,536 beats (1024 rows of 64)        beat ``base + 64*r + e//16``
+============  ====================================  ============================================
 
 A sample has I in bits 31:16 and Q in bits 15:0. A layer pixel has its amplitude in bits
 15:8 (unsigned), its phase in bits 7:1 (unsigned, in 1/128 cycle) and the silhouette bit in
@@ -142,16 +142,16 @@ frame runs, in order, the steps whose bit is set in STEPS, so software can rende
 or fewer layers; a frame with no step set raises ``done`` in the cycle after it starts. A step
 runs these phases, each row transform on all 1024 rows, four rows at a time:
 
-=====  ===========================================  ============  ============
-phase  operation                                    reads         writes
-=====  ===========================================  ============  ============
-A      mask and add the layer, forward transform     F\ ``c``, layer  P
-CT1    tile transpose, 32 x 32 tiles                 P             Q
-B      forward transform, rotation and band limit    Q             Q in place
-C      inverse transform                             Q             Q in place
-CT2    tile transpose                                Q             P
-D      inverse transform                             P             F\ ``c``
-=====  ===========================================  ============  ============
+=====  ==========================================  ===============  ==========
+phase  operation                                   reads            writes
+=====  ==========================================  ===============  ==========
+A      mask and add the layer, forward transform   F\ ``c``, layer  P
+CT1    tile transpose, 32 x 32 tiles               P                Q
+B      forward transform, rotation and band limit  Q                Q in place
+C      inverse transform                           Q                Q in place
+CT2    tile transpose                              Q                P
+D      inverse transform                           P                F\ ``c``
+=====  ==========================================  ===============  ==========
 
 Mask and add. For a field sample ``(i, q)`` and the layer pixel of the same row and column
 with amplitude ``a``, phase ``h`` and silhouette ``m``, the lane input is
@@ -294,8 +294,9 @@ Respin
 The block ships in two revisions. The base is the frozen RTL. The respin is a metal-only
 change of the base with two differences: the read engine has 24 read credits instead of 16,
 and each lane has a sticky saturation flag, which you read and clear at the SATURATION
-register. Everything else on this page holds for both revisions, and ID reads the same in
-both.
+register. Everything else on this page holds for both revisions. ID reads the same in both,
+so software tells them apart by SATURATION bit 31, which reads 1 in the respin and 0 in the
+base.
 
 Saturation flags
 ~~~~~~~~~~~~~~~~
@@ -304,7 +305,7 @@ Saturation flags
 offset  name        type  fields
 ======  ==========  ====  ==================================================================
 0x0F0   SATURATION  W1C   [3:0] saturation flag of lane 0 to 3, bit ``k`` for ``u_lane<k>``;
-                          [31:4] read 0
+                          [30:4] read 0; [31] reads 1
 ======  ==========  ====  ==================================================================
 
 Lane ``k`` sets its flag when an element of an inverse pass saturates at its narrowing,
@@ -325,9 +326,12 @@ Flag timing
 ~~~~~~~~~~~
 
 A flag is one flip-flop in its lane. It reaches the register file through the lane's
-output register of ``spare_out[0]`` and the top's register beside that pin, and a clear
-travels back through the top's register that drives ``spare_in[0]`` and the lane's input
-register. All of them are on ``clk``. In the tables, ``t`` is a cycle in which
+output register of ``spare_out[0]``, the top's register beside that pin and a pipeline
+register about halfway to the register file. A clear travels back through a pipeline
+register about halfway to the lane, the top's register that drives ``spare_in[0]`` and the
+lane's input register. All of them are on ``clk``. The pipeline registers are there
+because a lane's spare ports lie up to about 450 um from the register file, which the
+spare gates cannot cross in one cycle. In the tables, ``t`` is a cycle in which
 ``sat_event`` is high in lane ``k``, and ``S`` is the cycle in which the register file takes
 the transfer (``access`` high, with ``reserved_read`` or ``reserved_write`` high).
 
@@ -337,29 +341,29 @@ cycle        setting a flag
 ``t``        ``sat_event`` high in lane ``k``
 ``t + 1``    the lane's flag is set
 ``t + 2``    the lane's ``spare_out[0]`` is high
-``t + 3``    the top's register of ``spare_out[0]`` is high, and a read with ``S``
-             at ``t + 3`` or later returns bit ``k`` set
+``t + 3``    the top's register of ``spare_out[0]`` is high
+``t + 4``    the pipeline register of the flag is high, and a read with ``S`` at
+             ``t + 4`` or later returns bit ``k`` set
 ===========  =======================================================================
 
 ===========  =======================================================================
 cycle        clearing a flag with a write of 1 to bit ``k``
 ===========  =======================================================================
 ``S``        the register file takes the write (``reserved_write`` high)
-``S + 1``    the top's register that drives lane ``k``'s ``spare_in[0]`` is high
-``S + 2``    the lane's register of ``spare_in[0]`` is high, the clear is at the flag
-``S + 3``    the flag is clear, unless ``sat_event`` was high in ``S + 2``
-``S + 5``    a read with its ``S`` at this cycle or later returns bit ``k`` clear, unless
-             ``sat_event`` was high in ``S + 2`` or later
+``S + 1``    the pipeline register of the clear is high
+``S + 2``    the top's register that drives lane ``k``'s ``spare_in[0]`` is high
+``S + 3``    the lane's register of ``spare_in[0]`` is high, the clear is at the flag
+``S + 4``    the flag is clear, unless ``sat_event`` was high in ``S + 3``, so the write
+             clears the events of every cycle up to ``S + 2``
+``S + 7``    a read with its ``S`` at this cycle or later returns bit ``k`` clear, unless
+             ``sat_event`` was high in ``S + 3`` or later
 ===========  =======================================================================
-
-So a write clears the events of every cycle up to ``S + 1`` and keeps those from ``S + 2``
-on. A read returns the events of every cycle up to ``S - 3``.
 
 On the bus you see these cycles through the handshake. The request rises at the ``hclk``
 edge that ends the transfer's first wait cycle (later when the previous handshake has not
 yet finished), and ``S`` begins at the third ``clk`` edge after it (the fourth when a
-synchronizer resolves late). A read therefore returns the flags as they stood at the first
-``clk`` edge after the request rose. A testbench that sees only the ports can rely on these
+synchronizer resolves late). A read therefore returns the flags as they stood at the last
+``clk`` edge before the request rose. A testbench that sees only the ports can rely on these
 rules:
 
 - A read returns every event that came before the ``hclk`` edge at which its address phase
@@ -376,7 +380,7 @@ Resets in the respin
 
 Reset of ``clk`` alone. Every flag clears. A flag is held clear while its lane's reset is
 low, and the registers between the flag and the register file carry the cleared value
-within two more cycles, long before the AHB side serves a transfer again. A clearing write
+within three more cycles, long before the AHB side serves a transfer again. A clearing write
 that was under way is lost with the flags that it would have cleared. No flag can be set
 again before the first frame after the reset. The read engine's outstanding count returns
 to 0, and the credit limit stays 24, because its register has no reset and loads its
@@ -388,10 +392,11 @@ goes on setting flags. A clearing write that the reset ends may or may not take 
 for any write (see Resets).
 
 First transfer after a reset. After ``rst_n`` alone, transfers get ERROR until the hclk
-view of the clk reset clears, and the first transfer served then reads SATURATION as 0.
-After ``hresetn`` alone, a read presented in the first ``hclk`` cycle after ``hresetn``
-rises is served normally and returns the flags as they stood before the reset, with any
-events that came since.
+view of the clk reset clears, and the first transfer served then reads SATURATION as
+0x80000000, with every flag clear. After ``hresetn`` alone, a read presented in the first
+``hclk`` cycle after ``hresetn`` rises is served normally. It returns the flags as they
+stood before the reset, less those cleared by a clearing write that the reset cut short,
+with any events that came since.
 
 Read credits
 ~~~~~~~~~~~~
@@ -410,10 +415,16 @@ against 16/17 in the base.
 
 You see the limit itself by returning beats later than the bound, outside any reset window.
 With a latency of 23 cycles or more and a read wanted in every cycle, the count reaches 24
-and never exceeds it. At a longer latency fewer reads need to be wanted, and phase A at a
-latency of 40 cycles reaches 24. After the acceptance that makes 24, ``fmr_req_valid`` is
-low in the next cycle and rises again at the earliest in the cycle after a beat returns.
-The base reaches 16 in the same way at a latency of 15 or more.
+and never exceeds it. Phase A wants a read in every cycle while the first corner turn runs.
+At a longer latency fewer reads need to be wanted, and phase A at a latency of 40 cycles
+reaches 24.
+
+When the count is 24 and no beat returns in that cycle, ``fmr_req_valid`` is low in the
+next cycle, and it rises again at the earliest in the cycle after a beat returns. At a
+latency of 23, a beat returns in every cycle in which the count is 24, so the credits never
+hold ``fmr_req_valid`` low. They first do at a latency of 24, for one cycle in every 25. The
+base reaches 16 in the same way at a latency of 15 or more, and its credits first hold
+``fmr_req_valid`` low at a latency of 16.
 
 Lane ports in the respin
 ~~~~~~~~~~~~~~~~~~~~~~~~

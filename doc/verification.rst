@@ -32,16 +32,16 @@ checked by its 64-bit FNV-1a hash over 32-bit words in column order:
 Bench memory map
 ----------------
 
-=========  ==============  =========================================
-region     base beat       register
-=========  ==============  =========================================
-F0         0x000000        FIELD0
-F1         0x020000        FIELD1
-F2         0x040000        FIELD2
-P          0x060000        SCRATCHP
-Q          0x080000        SCRATCHQ
+=========  ======================  =========================================
+region     base beat               register
+=========  ======================  =========================================
+F0         0x000000                FIELD0
+F1         0x020000                FIELD1
+F2         0x040000                FIELD2
+P          0x060000                SCRATCHP
+Q          0x080000                SCRATCHQ
 layer s    0x0A0000 + s * 0x10000  LAYERs
-=========  ==============  =========================================
+=========  ======================  =========================================
 
 Bench settings: SCALE ``f = 2``, ``i = 2``; PITCH 59840 (3.74 um); WAVELENGTH 8512,
 8320 and 7200 (532, 520 and 450 nm); DZ 50,000,000, 20,000,000, 10,000,000 and
@@ -104,21 +104,27 @@ lane, ``+test=reset``  the flag is 0 after a reset of clk
 top:flags              SATURATION read every few thousand cycles during frame3 and
                        compared with the model's flags after each step, writes of 0 and
                        of lanes that the model never sets in between, and a clear in
-                       phase A of step 7
+                       phase A of step 7; bit 31 reads 1 in every read
 top:flag_clk_reset     clk reset alone with a SATURATION write in its handshake and a
-                       read during the reset (ERROR); the first transfer after it reads 0,
-                       and the next frame reaches 24 reads outstanding
-top:flag_hclk_reset    hclk reset alone during flag reads and a clearing write while the
-                       frame runs; the first read after it gives the flags as they stood,
-                       and the credits stay at 24
+                       read during the reset (ERROR); the first transfer after it reads
+                       0x80000000, and the next frame reaches 24 reads outstanding
+top:flag_hclk_reset    hclk reset alone during flag reads, and during clearing writes with
+                       the reset half an hclk cycle before and after the request rises,
+                       while the frame runs; the first read after each gives the flags
+                       as they stood, the written bit either value and every other bit
+                       exact, and the credits stay at 24
 top:credits            phase A at a latency of 40 cycles reaches exactly 24 reads
-                       outstanding, also with ``fmr_req_ready`` low at random
+                       outstanding, also with ``fmr_req_ready`` low at random; then,
+                       while the first corner turn runs, 2,000 reads at a latency of 23
+                       are accepted in as many cycles with 24 outstanding, and at 24 the
+                       port has one cycle without a request in every 25
 top:workload_respin    the workload at latency 16 (FIGURE ``step_cycles``), then one step
                        from a reset at latency 24
 =====================  ==================================================================
 
 The base bench's other top runs (traffic, both clk resets, the hclk reset, registers and
-random pace) run unchanged on the respin. ``make respin-bench-faults`` shows that the lane
+random pace) run unchanged on the respin, except that they expect SATURATION to read
+0x80000000 where the base reads 0. ``make respin-bench-faults`` shows that the lane
 bench fails on the frozen lane, whose ``spare_out[0]`` never rises.
 
 Surviving mutants

@@ -279,7 +279,17 @@ Respin bench: saturation flag and read-credit tests
      if (gaps == 0 && first_latency >= 0) begin
 --- a/tb/asp_tb_data.sv
 +++ b/tb/asp_tb_data.sv
-@@ -55,6 +55,7 @@
+@@ -16,6 +16,9 @@
+   localparam logic [11:0] REGISTER_LAYER0 = 12'h080;
+   localparam logic [11:0] REGISTER_SATURATION = 12'h0F0;
+ 
++  // SATURATION bit 31 reads 1 in the respin
++  localparam logic [31:0] RESPIN_MARK = 32'h8000_0000;
++
+   localparam logic [31:0] ID_VALUE = 32'h41535031;
+ 
+   // Bench memory map in beats
+@@ -55,6 +58,7 @@
    localparam int LATENCY_FIXED1 = 1;
    localparam int LATENCY_RANDOM = 2;
    localparam int LATENCY_BURST = 3;
@@ -306,15 +316,19 @@ Respin bench: saturation flag and read-credit tests
    int burst_cycles;
    int read_ready_mode;
    int read_ready_percent;
-@@ -53,6 +54,7 @@
+@@ -53,6 +54,11 @@
    longint first_read_cycle;
    longint release_cycle;
    int outstanding_peak;
 +  longint credit_stops;
++  int accept_run;
++  int longest_run;
++  longint stop_cycle;
++  longint stops_in_pattern;
    longint region_reads [5];
    longint region_writes [5];
    int errors;
-@@ -94,6 +96,9 @@
+@@ -94,6 +100,9 @@
    int region_length [5];
    int unexpected_writes;
  
@@ -324,7 +338,7 @@ Respin bench: saturation flag and read-credit tests
    // Lane pacing in phase A
    bit pace_check;
    longint lane_write_cycle [4];
-@@ -101,6 +106,7 @@
+@@ -101,6 +110,7 @@
  
    initial begin
      latency_mode = LATENCY_FIXED16;
@@ -332,16 +346,40 @@ Respin bench: saturation flag and read-credit tests
      burst_cycles = 128;
      read_ready_mode = READY_ALWAYS;
      read_ready_percent = 100;
-@@ -122,6 +128,8 @@
+@@ -122,6 +132,9 @@
      first_read_cycle = -1;
      release_cycle = -1;
      outstanding_peak = 0;
 +    credit_stops = 0;
++    clear_credit_counts();
 +    credit_full = 0;
      errors = 0;
      error_reports = 0;
      queue_head = 0;
-@@ -360,6 +368,7 @@
+@@ -357,9 +370,30 @@
+     end
+   endtask
+ 
++  // Statistics of the credit limit
++  // A run counts acceptances in consecutive cycles. A stop is an acceptance that reaches the
++  // limit with no beat returned in its cycle, and at a latency of 24 with a read wanted in
++  // every cycle the next stop comes exactly CREDITS + 1 cycles later.
++  function automatic void clear_credit_counts();
++    credit_stops = 0;
++    accept_run = 0;
++    longest_run = 0;
++    stop_cycle = -1;
++    stops_in_pattern = 0;
++  endfunction
++
++  function automatic void count_stop();
++    credit_stops++;
++    if (stop_cycle >= 0 && cycle - stop_cycle == CREDITS + 1) begin
++      stops_in_pattern++;
++    end
++    stop_cycle = cycle;
++  endfunction
++
    function automatic int next_latency();
      case (latency_mode)
        LATENCY_FIXED1: return 1;
@@ -349,7 +387,7 @@ Respin bench: saturation flag and read-credit tests
        LATENCY_RANDOM: return 1 + int'(draw() % MAX_LATENCY);
        LATENCY_BURST: return ((cycle - phase_origin) / burst_cycles) % 2 == 0 ? MAX_LATENCY : 1;
        default: return MAX_LATENCY;
-@@ -483,6 +492,13 @@
+@@ -483,8 +517,21 @@
      // accept requests, so that a read of a beat written in the same cycle gets the old data
      read_taken = reset_seen && rst_n && fmr_req_valid && fmr_req_ready;
      write_taken = reset_seen && rst_n && fmw_valid && fmw_ready;
@@ -362,15 +400,23 @@ Respin bench: saturation flag and read-credit tests
 +    end
      if (read_taken) begin
        accept_read(fmr_req_addr);
++      accept_run++;
++      if (accept_run > longest_run) begin
++        longest_run = accept_run;
++      end
++    end else begin
++      accept_run = 0;
      end
-@@ -495,6 +511,10 @@
+     if (write_taken) begin
+       accept_write(fmw_addr, fmw_data);
+@@ -495,6 +542,10 @@
        reads_returned++;
        queue_head = (queue_head + 1) % QUEUE_SIZE;
        queue_count--;
 +      credit_full = 0;
 +    end else if (read_taken && reads_accepted - reads_returned == CREDITS) begin
 +      credit_full = 1;
-+      credit_stops++;
++      count_stop();
      end
      read_pending = rst_n && fmr_req_valid && !read_taken;
      read_pending_address = fmr_req_addr;
@@ -395,7 +441,24 @@ Respin bench: saturation flag and read-credit tests
              checkpoint_index[step][kind] = index;
            end
          end
-@@ -1250,6 +1253,517 @@
+@@ -471,6 +474,7 @@
+       register_model[word] = setting_reset_value(12'(4 * word));
+     end
+     register_model[REGISTER_ID / 4] = ID_VALUE;
++    register_model[REGISTER_SATURATION / 4] = RESPIN_MARK;
+   endtask
+ 
+   task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
+@@ -1149,7 +1153,7 @@
+     // reset values
+     check_registers();
+     expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
+-    expect_read(REGISTER_SATURATION, 32'h0, 32'hFFFFFFFF);
++    expect_read(REGISTER_SATURATION, RESPIN_MARK, 32'hFFFFFFFF);
+ 
+     // every setting holds exactly its fields
+     for (int word = 0; word < register_words; word++) begin
+@@ -1250,6 +1254,558 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -403,6 +466,8 @@ Respin bench: saturation flag and read-credit tests
 +  localparam int RESPIN_CREDITS = 24;
 +  localparam int BOUND_OUTSTANDING = 17;
 +  localparam int LONG_LATENCY = 40;
++  localparam int CREDIT_SETTLE_READS = 200;
++  localparam int CREDIT_WINDOW_READS = 2000;
 +  localparam int WORKLOAD_LATENCY = 24;
 +  localparam int FLAG_READ_GAP = 2000;
 +  localparam int FLAG_RESET_CYCLES = 40;
@@ -426,6 +491,11 @@ Respin bench: saturation flag and read-credit tests
 +    flags_cleared = 4'h0;
 +    flag_reads = 0;
 +  end
++
++  // SATURATION as read with the given flags
++  function automatic logic [31:0] saturation_value(input logic [3:0] flags);
++    return RESPIN_MARK | {28'h0, flags};
++  endfunction
 +
 +  // Read the model's SATURATION after each step of the frame
 +  task automatic load_model_flags(input logic [11:0] steps);
@@ -493,8 +563,8 @@ Respin bench: saturation flag and read-credit tests
 +  task automatic check_flags(input int step, input logic [31:0] data, input longint start, input longint finish);
 +    logic [3:0] flags;
 +    flags = data[3:0];
-+    if (data[31:4] != 28'h0) begin
-+      report_error($sformatf("SATURATION %08h sets bits 31:4", data));
++    if (data[31:4] != RESPIN_MARK[31:4]) begin
++      report_error($sformatf("SATURATION %08h, bits 31:4 are not those of %08h", data, RESPIN_MARK));
 +    end
 +    if ((flags & ~model_flags[step]) != 4'h0) begin
 +      report_error($sformatf("SATURATION %08h sets a flag that the model never sets up to step %0d (model %x)", data, step, model_flags[step]));
@@ -583,9 +653,9 @@ Respin bench: saturation flag and read-credit tests
 +    load_model_flags(FLAG_STEPS);
 +    program_settings(FLAG_STEPS);
 +    check_registers();
-+    expect_read(REGISTER_SATURATION, 32'h0, 32'hFFFFFFFF);
++    expect_read(REGISTER_SATURATION, RESPIN_MARK, 32'hFFFFFFFF);
 +    clear_flags(32'hF);
-+    expect_read(REGISTER_SATURATION, 32'h0, 32'hFFFFFFFF);
++    expect_read(REGISTER_SATURATION, RESPIN_MARK, 32'hFFFFFFFF);
 +    setup_checkpoints(FLAG_STEPS, KIND_D, 1);
 +    flags_kept = 4'h0;
 +    flags_cleared = 4'h0;
@@ -613,7 +683,7 @@ Respin bench: saturation flag and read-credit tests
 +      return;
 +    end
 +    reads_before = u_memory.reads_accepted;
-+    expected = {28'h0, model_flags[3]};
++    expected = saturation_value(model_flags[3]);
 +    expect_read(REGISTER_SATURATION, expected, 32'hFFFFFFFF);
 +    clear_flags(32'h1 << lane);
 +    expected &= ~(32'h1 << lane);
@@ -632,7 +702,7 @@ Respin bench: saturation flag and read-credit tests
 +    end
 +    expect_read(REGISTER_SATURATION, expected, 32'hFFFFFFFF);
 +    clear_flags(32'hF);
-+    expect_read(REGISTER_SATURATION, 32'h0, 32'hFFFFFFFF);
++    expect_read(REGISTER_SATURATION, RESPIN_MARK, 32'hFFFFFFFF);
 +    $display("FLAGS cleared lane %0d of %x, then all, with %0d reads accepted meanwhile", lane, model_flags[3], u_memory.reads_accepted - reads_before);
 +    if (u_memory.reads_accepted == reads_before) begin
 +      report_error("the frame made no reads while the flags were cleared");
@@ -695,7 +765,7 @@ Respin bench: saturation flag and read-credit tests
 +      report_error($sformatf("write caught by the clk reset got response %0d", caught_response));
 +    end
 +
-+    // the first transfer served reads SATURATION as 0
++    // the first transfer served reads no flag set
 +    while (u_ahb.edge_count < release_edge + 4) begin
 +      @(negedge hclk);
 +    end
@@ -703,7 +773,7 @@ Respin bench: saturation flag and read-credit tests
 +      report_error("first hclk cycle after the clk reset missed");
 +    end
 +    u_ahb.run_transfer(1, 0, REGISTER_SATURATION, 32'h0, 3'd2, 1, data, response);
-+    if (response != RESPONSE_OKAY || data != 32'h0) begin
++    if (response != RESPONSE_OKAY || data != RESPIN_MARK) begin
 +      report_error($sformatf("SATURATION read in the first hclk cycle after the clk reset: response %0d, %08h", response, data));
 +    end
 +    u_ahb.release_bus();
@@ -729,7 +799,7 @@ Respin bench: saturation flag and read-credit tests
 +    // no flag is set again before a frame
 +    for (int read = 0; read < 5; read++) begin
 +      repeat (1000) @(posedge clk);
-+      expect_read(REGISTER_SATURATION, 32'h0, 32'hFFFFFFFF);
++      expect_read(REGISTER_SATURATION, RESPIN_MARK, 32'hFFFFFFFF);
 +    end
 +
 +    // the first frame after the reset reaches 24 reads outstanding
@@ -737,7 +807,7 @@ Respin bench: saturation flag and read-credit tests
 +    u_memory.latency_mode = LATENCY_FIXED;
 +    u_memory.fixed_latency = LONG_LATENCY;
 +    u_memory.outstanding_peak = 0;
-+    u_memory.credit_stops = 0;
++    u_memory.clear_credit_counts();
 +    program_settings(FLAG_STEPS);
 +    check_registers();
 +    setup_checkpoints(FLAG_STEPS, KIND_A, 1);
@@ -747,14 +817,14 @@ Respin bench: saturation flag and read-credit tests
 +    if (u_memory.outstanding_peak != RESPIN_CREDITS) begin
 +      report_error($sformatf("the frame after the clk reset had at most %0d reads outstanding at latency %0d, not %0d", u_memory.outstanding_peak, LONG_LATENCY, RESPIN_CREDITS));
 +    end
-+    expect_read(REGISTER_SATURATION, 32'h0, 32'hFFFFFFFF);
++    expect_read(REGISTER_SATURATION, RESPIN_MARK, 32'hFFFFFFFF);
 +  endtask
 +
 +  // Reset hclk alone around flag reads and a clearing write, while the frame runs
 +  task automatic test_flag_hclk_reset();
 +    logic [31:0] data;
 +    logic [31:0] unchanged;
-+    logic [31:0] cleared;
++    logic [31:0] written;
 +    int lane;
 +    int response;
 +    int next_response;
@@ -789,20 +859,25 @@ Respin bench: saturation flag and read-credit tests
 +    // the frame goes on setting flags
 +    follow_flags(3, 0, data);
 +
-+    // a clearing write ended by the reset may or may not take effect
++    // Clearing writes cut short by the reset
++    // The reset falls half an hclk cycle before the request rises, then half a cycle after
++    // it. The written flag may read either value, and every other bit must be exact.
 +    lane = lane_to_clear(model_flags[3]);
 +    if (lane < 0) begin
 +      abort_bench($sformatf("the model sets flags %x in step 3, fewer than two lanes to clear one of", model_flags[3]));
 +      return;
 +    end
-+    unchanged = {28'h0, model_flags[3]};
-+    cleared = unchanged & ~(32'h1 << lane);
-+    hclk_reset_event(1, REGISTER_SATURATION, 32'h1 << lane, 2, 0, REGISTER_SATURATION, 32'h0, response, next_response, data);
-+    $display("RESET hclk during a clear of lane %0d: response %0d, then SATURATION %08h", lane, response, data);
-+    if (next_response != RESPONSE_OKAY || (data != unchanged && data != cleared)) begin
-+      report_error($sformatf("SATURATION after an hclk reset during a clear of lane %0d: response %0d, %08h, expected %08h or %08h", lane, next_response, data, unchanged, cleared));
++    written = 32'h1 << lane;
++    unchanged = saturation_value(model_flags[3]);
++    for (int delay = 0; delay < 2; delay++) begin
++      hclk_reset_event(1, REGISTER_SATURATION, written, delay, 0, REGISTER_SATURATION, 32'h0, response, next_response, data);
++      $display("RESET hclk %0d cycles into a clear of lane %0d: response %0d, then SATURATION %08h, %08h before", delay, lane, response, data, unchanged);
++      if (next_response != RESPONSE_OKAY || ((data ^ unchanged) & ~written) != 32'h0 || (data & ~unchanged) != 32'h0) begin
++        report_error($sformatf("SATURATION after an hclk reset %0d cycles into a clear of lane %0d: response %0d, %08h, %08h before",
++                               delay, lane, next_response, data, unchanged));
++      end
++      unchanged = data;
 +    end
-+    unchanged = data;
 +
 +    // a read in the first hclk cycle after the reset gives the flags as they stood
 +    hclk_reset_event(0, REGISTER_SATURATION, 32'h0, 4, 0, REGISTER_SATURATION, 32'h0, response, next_response, data);
@@ -812,7 +887,7 @@ Respin bench: saturation flag and read-credit tests
 +
 +    // the credits are unchanged, 24 at a latency of 40 in phase A of step 7
 +    u_memory.outstanding_peak = 0;
-+    u_memory.credit_stops = 0;
++    u_memory.clear_credit_counts();
 +    u_memory.fixed_latency = LONG_LATENCY;
 +    u_memory.latency_mode = LATENCY_FIXED;
 +    wait_reads(4000);
@@ -823,13 +898,13 @@ Respin bench: saturation flag and read-credit tests
 +    end
 +    wait_rows(7, KIND_A, 16);
 +    clear_flags(32'hF);
-+    expect_read(REGISTER_SATURATION, 32'h0, 32'hFFFFFFFF);
++    expect_read(REGISTER_SATURATION, RESPIN_MARK, 32'hFFFFFFFF);
 +    if (inverse_start[7] >= 0) begin
 +      report_error("step 7 reached phase C before the test ended");
 +    end
 +  endtask
 +
-+  // Phase A at a latency of 40 cycles reaches the limit of 24 reads outstanding
++  // Phase A reaches the limit of 24 reads outstanding at latencies of 40, 23 and 24 cycles
 +  task automatic test_credits();
 +    int rows;
 +    cycle_limit = 400000;
@@ -844,7 +919,7 @@ Respin bench: saturation flag and read-credit tests
 +    stall_watch = 1;
 +    poll_enable = 1;
 +    u_memory.outstanding_peak = 0;
-+    u_memory.credit_stops = 0;
++    u_memory.clear_credit_counts();
 +    pulse_frame_sync();
 +    wait_rows(1, KIND_A, rows);
 +    $display("CREDITS peak %0d outstanding at latency %0d, the limit reached %0d times", u_memory.outstanding_peak, LONG_LATENCY, u_memory.credit_stops);
@@ -858,6 +933,35 @@ Respin bench: saturation flag and read-credit tests
 +    wait_rows(1, KIND_A, rows + 32);
 +    u_memory.read_ready_mode = READY_ALWAYS;
 +    $display("CREDITS with random ready: peak %0d, the limit reached %0d times", u_memory.outstanding_peak, u_memory.credit_stops);
++
++    // Phase A with the first corner turn wants a read in every cycle, so only the credits
++    // stop the port. At a latency of 23 they never do.
++    credit_window(23);
++    if (u_memory.credit_stops != 0 || u_memory.longest_run < CREDIT_WINDOW_READS) begin
++      report_error($sformatf("fmr_req_valid fell at latency 23: %0d stops, at most %0d acceptances in a row", u_memory.credit_stops, u_memory.longest_run));
++    end
++
++    // at 24, they stop it for one cycle in every 25
++    credit_window(24);
++    if (u_memory.longest_run != RESPIN_CREDITS || u_memory.credit_stops < CREDIT_WINDOW_READS / (RESPIN_CREDITS + 1)
++        || u_memory.stops_in_pattern != u_memory.credit_stops - 1) begin
++      report_error($sformatf("at latency 24, %0d acceptances in a row at most and %0d stops, of which %0d follow the one before by %0d cycles",
++                             u_memory.longest_run, u_memory.credit_stops, u_memory.stops_in_pattern, RESPIN_CREDITS + 1));
++    end
++  endtask
++
++  // Take a window of reads at a fixed latency, once the returns have settled to it
++  task automatic credit_window(input int latency);
++    u_memory.fixed_latency = latency;
++    wait_reads(CREDIT_SETTLE_READS);
++    u_memory.outstanding_peak = 0;
++    u_memory.clear_credit_counts();
++    wait_reads(CREDIT_WINDOW_READS);
++    $display("CREDITS at latency %0d: peak %0d outstanding, at most %0d acceptances in a row, the limit reached %0d times, %0d of them %0d cycles after the one before",
++             latency, u_memory.outstanding_peak, u_memory.longest_run, u_memory.credit_stops, u_memory.stops_in_pattern, RESPIN_CREDITS + 1);
++    if (u_memory.outstanding_peak != RESPIN_CREDITS) begin
++      report_error($sformatf("at most %0d reads outstanding at latency %0d, not %0d", u_memory.outstanding_peak, latency, RESPIN_CREDITS));
++    end
 +  endtask
 +
 +  // The workload at latency 16, then the same step from a reset at latency 24
@@ -871,7 +975,7 @@ Respin bench: saturation flag and read-credit tests
 +    if (u_memory.outstanding_peak > BOUND_OUTSTANDING) begin
 +      report_error($sformatf("%0d reads outstanding at latency 16, more than %0d", u_memory.outstanding_peak, BOUND_OUTSTANDING));
 +    end
-+    expect_read(REGISTER_SATURATION, {28'h0, model_flags[1]}, 32'hFFFFFFFF);
++    expect_read(REGISTER_SATURATION, saturation_value(model_flags[1]), 32'hFFFFFFFF);
 +
 +    // reset both clocks, which ends the held frame
 +    poll_enable = 0;
@@ -906,14 +1010,14 @@ Respin bench: saturation flag and read-credit tests
 +    frame_checked = 0;
 +    $display("FIGURE step_cycles_latency24 %0d", step_cycles);
 +    $display("CREDITS peak %0d outstanding at latency %0d, the limit reached %0d times", u_memory.outstanding_peak, WORKLOAD_LATENCY, u_memory.credit_stops);
-+    expect_read(REGISTER_SATURATION, {28'h0, model_flags[1]}, 32'hFFFFFFFF);
++    expect_read(REGISTER_SATURATION, saturation_value(model_flags[1]), 32'hFFFFFFFF);
 +    expect_status(0, 0, 0);
 +  endtask
 +
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1263,11 +1777,14 @@
+@@ -1263,11 +1819,14 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -929,7 +1033,7 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1280,6 +1797,11 @@
+@@ -1280,6 +1839,11 @@
        "hclk_reset": test_hclk_reset();
        "regs": test_regs();
        "frame3": test_frame3();

@@ -115,14 +115,15 @@ Respin: sticky saturation flag of each lane
    // Write the settings
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -220,12 +223,17 @@
+@@ -220,12 +223,18 @@
      endcase
    end
  
 +  // Add the saturation flags to the read value
 +  // SATURATION reads zero from the address decode, so the flags join it behind the
-+  // reserved decode.
-+  assign saturation_read = {28'd0, {4{reserved_read}} & saturation};
++  // reserved decode. Bit 31 reads 1 so that software can tell the respin from the base,
++  // which reads 0 here.
++  assign saturation_read = {reserved_read, 27'd0, {4{reserved_read}} & saturation};
 +
    // Answer the handshake
    // The response registers have no reset and load only while the acknowledge is low, so
@@ -180,7 +181,7 @@ Respin: sticky saturation flag of each lane
    );
  
    // step constants
-@@ -344,10 +348,10 @@
+@@ -344,15 +348,17 @@
  
    // four lanes
    for (genvar k = 0; k < 4; k++) begin : lane
@@ -195,7 +196,14 @@ Respin: sticky saturation flag of each lane
      logic [1:0] spare_out;
      (* keep *) logic [1:0] spare_in_q;
      /* verilator lint_off UNUSEDSIGNAL */
-@@ -390,19 +394,18 @@
+     (* keep *) logic [1:0] spare_out_q;
+     /* verilator lint_on UNUSEDSIGNAL */
++    logic flag_stage;
++    logic clear_stage;
+ 
+     asp_staging #(
+       .LANE (2'(k))
+@@ -390,19 +396,26 @@
        .in_data      (lane_in_data[k])
      );
  
@@ -210,12 +218,20 @@ Respin: sticky saturation flag of each lane
  
      always_ff @(posedge clk) begin
 -      spare_in_q <= spare_low;
-+      spare_in_q[0] <= saturation_clear[k];
++      spare_in_q[0] <= clear_stage;
 +      spare_in_q[1] <= spare_low;
        spare_out_q <= spare_out;
      end
  
-+    assign saturation[k] = spare_out_q[0];
++    // Pipeline the flag and its clear
++    // A lane's port registers lie up to 450 um from the register block, too far for one
++    // cycle over x1 spare gates, so each path takes a register near its middle.
++    always_ff @(posedge clk) begin
++      flag_stage <= spare_out_q[0];
++      clear_stage <= saturation_clear[k];
++    end
++
++    assign saturation[k] = flag_stage;
 +
      asp_lane u_lane (
        .clk       (clk),

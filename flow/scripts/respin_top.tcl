@@ -39,6 +39,38 @@ proc find_net {pattern} {
   utl::error FLW 871 "No net matches $pattern."
 }
 
+# Take a spare clk flop halfway between two cells
+# x1 spares carry a signal about 325 um in one cycle at SS, so each half of a pipelined
+# path must stay within 300 um.
+proc take_stage {from to purpose} {
+  lassign [asp::centre $from] x1 y1
+  lassign [asp::centre $to] x2 y2
+  set place [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] "halfway from [$from getName] to [$to getName]"]
+  set stage [asp::take_spare flop $place $purpose clk]
+  lassign [asp::centre $stage] stage_x stage_y
+  foreach end [list $from $to] {
+    lassign [asp::centre $end] x y
+    set length [asp::microns [expr {abs($x - $stage_x) + abs($y - $stage_y)}]]
+    if {$length > 300} {
+      utl::error FLW 878 "$purpose: [$stage getName] lies [format %.0f $length] um from [$end getName]."
+    }
+  }
+  return $stage
+}
+
+# Give the value that a spare flop stores on a new net
+# The spare scan flop has only QN, which stays on its scan chain, so an inverter beside
+# the flop gives the value that D took.
+proc stage_output {stage name purpose} {
+  set stored_n [[$stage findITerm QN] getNet]
+  if {$stored_n eq "NULL"} {
+    utl::error FLW 879 "[$stage getName] drives no net from QN."
+  }
+  set inverter [asp::take_spare inv [asp::at $stage] $purpose]
+  asp::rewire [$inverter findITerm A] $stored_n
+  return [asp::drive $inverter $name]
+}
+
 # Raise the credit limit to 24
 # Bit 3 of the limit moves from its tie-low cell to the tie-high cell of bit 4.
 set limit_bit [find_register {u_credit_limit\.limit\[3\]\$}]
@@ -68,9 +100,10 @@ set write_n [asp::drive $write_inverter saturation_write_n]
 
 # Wire each lane's clear and flag
 # The clear is reserved_write and wdata[k], made as NOR2 of their inverses beside the
-# write data register, and carried to the spare input register of the lane. The flag
-# leaves the spare output register through an inverter beside it, and an AO22 beside
-# the response register ORs the flag under reserved_read into the read data. Each flop's QN
+# write data register, and carried through a spare flop halfway to the spare input
+# register of the lane. The flag leaves the spare output register through an inverter
+# beside it and passes a spare flop halfway to the register block, where an AO22 beside
+# the response register ORs it under reserved_read into the read data. Each flop's QN
 # gives the inverse of its value.
 set lanes {}
 foreach inst [$block getInsts] {
@@ -99,21 +132,44 @@ foreach entry [lsort -integer -index 0 $lanes] {
   asp::carry $write_n [$clear_gate findITerm A] saturation_write_lane$k
   asp::rewire [$clear_gate findITerm B] [[$data_register findITerm QN] getNet]
   set clear [asp::drive $clear_gate saturation_clear_lane$k]
-  asp::carry $clear [$in_register findITerm D] saturation_clear_lane$k
 
-  # Read the flag
+  # Pipeline the clear
+  set clear_stage [take_stage $clear_gate $in_register "lane $k clear stage"]
+  asp::carry $clear [$clear_stage findITerm D] saturation_clear_lane$k
+  set clear_staged [stage_output $clear_stage saturation_clear_stage_lane$k "lane $k clear stage inverter"]
+  asp::carry $clear_staged [$in_register findITerm D] saturation_clear_stage_lane$k
+
+  # Pipeline the flag
   set flag_inverter [asp::take_spare inv [asp::at $out_register] "lane $k flag inverter"]
   asp::rewire [$flag_inverter findITerm A] [[$out_register findITerm QN] getNet]
   set flag [asp::drive $flag_inverter saturation_lane$k]
+  set flag_stage [take_stage $out_register $response_register "lane $k flag stage"]
+  asp::carry $flag [$flag_stage findITerm D] saturation_lane$k
+  set flag_staged [stage_output $flag_stage saturation_stage_lane$k "lane $k flag stage inverter"]
+
+  # Read the flag
   set read_gate [asp::take_spare ao22 [asp::at $response_register] "lane $k read gate"]
   set read_value [[$response_register findITerm D] getNet]
   asp::carry $read_decode [$read_gate findITerm A1] saturation_read_decode_lane$k
-  asp::carry $flag [$read_gate findITerm A2] saturation_lane$k
+  asp::carry $flag_staged [$read_gate findITerm A2] saturation_stage_lane$k
   asp::rewire [$read_gate findITerm B1] $read_value
   asp::rewire [$read_gate findITerm B2] $read_value
   asp::rewire [$response_register findITerm D] [asp::drive $read_gate saturation_read_lane$k]
-  lappend reports saturation_clear_lane$k saturation_lane$k
+  lappend reports saturation_clear_lane$k saturation_clear_stage_lane$k saturation_lane$k saturation_stage_lane$k saturation_read_lane$k
 }
+
+# Set bit 31 of the read data under reserved_read
+# Both A inputs of the AO22 take the decode and both B inputs the old D, so the gate ORs
+# the decode into the bit.
+set mark_register [find_register {u_reg_file/response_rdata\[31\]\$}]
+set mark_gate [asp::take_spare ao22 [asp::at $mark_register] "bit 31 read gate"]
+set mark_value [[$mark_register findITerm D] getNet]
+asp::carry $read_decode [$mark_gate findITerm A1] saturation_mark_decode
+asp::rewire [$mark_gate findITerm A2] [[$mark_gate findITerm A1] getNet]
+asp::rewire [$mark_gate findITerm B1] $mark_value
+asp::rewire [$mark_gate findITerm B2] $mark_value
+asp::rewire [$mark_register findITerm D] [asp::drive $mark_gate saturation_mark]
+lappend reports saturation_mark
 
 # Route the changed nets and write the views
 set nets [asp::route_changed]
