@@ -289,3 +289,67 @@ with the reviewer's own arithmetic.
      - The lanes fill the core to within 0.11 um on the east and stand on its north and
        west edges, so no sliver holds a row that a cell fits in.
      - The spare coverage script on the placed top.
+
+Review of the respin
+--------------------
+
+The respin's specification (the interface specification, section "Respin"), its RTL
+patches and its spare-cell scripts were reviewed by reading the requirements and the plan
+alone, with delays taken from the kit's SS tables for INVx1, AO22x1, NOR2x1 and SDFHx1 and
+the platform's wire values. The fixes are in the patches, the specification and
+``respin_top.tcl``. The covering runs of V1 need a routed top, which the respin has not been
+run on yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - serious
+     - Lane 3's port registers lie about 400 to 460 um from the register block in the
+       south-west corner. Over x1 spare inverters (about 2.3 ps/um at the best spacing) the
+       flag path reads about -145 to -290 ps and the clear path -166 to -310 ps of setup at
+       SS. These paths carried no load in the base, so its timing never saw them, and no
+       cell may be resized in the respin.
+     - A register on ``clk`` halfway along each lane's flag and clear path, a spare
+       flip-flop in the layout, in the RTL patch for all four lanes. The flag timing is
+       restated (a read sees an event from ``t + 4``, a clear takes effect at ``S + 4``).
+       ``respin_top.tcl`` stops when either half of a path is longer than 300 um.
+     - Respin bench runs ``top:flags``, ``top:flag_clk_reset`` and
+       ``top:flag_hclk_reset`` with the new timing; setup of the ``saturation_*`` nets in
+       the top respin's sign-off (not run yet).
+   * - V2
+     - minor
+     - The specification said that ``fmr_req_valid`` is low in the cycle after the count
+       reaches 24. At a latency of 23 a beat returns in that cycle, so the count stays at 24
+       and valid never falls. A bench written from the sentence fails.
+     - The sentence now holds only when no beat returns in that cycle, and the
+       specification says that the credits first hold valid low at a latency of 24 (16 in
+       the base).
+     - Respin bench run ``top:credits``, at latencies 23 (no stop) and 24 (one stop every
+       25 cycles).
+   * - V3
+     - minor
+     - After ``hresetn`` alone, a read was said to return the flags as they stood before
+       the reset. A clearing write whose request reached the clk side before the reset
+       still takes effect, so that read can return the written bit clear.
+     - The specification excludes flags cleared by a write that the reset cut short.
+     - Respin bench run ``top:flag_hclk_reset``, with the reset half an hclk cycle before
+       and after the write's request rises; the written bit may read either value.
+   * - V4
+     - minor
+     - ID reads the same in both revisions and the base reads 0 at SATURATION, so software
+       on a base part reports no saturation where the flags do not exist.
+     - SATURATION bit 31 reads 1 in the respin (one spare AO22 at the top).
+     - Respin bench run ``top:regs`` (reads bit 31 as 1); the base bench reads 0 there.
+
+The review found no fault in the flag's set and clear in the same and adjacent cycles, in
+each reset alone apart from V3, in the credits at latencies 1 and 16, in the polarity of the
+scripts' gates through the QN-only spare flip-flops, or in the rule that no cell is added or
+moved. It noted that ``sat_event`` and the reserved address decode drove nothing in the
+base, so their arrival at SS should be read on the base databases before the respin runs.

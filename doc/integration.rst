@@ -165,7 +165,8 @@ respin wires in.
 item                    base                                 respin
 ======================  ===================================  ===================================
 read credits            16                                   24
-SATURATION (0x0F0)      reads 0                              sticky flag of each lane, W1C
+SATURATION (0x0F0)      reads 0                              sticky flag of each lane, W1C;
+                                                             bit 31 reads 1
 lane ``spare_in[0]``    registered, not read                 clears the lane's flag
 lane ``spare_out[0]``   registered, low                      the lane's flag
 pins, outline, power    as above                             the same
@@ -173,7 +174,7 @@ cells below M1          as placed                            the same, see the X
 ======================  ===================================  ===================================
 
 The register and its timing are given in :doc:`interface`, section "Respin". ID reads the
-same in both revisions.
+same in both revisions, so software reads SATURATION bit 31 to tell them apart.
 
 Open items
 ----------

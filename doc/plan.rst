@@ -428,8 +428,13 @@ lane's register of ``spare_in[0]`` clears it, an event wins over a clear in the 
 and the lane's reset clears it through its D input. The flag drives the lane's register of
 ``spare_out[0]`` in place of a tie. At the top the patch drives each lane's ``spare_in[0]``
 register from the clear decode (``reserved_write`` with data bit ``k``) and adds the top's
-registers of ``spare_out[0]`` to the read value behind ``reserved_read``. The interface
-specification gives the registers and their timing in its section "Respin".
+registers of ``spare_out[0]`` to the read value behind ``reserved_read``. Each lane's
+flag and clear also pass a register about halfway between the lane's port registers and
+the register block, since lane 3's ports lie up to about 450 um from it and a chain of x1
+spare inverters covers about 330 um in a cycle at SS. In the layout these are spare
+flip-flops on ``clk``. SATURATION bit 31 reads 1 in the respin, so that software can tell
+the revisions apart. The interface specification gives the registers and their timing in
+its section "Respin".
 
 The respin must leave every layer below M1 as it is at both levels, and
 ``scripts/gds_xor.py`` checks this on the GDS, flattened from the top cell. It compares
