@@ -369,3 +369,15 @@ the stage that measures them.
      - 120,272 logic (sign-off ``size``)
      - 15,079.4
      - :doc:`r25_lane_rebuild`
+   * - r26
+     - 4c6e753
+     - asp_lane
+     - rebuild on a new machine from synthesis (8 threads, 111 min), ``signoff run`` in full with ``--record``: SIGNOFF PASS, every figure equal to r25's
+     - +25.3 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 120,272 logic (sign-off ``size``)
+     - 15,079.4
+     - :doc:`r26_lane_rebuild`

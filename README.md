@@ -15,72 +15,64 @@ AHB-Lite register block.
 The picture is the routed top of run r23 (`scripts/layout_picture.py`, fill and tap cells
 left out): the four lanes (dark blocks) over a band of 125.8 um, with the staging macros
 and the eight corner-turn banks in its SRAM row, the top's cells colored by unit, most of
-them in the strip along the pins, and the spare cells in red. The routed lane (run r11) is
-in `runs/asp_lane_final.png`.
+them in the strip along the pins, and the spare cells in red. The routed lane is
+in `runs/asp_lane_final.png` (run r25).
 
 ## Targets and results
 
-The design is **not signed off**. The lane is routed to GDS in its frozen outline, and its
-full `signoff run` (run r19, a rebuild on a new machine, as r15 before it) is open only on
-its cell count and its IR drop. The top is routed without violations and has been through
-its post-route repair (run r23). Its sign-off run passes setup at every corner, DRC on the
-windows that it samples, LVS, equivalence and the grid, and fails on short hold misses
-(13.2 ps at SS, 15.8 ps at FF), port-register skew, clock slew at four registers and signal
-slew at 19 pins. Figures are from the runs named in the last column (records in `runs/`).
+The design is **not signed off**. The lane signs off: its full `signoff run` gives SIGNOFF
+PASS (run r25, repeated figure for figure by r26 on a new machine), and every one of the
+project's own scripts passes on it. The top was last routed and repaired in run r23, on an
+earlier lane (r19), and its sign-off fails on short hold misses, port-register skew and
+slew. It is being rebuilt on the signed-off lane. The respin is specified, its RTL patches
+and benches pass, and its scripts have run on the lane only. Figures are from the runs
+named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane routed and extracted: setup +35.1 ps at SS, hold +1.5 ps at FF, both modes (sign-off slack 36 of 36); top routed, sign-off after the post-route repair: setup +14.7 ps at SS (+167.3 TT, +229.6 FF, shift +667.3), hold -13.2 ps at SS, -5.5 ps at TT and -15.8 ps at FF in both modes (1, 2 and 9 endpoints); before the repair: setup -16.2 ps, hold -20.8 ps at FF | r19, r23, r22 |
-| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (bench_step_cycles) | top bench `+test=workload`, commit 43d545d |
-| lane latency, first sample in to first out | at most 1,100 cycles | 1,058 (bench_lane_latency_cycles) | lane bench |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane signed off: setup +25.3 ps at SS, hold +8.2 ps at FF and +21.4 ps at SS, both modes; top after its post-route repair: setup +14.7 ps at SS, hold -13.2 ps at SS and -15.8 ps at FF (1 and 9 endpoints) | r26, r23 |
+| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (base); 1,195,899 in the respin, 1,236,313 at latency 24 | top bench `+test=workload` at commit 43d545d; respin bench |
+| lane latency, first sample in to first out | at most 1,100 cycles | 1,058 | lane bench, r26 |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries | `make model-check` |
-| cells in the synthesized netlist | lane 90,000, top 45,000 (1.5 x plan) | lane 120,272, top 49,917 (buffers and ties aside) | r19 and r15, sign-off `size` |
-| SLVT share per level | at most 28% | lane 0.12% routed; top 19.74% routed | r19, r23 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.37% of cell area, farthest point 22.3 um (routed); top 2.30% of cell area routed, farthest point 23.3 um | r19, r23 |
-| power | | lane 73.5 mW at TT under the lane bench's first run; top 386.1 mW at TT on the workload, each lane with its own run's 73.5 mW (estimates: SRAMs at 2 mW) | r19, r23 |
-| outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um; frozen at 43d545d | r14 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.60% on VDD, 0.54% on VSS (fails; 0.36% with the wider SRAM straps on a copy of its routed grid, r24); top 1.96% on VDD, 2.02% on VSS at lane 0's supply pins | r19, r24, r23 |
-| DRC and LVS | clean | lane: sign-off `drc` (0 violations, on the 65 of 325 windows that it samples) and `lvs` pass; top: `drc` passes on the 403 of 2,014 windows that it samples, and `lvs` passes | r19, r23 |
-| coverage of lines and branches | 90% | lane 99.5% / 98.6% (r19), top 99.3% / 97.1% (commit 43d545d) | `make bench` |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20 (r19); top 29 / 16 at commit 43d545d (the five survivors shown equivalent, doc/verification.rst) | `make bench` |
+| cells in the synthesized netlist | lane 102,000 and top 100,000 (twice the planned sizes) | lane 120,272 logic cells and top 52,817 (49,917 logic), both passing sign-off's `size` | r26, and the top's synthesis on r26's lane views |
+| SLVT share per level | at most 28% | lane 0.12%; top 19.74% | r26, r23 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.35% of cell area, farthest point 22.3 um; top 2.30%, farthest point 23.3 um | r26, r23 |
+| power | | lane 74.0 mW at TT under the lane bench; top 386.1 mW at TT on the workload (estimates: SRAMs at 2 mW) | r26, r23 |
+| outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um | frozen at 43d545d |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.364%; top 1.96% on VDD, 2.02% on VSS | r26, r23 |
+| DRC and LVS | clean | lane and top: sign-off `drc` (0 violations on the windows that it samples) and `lvs` pass | r26, r23 |
+| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% | r26, commit 43d545d |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 16 (the five survivors shown equivalent in `doc/verification.rst`) | r26, commit 43d545d |
 
 ## Status
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
-both levels, both benches with coverage and mutants at their bars, the constraints of both
-modes, placement of both levels on the designed floorplan, and the lane through clock
-tree, routing and GDS. The RTL and the outline (die 521.694 x 372.6 um, lane
-120.96 x 244.62 um) are frozen at commit 43d545d. The lane's full sign-off run in its
-outline (runs r15 and r19) passes timing in both modes, clocks, electrical limits, the RTL register
-match, equivalence, gate-level simulation, crossings, the grid, DRC and LVS, and is open on
-its cell count and its IR drop (0.60% against 0.5%). The top's band of 125.8 um routes
-globally without overflow, and its detailed route ends without violations. Its first
-sign-off run (run r16, on r15's routed database) passes the grid, routing, placement, power,
-LVS, gate-level simulation, structure, crossings, bench and coverage. The top's rebuild
-(run r16) takes the routed lane's views from synthesis on and routes without violations.
-Its sign-off run (run r17) passes placement, routing, the grid, power, the lane abstract,
-equivalence, the RTL register match, gate-level simulation, structure, crossings and LVS,
-and the lane boundary no longer limits hold. It fails on setup (-164.0 ps, on one
-sequencer net that no repair has split), on hold (-25.9 ps at FF, at the scan inputs), on
-port-register skew, clock and signal slew, and on IR drop (3.00%). The post-route repair
-stage (`make top-eco`) then ran on that database to GDS (run r18). It mended the scan inputs'
-hold and added M8 straps between the floorplan's, since the top routes no signal above M7.
-Sign-off of r18 passes DRC, LVS, IR drop (2.02%) and hold at SS, reads -11.7 ps of hold at FF, and
-loses setup (-223.6 ps) on delay cells that the repair put on long wires, because the stage
-did not set the flow's dont_use list. The stage now sets it.
+both levels (frozen with the outline at commit 43d545d), both benches with coverage and
+mutants at their bars, the constraints of both modes, the floorplan of both levels, and the
+lane from synthesis to GDS with SIGNOFF PASS (runs r25 and r26). CI checks the lane's
+global placement against the floorplan and scan targets, an SRAM off its grid and an open
+supply pin among them.
 
-On a new machine the lane was rebuilt and signed off again (run r19, open on the same two
-items). The top was rebuilt (run r21) with the M8 straps in the floorplan's grid, a clock
-balance against the free registers, leaf adjustments for port registers and far registers,
-and a repair after the last global route. Its detailed route ended without violations in
-53 minutes (run r22, setup -16.2 ps at SS before any post-route repair). The post-route
-repair then put repeaters on the one slow clock net, buffered and resized for slew and
-setup, added 449 hold buffers and routed the whole top again from its guides (run r23).
-Setup now passes at every corner. The repair judged its changed nets without parasitics,
-so short hold misses and 19 signal slew misses remain for a second round. A trial of
-wider M5 straps over the lane's SRAMs brought the lane's IR drop from 0.60% to 0.36% on a
-copy of its routed grid (run r24). The change is in the lane's grid script, and the lane
-and the top must be rebuilt on it. `signoff/pending` lists each open item with its figure.
+Open:
+
+- The top. Run r23 routed it without violations and repaired it after the route, on r19's
+  lane. Sign-off of r23 fails on hold (-13.2 ps at SS, -15.8 ps at FF), on 16 of 692 port
+  registers over 50 ps from their mean arrival, on clock slew at four registers (83.3 ps at
+  TT) and on signal slew at 19 pins. The flow has since gained the fixes for each (the tree
+  hook counts the port registers as sign-off does, clock repeaters at far registers, hold
+  repair of the SRAM inputs at global route, and a second repair round that reads extracted
+  parasitics), and the top is being rebuilt with them on r26's lane. Every open item stands
+  in `signoff/pending` with its figure.
+- Flat timing, the scan flush of the top and the top's own checks wait for that rebuild.
+- The respin. Its specification, RTL patches and benches are done and pass, and the design
+  review of it (V1 to V4) is carried into them. Its lane script rewires the spares of r26's
+  lane (29 nets). The top's respin, the sign-off of both respun levels, the hand-off views and
+  the XOR reports need the rebuilt top.
+
+A full `make signoff` takes longer than a working session on this machine: about 2 hours
+for the lane with its sign-off, then about 4 hours for the top to its post-route repair
+and another for its sign-off. Its stages are keyed on content, so it resumes from the
+stages already built when `build/` is kept.
 
 ## Using the repository
 
