@@ -130,7 +130,14 @@ utl::info FLW 880 "[llength $region] changed nets with guides, [expr {[llength $
   [llength [$block getInsts]] cells kept near them, $removed cells set aside."
 
 # Route
-detailed_route -output_drc $::env(REPORTS_DIR)/6_respin_drc.rpt -verbose 1
+# The router's iterations are bounded, since a handful of nets that it cannot clear in a few
+# rounds will not clear in sixty, and a respin with a violation stops here.
+set report $::env(REPORTS_DIR)/6_respin_drc.rpt
+detailed_route -output_drc $report -droute_end_iter $::env(RESPIN_ROUTE_ITERATIONS) -verbose 1
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $report]]]]
+if {$violations > 0} {
+  utl::error FLW 885 "The detailed route of the changed nets leaves $violations violations ($report)."
+}
 
 # Hand back the changed nets and every kept wire that the router moved
 # A moved wire must stay in the area of the kept cells.
