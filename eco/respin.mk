@@ -73,7 +73,7 @@ TOP_RESPIN_RESULTS = $(TOP_RESPIN_HOME)/results/asap7/asp_top/base
 # the changed nets' guides.
 RESPIN_SEGMENT ?= 60
 RESPIN_MARGIN ?= 10
-RESPIN_ROUTE_ITERATIONS ?= 8
+RESPIN_ROUTE_ITERATIONS ?= 5
 
 RESPIN_SETTINGS = RESPIN_SEGMENT=$(RESPIN_SEGMENT) RESPIN_MARGIN=$(RESPIN_MARGIN) RESPIN_ROUTE_ITERATIONS=$(RESPIN_ROUTE_ITERATIONS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 RESPIN_SCRIPTS = $(ROOT)/flow/scripts/respin_spares.tcl $(ROOT)/flow/scripts/respin_route.tcl $(ROOT)/flow/scripts/design_query.tcl
