@@ -228,8 +228,9 @@ ci-benches:
 	done; \
 	exit $$status
 
-# Sign-off of every level, from the lane's routed views up
-# Each check runs even when an earlier one fails, and the target fails if any did.
+# Sign-off of every level, from the lane's routed views up, then of the respin
+# Each check runs even when an earlier one fails, and the target fails if any did. The
+# respin is built from the base's routed databases and compared with them by XOR.
 .PHONY: signoff handoff power-sources
 SIGNOFF_FULL = $(ROOT)/build/signoff-full
 LANE_FINAL = $(LANE_RESULTS)/6_final
@@ -252,6 +253,11 @@ signoff:
 	  python3 scripts/slvt_share.py --odb $(ROOT)/build/$$level/results/asap7/$$level/base/6_final.odb || status=1; \
 	  python3 scripts/spare_coverage.py --odb $(ROOT)/build/$$level/results/asap7/$$level/base/6_final.odb --level $$level || status=1; \
 	done; \
+	$(MAKE) respin-bench respin-synth lane-respin lane-respin-views top-respin || status=1; \
+	signoff run signoff/asp_lane_respin.toml --record --out $(SIGNOFF_FULL)/asp_lane_respin || status=1; \
+	signoff run signoff/asp_top_respin.toml --record --out $(SIGNOFF_FULL)/asp_top_respin || status=1; \
+	python3 scripts/gds_xor.py $(LANE_FINAL).gds $(LANE_RESPIN_RESULTS)/6_final.gds --report $(SIGNOFF_FULL)/asp_lane_xor.rpt || status=1; \
+	python3 scripts/gds_xor.py $(TOP_FINAL).gds $(TOP_RESPIN_RESULTS)/6_final.gds --report $(SIGNOFF_FULL)/asp_top_xor.rpt || status=1; \
 	exit $$status
 
 # Feed points of the top's grid for sign-off's IR check, from its placed database
