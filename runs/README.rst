@@ -381,3 +381,15 @@ the stage that measures them.
      - 120,272 logic (sign-off ``size``)
      - 15,079.4
      - :doc:`r26_lane_rebuild`
+   * - r27
+     - 4c6e753
+     - asp_top
+     - rebuild from synthesis on r26's lane views to global route (8 threads, 140 min), port hook on 795 registers, SRAM inputs held to 35 ps at global route; detailed route started
+     - -35.52 (global route)
+     - -0.154
+     - +2.37 (global route)
+     - 0
+     - not run
+     - 52,817 synthesized (sign-off ``size``)
+     - not measured
+     - :doc:`r27_top_rebuild`
