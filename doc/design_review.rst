@@ -127,7 +127,10 @@ First review
        the respin would have to rebuild them from spare gates.
      - Kept nets ``sat_event`` in the lane and ``reserved_read`` / ``reserved_write`` at
        the top.
-     - The respin scripts and their equivalence runs (not built yet).
+     - ``respin_lane.tcl`` found ``sat_event`` on r26's routed lane and built the flag on
+       it, and the lane respin's sign-off proves the respun netlist equal to the patched
+       RTL, synthesized (``equiv`` PASS, run r28). The top's respin, which uses the
+       reserved decode, needs a routed top and has not run.
    * - R14
      - serious
      - A 48 um band had no room for the strip of pin registers and buffers, and three

@@ -393,3 +393,15 @@ the stage that measures them.
      - 52,817 synthesized (sign-off ``size``)
      - not measured
      - :doc:`r27_top_rebuild`
+   * - r28
+     - 4c6e753
+     - asp_lane (respin)
+     - ``respin_lane.tcl`` on r26's routed lane: 29 nets over 14 spares, no cell added or moved; ``signoff run`` in full on ``asp_lane_respin`` with ``--record``: SIGNOFF PASS, frozen and equiv included
+     - +26.0 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 131,801 placed, as in the base
+     - 15,079.4
+     - :doc:`r28_lane_respin`
