@@ -182,14 +182,12 @@ Open items
 The block is not signed off. Each open item stands in ``signoff/pending`` with its figure
 and run, and the README's table of targets gives the latest figures. In short:
 
-- The cell counts of both levels are over the specification's ceiling (``asp_lane:size``,
-  ``asp_top:size``).
+- The lane signs off in both revisions (runs r26 and r28). The top has not been judged on
+  that lane yet (``asp_top:levels``).
 - After its post-route repair (run r23) the top misses hold at SS, TT and FF, has port
   registers off their clock's mean arrival, and has clock and signal slew over the limits
-  (``asp_top:slack``, ``asp_top:clocks``, ``asp_top:electrical``, ``flat_timing``).
-- The lane's IR drop is over its 0.5% share until the lane is rebuilt with the wider SRAM
-  straps (``asp_lane:ir``).
-- The lane's ports ``out_first`` and ``row_index[1:0]`` have no register at the top
-  (``lane_ports_unregistered``).
-- The respin is not yet routed, so its views, its spare maps and its XOR reports do not
-  exist, and ``make handoff`` lists every missing respin file and stops.
+  (``asp_top:slack``, ``asp_top:clocks``, ``asp_top:electrical``, ``flat_timing``). A
+  rebuild with the fixes for each (run r27) has reached detailed routing.
+- The top's respin needs a routed top, so its views, its spare map and its XOR report do
+  not exist yet, and ``make handoff`` lists every missing respin file and stops. The lane's
+  respin views, spare map and XOR report are built by the same rules.
