@@ -24,8 +24,10 @@ The design is **not signed off**. The lane signs off: its full `signoff run` giv
 PASS (run r25, repeated figure for figure by r26 on a new machine), and every one of the
 project's own scripts passes on it. The top was last routed and repaired in run r23, on an
 earlier lane (r19), and its sign-off fails on short hold misses, port-register skew and
-slew. It is being rebuilt on the signed-off lane. The respin is specified, its RTL patches
-and benches pass, and its scripts have run on the lane only. Figures are from the runs
+slew. It is being rebuilt on the signed-off lane (run r27, to detailed routing). The
+respin's lane signs off too (run r28: SIGNOFF PASS with the frozen check and equivalence,
+no cell added or moved, XOR of every layer below M1 clean); the top's respin needs the
+rebuilt top. Figures are from the runs
 named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
@@ -65,9 +67,9 @@ Open:
   in `signoff/pending` with its figure.
 - Flat timing, the scan flush of the top and the top's own checks wait for that rebuild.
 - The respin. Its specification, RTL patches and benches are done and pass, and the design
-  review of it (V1 to V4) is carried into them. Its lane script rewires the spares of r26's
-  lane (29 nets). The top's respin, the sign-off of both respun levels, the hand-off views and
-  the XOR reports need the rebuilt top.
+  review of it (V1 to V4) is carried into them. The lane's respin rewires 29 nets over 14
+  spares of r26's lane and signs off (run r28). The top's respin, its sign-off and XOR, the
+  hand-off views and release 1.0 need the rebuilt top.
 
 A full `make signoff` takes longer than a working session on this machine: about 2 hours
 for the lane with its sign-off, then about 4 hours for the top to its post-route repair
