@@ -71,9 +71,9 @@ Open:
   spares of r26's lane and signs off (run r28). The top's respin, its sign-off and XOR, the
   hand-off views and release 1.0 need the rebuilt top.
 
-A full `make signoff` takes most of a working day on this machine: about 2 hours
-for the lane with its sign-off, then about 4 hours for the top to its post-route repair
-and another for its sign-off. Its stages are keyed on content, so it resumes from the
+A full `make signoff` takes most of a working day on this machine: about 2 hours for
+the lane with its sign-off, about 5 hours for the top to its post-route repair (r27 took
+2 h 20 min to global route), 1 to 2 hours for its sign-off, and the respin after them. Its stages are keyed on content, so it resumes from the
 stages already built when `build/` is kept.
 
 ## Using the repository
