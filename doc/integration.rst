@@ -187,7 +187,7 @@ and run, and the README's table of targets gives the latest figures. In short:
 - After its post-route repair (run r23) the top misses hold at SS, TT and FF, has port
   registers off their clock's mean arrival, and has clock and signal slew over the limits
   (``asp_top:slack``, ``asp_top:clocks``, ``asp_top:electrical``, ``flat_timing``). A
-  rebuild with the fixes for each (run r27) has reached detailed routing.
+  rebuild with the fixes for each (run r27) has reached global route.
 - The top's respin needs a routed top, so its views, its spare map and its XOR report do
   not exist yet, and ``make handoff`` lists every missing respin file and stops. The lane's
   respin views, spare map and XOR report are built by the same rules.

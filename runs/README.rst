@@ -384,7 +384,7 @@ the stage that measures them.
    * - r27
      - 4c6e753
      - asp_top
-     - rebuild from synthesis on r26's lane views to global route (8 threads, 140 min), port hook on 795 registers, SRAM inputs held to 35 ps at global route; detailed route started
+     - rebuild from synthesis on r26's lane views to global route (8 threads, 140 min), port hook on 795 registers, SRAM inputs held to 35 ps at global route; detailed route stopped in its fourth iteration (5,821 violations after the third)
      - -35.52 (global route)
      - -0.154
      - +2.37 (global route)

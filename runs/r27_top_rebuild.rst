@@ -1,5 +1,5 @@
-r27: the top rebuilt on r26's lane, to global route and detailed route
-=====================================================================
+r27: the top rebuilt on r26's lane, to global route
+===================================================
 
 The top was built from synthesis on the views of r26's routed lane, one session a corner
 (``make VIEW_SOURCE=6_final NUM_CORES=8 top-grt``, then ``top-route`` at 10 threads), at
@@ -62,3 +62,17 @@ reads 10.6 ps worse than r21's. Its worst path was not read.
 The flow's hold repair spends most of the stage on a scan input that the hook's own mend
 then repairs, so the next build should bound it or leave hold to the hook. That was not
 tried here.
+
+Detailed route
+--------------
+
+The detailed route ran at 10 threads from 5_1_grt.odb and was stopped after 70 minutes in
+its fourth iteration, when the working day ended, with no routed database written::
+
+    [INFO DRT-0199]   Number of violations = 31375.
+    [INFO DRT-0199]   Number of violations = 7059.
+    [INFO DRT-0199]   Number of violations = 5821.
+
+r22's route of r21 converged in eight iterations in 53 minutes at 8 threads, alone on the
+machine. This one shared the machine with the lane respin's sign-off for its first 40
+minutes. Its post-route repair, final report and sign-off were not run.

@@ -24,7 +24,7 @@ The design is **not signed off**. The lane signs off: its full `signoff run` giv
 PASS (run r25, repeated figure for figure by r26 on a new machine), and every one of the
 project's own scripts passes on it. The top was last routed and repaired in run r23, on an
 earlier lane (r19), and its sign-off fails on short hold misses, port-register skew and
-slew. It is being rebuilt on the signed-off lane (run r27, to detailed routing). The
+slew. It is being rebuilt on the signed-off lane (run r27, through global route). The
 respin's lane signs off too (run r28: SIGNOFF PASS with the frozen check and equivalence,
 no cell added or moved, XOR of every layer below M1 clean); the top's respin needs the
 rebuilt top. Figures are from the runs
