@@ -170,13 +170,21 @@ A16          ``(z * 2**20) // lam``, and ``frac_a = A16 mod 2**16``
 R            ``(lam * 2**32) // p``, which must be below ``2**33`` (pitch above half a wavelength)
 coef_b       ``min(2**32 - 1, (R * R) >> 34)``
 coef_c       ``min(2**32 - 1, (A16 * coef_b) >> 32)``
-G            ``min(2**32 - 1, (z * z * 2**16) // (1024 * p * p))``, the square of ``z / (512 * pitch)`` times ``2**16``
-k_limit      the largest ``k`` in 0 to 511 with ``k*k * coef_b * (2**16 + G) <= 2**66``
+G            ``(z * z * 2**16) // (1024 * p * p)``, the square of ``z / (512 * pitch)`` times ``2**16``, up to 71 bits
+H            ``2**16 + G``, and ``e = max(0, bitlength(H) - 33)``
+k_limit      the largest ``k`` in 0 to 511 with ``k*k * coef_b * (H >> e) <= 2**66 >> e``, or 511 if ``coef_b`` is 0
 ===========  =========================================================================
 
 ``k_limit`` is the band limit of the angular-spectrum method,
-``k <= 1024 * pitch / (lam * sqrt(1 + (z / (512 * pitch))**2))``, on the bin grid. A
-register value of zero in PITCH or WAVELENGTH gives all-zero constants.
+``k <= 1024 * pitch / (lam * sqrt(1 + (z / (512 * pitch))**2))``, on the bin grid, for every
+DZ. The shift ``e`` keeps the divisor to 33 bits and moves the bound by less than ``2**-32``
+of itself. A register value of zero in PITCH or WAVELENGTH gives all-zero constants.
+
+``coef_c`` saturates once ``C`` reaches 1/4, which is at ``z >= 2**18 * pitch**2 / lam``
+(0.49 m at 1 um and 532 nm, beyond the 4.29 m range of DZ at 3.74 um). The band limit is
+then at most 1, and the phase of the 8 bins next to DC, the only ones left in the band, is
+up to 1/4 cycle off. The lane's 32-bit ``coef_c`` cannot carry a larger ``C``, so the phase
+accuracy of the arithmetic specification holds only below that distance.
 
 The frame's result. After ``done``, region F\ ``c`` holds the hologram of color ``c``:
 the field after all four layers of that color, each masked and added and then propagated

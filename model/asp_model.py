@@ -225,10 +225,15 @@ def step_constants(wavelength, pitch, dz):
         raise ValueError("pitch must be above half a wavelength")
     coef_b = min(2**32 - 1, (ratio * ratio) >> 34)
     coef_c = min(2**32 - 1, (a16 * coef_b) >> 32)
-    growth = min(2**32 - 1, (dz * dz << 16) // (1024 * pitch * pitch))
+    growth = (dz * dz << 16) // (1024 * pitch * pitch)
+    spread = 2**16 + growth
+    # Keep the divisor to 33 bits
+    # Far distances give up to 71 bits, so the divisor keeps its leading 33 and the dividend
+    # drops as many, which moves the bound by less than 2**-32 of itself.
+    shift = max(0, spread.bit_length() - 33)
     k_limit = 511
     if coef_b > 0:
-        k_limit = min(511, math.isqrt(2**66 // (coef_b * (2**16 + growth))))
+        k_limit = min(511, math.isqrt((2**66 >> shift) // (coef_b * (spread >> shift))))
     return {"frac_a": a16 % 2**16, "coef_b": coef_b, "coef_c": coef_c, "k_limit": k_limit}
 
 

@@ -11,6 +11,7 @@ import asp_model as model
 PITCH = 59840
 WAVELENGTHS = (8512, 8320, 7200)
 DISTANCES = (50_000_000, 20_000_000, 10_000_000, 5_000_000)
+FAR_DISTANCES = (500_000_000, 2_190_047_353, 2**32 - 1)
 PHASE_LIMIT = 2.0**-8
 BIT_REVERSED = model.bit_reverse(model.POSITIONS)
 
@@ -83,6 +84,8 @@ def exact_phase(k1, k2, wavelength, dz):
 
 def check_phase(wavelength, dz):
     constants = model.step_constants(wavelength, PITCH, dz)
+    if constants["coef_c"] == 2**32 - 1:
+        raise ValueError("coef_c saturates at %d nm %d nm" % (wavelength // 16, dz))
     limit = constants["k_limit"]
     band = np.arange(-limit, limit + 1, dtype=np.int64)
     k1 = band[None, :]
@@ -94,9 +97,9 @@ def check_phase(wavelength, dz):
     report(name, error <= PHASE_LIMIT, "max error %.3g cycle (%.4f of 2**-8) over %d bins, k_limit %d" % (error, error / PHASE_LIMIT, band.size**2, limit))
 
 
-def check_band_limit(wavelength, dz):
-    constants = model.step_constants(wavelength, PITCH, dz)
-    pitch = PITCH / 16
+def check_band_limit(wavelength, dz, pitch_register=PITCH):
+    constants = model.step_constants(wavelength, pitch_register, dz)
+    pitch = pitch_register / 16
     bound = 1024 * pitch / ((wavelength / 16) * math.sqrt(1 + (dz / (512 * pitch)) ** 2))
     expected = min(511, math.floor(bound))
     name = "k_limit %d nm %d mm" % (wavelength // 16, dz // 1_000_000)
@@ -297,6 +300,12 @@ def main():
         for dz in DISTANCES:
             check_band_limit(wavelength, dz)
     check_bench_limit()
+
+    # Far distances, where G exceeds 32 bits
+    for dz in FAR_DISTANCES:
+        check_phase(8512, dz)
+        check_band_limit(8512, dz)
+    check_band_limit(8512, 600_000_000, 16000)
 
     # Test data
     check_test_data()
