@@ -94,7 +94,7 @@ offset  name          type  fields
 0x004   STATUS        RO    [0] busy, a frame is running; [1] held, a frame_sync is held;
                             [2] late, a frame_sync arrived while busy (write 1 to clear);
                             [7:4] step of the running frame; [10:8] phase (0 A, 1 CT1,
-                            2 B, 3 C, 4 CT2, 5 D, 7 idle)
+                            2 B, 3 C, 4 CT2, 5 D, 7 no phase)
 0x008   SCALE         RW    [2:0] forward shift ``f``; [6:4] inverse shift ``i``
 0x00C   PITCH         RW    [19:0] pixel pitch in 1/16 nm
 0x010   WAVELENGTH0   RW    [15:0] wavelength of color 0 in 1/16 nm
@@ -115,6 +115,11 @@ offset  name          type  fields
 0x0AC   LAYER11       RW    step 11
 0x0F0   SATURATION    RO    reserved, reads 0
 ======  ============  ====  ==================================================================
+
+STATUS.phase shows the lane phase while a corner turn overlaps it (0 during A with CT1, 3
+during C with CT2), so 1 and 4 show only the rest of each turn. It reads 7 while idle, in
+the cycle before each step and the cycle after the last, and throughout a frame with no
+step set.
 
 Every RW register but STEPS resets to 0 on ``rst_n``. STATUS bit ``late`` is cleared by writing 1 to
 it; the other STATUS bits ignore writes. A transfer to an address that is not listed
@@ -203,9 +208,12 @@ These rules settle every case where requests meet on one address or resource.
   turn are merged one beat a cycle; the lanes have priority.
 - Reads return in request order, so each returned beat goes to the destination reserved for
   it when the request was issued. Every destination takes a beat in any cycle.
-- A frame_sync while idle starts a frame in the next cycle. A frame_sync while busy is held
-  (STATUS.held) and sets STATUS.late; the held frame starts in the cycle after ``done``.
-  Further frame_sync events while one is held are ignored.
+- frame_sync passes an input register, and every frame_sync rule counts from cycle ``n``,
+  the first cycle in which the pin is high. The edge is taken in ``n + 1``. While idle it
+  starts a frame that is busy from ``n + 2``, and a frame with no step raises ``done`` in
+  ``n + 3``. While busy it is held (STATUS.held) and sets STATUS.late, and the held frame is
+  busy from the cycle after ``done``. Further frame_sync events while one is held are
+  ignored.
 - An AHB write to a step setting during a frame gets ERROR (see Registers). An AHB read of
   STATUS returns the state at the cycle in which the clk side answered the handshake.
 
