@@ -10,10 +10,6 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Hold scan shift on
-# This mode only shifts, so every register takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -30,6 +26,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # clk: every port but AHB-Lite, scan chain 19 and the resets, half the period
+# scan_en is not held by case analysis, so its setup to every scan flip-flop and clock-gate
+# test enable is timed from its budget, and the capture paths are timed at the shift rate.
 set outside [at_mean_arrival clk]
 set inputs {fmr_req_ready fmr_rsp_valid fmr_rsp_data[*] fmw_ready frame_sync scan_en}
 set outputs {fmr_req_valid fmr_req_addr[*] fmw_valid fmw_addr[*] fmw_data[*] done}

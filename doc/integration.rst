@@ -139,7 +139,9 @@ Scan
 
 There are 20 chains, all shifted at 100 MHz with ``scan_en`` high. Chains 0 to 15 pass
 through the lanes, chains ``4k`` to ``4k + 3`` through lane ``k``, and every chain starts
-and ends at a scan flip-flop beside its pin. The counts below are those of the routed
+and ends at a scan flip-flop beside its pin. ``scan_en`` must settle within 5 ns of the
+clock edge, half the shift period, which the shift constraints of both levels time to every
+scan flip-flop and clock-gate test enable. The counts below are those of the routed
 databases of run r23 and move with each rebuild.
 
 ===========  =======  =========================================================

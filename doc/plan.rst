@@ -171,9 +171,11 @@ clk     clk     1.0 ns            10 ns         lanes, datapath, registers, sequ
 hclk    hclk    2.5 ns, async     10 ns         AHB-Lite slave
 ======  ======  ================  ============  =====================================
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at
-100 MHz. ``rst_n`` and ``hresetn`` are asynchronous at their pins and synchronized in their
-own domains. Every other flip-flop has a synchronous reset, because ASAP7's scan
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, and
+``scan_en`` is an input with half the period as its budget, so the mode times the shift
+paths, the capture paths and the scan enable's own tree. ``func`` holds ``scan_en`` at 0.
+``rst_n`` and ``hresetn`` are asynchronous at their pins and synchronized in their own
+domains. Every other flip-flop has a synchronous reset, because ASAP7's scan
 flip-flops have none. The clk reset reaches the lanes through top registers.
 
 Sign-off times each mode with its own constraints. The flow times both at once: from the
