@@ -25,7 +25,8 @@
       "+test=clk_reset_1 +rows=64",
       "+test=hclk_reset +rows=64",
       "+test=regs",
-      "+test=random_pace"
+      "+test=random_pace",
+      "+test=far"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,7 +29,8 @@
       "+test=flags",
       "+test=flag_clk_reset",
       "+test=flag_hclk_reset",
-      "+test=credits"
+      "+test=credits",
+      "+test=far"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,6 +52,10 @@ DZ1 to 19,999,591 nm instead. For the bins of ``K = 81209`` the quotient ``Q`` o
 then lies 52 / ``D`` above an integer, and their angle ``h`` sits at a step, so a quotient
 one too low changes them. Six of the first 192 rows of phase B hold such bins.
 
+The far run (case ``step1_far``) sets DZ1 to 2,190,047,353 nm. There ``G`` needs 37 bits and
+the band limit is 6, against 28 when ``G`` is clamped to 32 bits, so row 0 of phase B already
+shows a wrong limit.
+
 Vector files
 ------------
 
@@ -79,6 +83,33 @@ sSTEP_c_q.hash     Q after C
 sSTEP_ct2_p.hash   P after CT2
 sSTEP_d_f.hash     the step's field region after D
 =================  ===============================================
+
+Top bench runs
+--------------
+
+The runs are those of ``design.json``. With ``+rows=N`` a run ends once N rows of its last
+checkpoint are checked.
+
+=========================  ==================================================================
+run                        what it checks
+=========================  ==================================================================
+workload                   every checkpoint of step 1 at latency 16 (FIGURE
+                           ``step_cycles``), locked writes during the frame, a second
+                           frame_sync held and a third ignored, and the held frame's start
+traffic                    case ``step1_divide``: a clk reset in the corner turn's handoff
+                           from tile row 0 to 1, then 192 rows of phase B under random
+                           latency and ready, latency bursts and write stalls
+clk_reset_16, clk_reset_1  clk resets alone in mid-traffic at latency 16 and 1, with
+                           transfers in the handshake, during the reset and in the first
+                           hclk cycle after it, then a checked frame
+hclk_reset                 hclk resets alone during writes while idle and during a frame,
+                           each followed by a transfer in the first hclk cycle after it
+regs                       reset values, field widths, unlisted addresses, transfers other
+                           than words, a frame without steps, STATUS bits and locked writes
+random_pace                no lane stall in the first 256 rows of phase A under random
+                           latency
+far                        case ``step1_far``: phases A and CT1 and the first 64 rows of B
+=========================  ==================================================================
 
 Respin bench
 ------------
@@ -122,8 +153,8 @@ top:workload_respin    the workload at latency 16 (FIGURE ``step_cycles``), then
                        from a reset at latency 24
 =====================  ==================================================================
 
-The base bench's other top runs (traffic, both clk resets, the hclk reset, registers and
-random pace) run unchanged on the respin, except that they expect SATURATION to read
+The base bench's other top runs (traffic, both clk resets, the hclk reset, registers,
+random pace and far) run unchanged on the respin, except that they expect SATURATION to read
 0x80000000 where the base reads 0. ``make respin-bench-faults`` shows that the lane
 bench fails on the frozen lane, whose ``spare_out[0]`` never rises.
 

@@ -289,7 +289,7 @@ Respin bench: saturation flag and read-credit tests
    localparam logic [31:0] ID_VALUE = 32'h41535031;
  
    // Bench memory map in beats
-@@ -55,6 +58,7 @@
+@@ -63,6 +66,7 @@
    localparam int LATENCY_FIXED1 = 1;
    localparam int LATENCY_RANDOM = 2;
    localparam int LATENCY_BURST = 3;
@@ -449,7 +449,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1149,7 +1153,7 @@
+@@ -1157,7 +1161,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -458,7 +458,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -1250,6 +1254,558 @@
+@@ -1277,6 +1281,558 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -1017,7 +1017,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1263,11 +1819,14 @@
+@@ -1290,12 +1846,15 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1025,6 +1025,7 @@ Respin bench: saturation flag and read-credit tests
 +        "flag_clk_reset": case_name = "frame3";
 +        "flag_hclk_reset": case_name = "frame3";
          "traffic": case_name = "step1_divide";
+         "far": case_name = "step1_far";
          default: case_name = "step1";
        endcase
      end
@@ -1033,9 +1034,9 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1280,6 +1839,11 @@
-       "hclk_reset": test_hclk_reset();
+@@ -1309,6 +1868,11 @@
        "regs": test_regs();
+       "far": test_far();
        "frame3": test_frame3();
 +      "workload_respin": test_workload_respin();
 +      "flags": test_flags();

@@ -41,6 +41,14 @@ package asp_tb_data;
   localparam logic [31:0] DIVIDE_WAVELENGTH0 = 8412;
   localparam logic [31:0] DIVIDE_DZ1 = 19999591;
 
+  // Geometry of case step1_far, where G passes 32 bits and the band limit is 6
+  localparam logic [31:0] FAR_DZ1 = 2190047353;
+
+  // Geometries of the top cases
+  localparam int GEOMETRY_BENCH = 0;
+  localparam int GEOMETRY_DIVIDE = 1;
+  localparam int GEOMETRY_FAR = 2;
+
   // STATUS phase codes
   localparam int PHASE_A = 0;
   localparam int PHASE_CT1 = 1;
@@ -143,10 +151,11 @@ package asp_tb_data;
     return offset == REGISTER_STEPS ? 32'hFFF : 32'h0;
   endfunction
 
-  // Bench value of a setting for a frame that runs the given steps, in the bench or the divide geometry
-  function automatic logic [31:0] bench_setting(input logic [11:0] offset, input logic [11:0] steps, input bit divide_geometry);
-    if (divide_geometry && offset == REGISTER_WAVELENGTH0) return DIVIDE_WAVELENGTH0;
-    if (divide_geometry && offset == REGISTER_DZ0 + 12'h004) return DIVIDE_DZ1;
+  // Bench value of a setting for a frame that runs the given steps in one of the geometries
+  function automatic logic [31:0] bench_setting(input logic [11:0] offset, input logic [11:0] steps, input int geometry);
+    if (geometry == GEOMETRY_DIVIDE && offset == REGISTER_WAVELENGTH0) return DIVIDE_WAVELENGTH0;
+    if (geometry == GEOMETRY_DIVIDE && offset == REGISTER_DZ0 + 12'h004) return DIVIDE_DZ1;
+    if (geometry == GEOMETRY_FAR && offset == REGISTER_DZ0 + 12'h004) return FAR_DZ1;
     if (offset == REGISTER_SCALE) return SETTING_SCALE;
     if (offset == REGISTER_PITCH) return SETTING_PITCH;
     if (offset >= REGISTER_WAVELENGTH0 && offset <= 12'h018) return SETTING_WAVELENGTH[(offset - REGISTER_WAVELENGTH0) / 4];

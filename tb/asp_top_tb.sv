@@ -537,10 +537,18 @@ module asp_top_tb;
     end
   endtask
 
+  function automatic int case_geometry();
+    case (case_name)
+      "step1_divide": return GEOMETRY_DIVIDE;
+      "step1_far": return GEOMETRY_FAR;
+      default: return GEOMETRY_BENCH;
+    endcase
+  endfunction
+
   task automatic program_settings(input logic [11:0] steps);
     for (int word = 0; word < register_words; word++) begin
       if (is_setting(12'(4 * word))) begin
-        expect_write(12'(4 * word), bench_setting(12'(4 * word), steps, case_name == "step1_divide"));
+        expect_write(12'(4 * word), bench_setting(12'(4 * word), steps, case_geometry()));
       end
     end
   endtask
@@ -1233,6 +1241,25 @@ module asp_top_tb;
     expect_read(REGISTER_ID, ID_VALUE, 32'hFFFFFFFF);
   endtask
 
+  // Run one step at a distance where G passes 32 bits, through the first rows of phase B
+  // The band limit there is 6, so row 0 of B shows a wrong limit in the bins next to DC.
+  task automatic test_far();
+    cycle_limit = 700000;
+    if (rows_to_check == 0) begin
+      rows_to_check = 64;
+    end
+    u_memory.fill_images(12'h002);
+    set_regions(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    check_registers();
+    setup_checkpoints(12'h002, KIND_B, 1);
+    stall_watch = 1;
+    poll_enable = 1;
+    pulse_frame_sync();
+    wait_rows(1, KIND_B, rows_to_check);
+  endtask
+
   task automatic test_frame3();
     cycle_limit = 4200000;
     u_memory.fill_images(12'h888);
@@ -1264,6 +1291,7 @@ module asp_top_tb;
       case (test_name)
         "frame3": case_name = "frame3";
         "traffic": case_name = "step1_divide";
+        "far": case_name = "step1_far";
         default: case_name = "step1";
       endcase
     end
@@ -1279,6 +1307,7 @@ module asp_top_tb;
       "clk_reset_1": test_clk_reset(1);
       "hclk_reset": test_hclk_reset();
       "regs": test_regs();
+      "far": test_far();
       "frame3": test_frame3();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
