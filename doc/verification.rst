@@ -88,7 +88,9 @@ Top bench runs
 --------------
 
 The runs are those of ``design.json``. With ``+rows=N`` a run ends once N rows of its last
-checkpoint are checked.
+checkpoint are checked. ``S`` is the cycle in which the register file takes a transfer, as
+in the interface specification, section "Flag timing". With the handshake free, the bench
+places it at the third clk edge after the hclk edge that follows the address phase.
 
 =========================  ==================================================================
 run                        what it checks
@@ -105,7 +107,13 @@ clk_reset_16, clk_reset_1  clk resets alone in mid-traffic at latency 16 and 1, 
 hclk_reset                 hclk resets alone during writes while idle and during a frame,
                            each followed by a transfer in the first hclk cycle after it
 regs                       reset values, field widths, unlisted addresses, transfers other
-                           than words, a frame without steps, STATUS bits and locked writes
+                           than words, a frame without steps, STATUS bits and locked writes.
+                           Around a frame without steps whose frame_sync is high in cycle
+                           ``n`` alone, one setting of each kind written with ``S`` from
+                           ``n - 1`` to ``n + 4`` gets ERROR and keeps its value from
+                           ``n + 1`` to ``n + 3`` (the cycle of ``done``), and OKAY
+                           otherwise. A STEPS write refused in ``n + 1`` leaves the frame
+                           without reads, and one taken in ``n`` starts its step.
 random_pace                no lane stall in the first 256 rows of phase A under random
                            latency
 far                        case ``step1_far``: phases A and CT1 and the first 64 rows of B

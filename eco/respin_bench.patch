@@ -432,7 +432,7 @@ Respin bench: saturation flag and read-credit tests
    // Ports
    logic                   clk;
    logic                   rst_n;
-@@ -332,7 +335,7 @@
+@@ -349,7 +352,7 @@
          for (int kind = 0; kind < kind_count; kind++) begin
            if (step < last_step || kind <= last_kind) begin
              label = $sformatf("s%0d_%s", step, kind_name(kind));
@@ -441,7 +441,7 @@ Respin bench: saturation flag and read-credit tests
              checkpoint_index[step][kind] = index;
            end
          end
-@@ -471,6 +474,7 @@
+@@ -488,6 +491,7 @@
        register_model[word] = setting_reset_value(12'(4 * word));
      end
      register_model[REGISTER_ID / 4] = ID_VALUE;
@@ -449,7 +449,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1157,7 +1161,7 @@
+@@ -1303,7 +1307,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -458,7 +458,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -1277,6 +1281,558 @@
+@@ -1432,6 +1436,558 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -1017,7 +1017,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1290,12 +1846,15 @@
+@@ -1445,12 +2001,15 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1034,7 +1034,7 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1309,6 +1868,11 @@
+@@ -1464,6 +2023,11 @@
        "regs": test_regs();
        "far": test_far();
        "frame3": test_frame3();

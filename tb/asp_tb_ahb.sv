@@ -23,7 +23,6 @@ module asp_tb_ahb
   localparam logic [1:0] TRANSFER_NONSEQ = 2'b10;
   localparam int WAIT_LIMIT = 64;
   localparam int RELEASE_EDGES = 4;
-  localparam int HANDSHAKE_WAITS = 6;
 
   int errors;
   int error_reports;
@@ -33,6 +32,7 @@ module asp_tb_ahb
   bit locked;
   int waiting;
   bit wait_check;
+  int last_wait_states;
 
   // Transfer request from a bench process to the transfer process
   bit request_pending;
@@ -65,6 +65,7 @@ module asp_tb_ahb
     locked = 0;
     waiting = 0;
     wait_check = 0;
+    last_wait_states = 0;
     request_pending = 0;
     request_at_once = 0;
     request_write = 0;
@@ -209,6 +210,7 @@ module asp_tb_ahb
       end
     end
     read_data = hrdata;
+    last_wait_states = waited;
     response = hresp ? RESPONSE_ERROR : RESPONSE_OKAY;
     if (hresp) begin
       error_responses++;

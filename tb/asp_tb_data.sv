@@ -67,6 +67,9 @@ package asp_tb_data;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALL = 2;
 
+  // Wait states of a transfer served through a free handshake, with OKAY
+  localparam int HANDSHAKE_WAITS = 6;
+
   // Responses of the AHB master
   localparam int RESPONSE_OKAY = 0;
   localparam int RESPONSE_ERROR = 1;

@@ -193,6 +193,23 @@ module asp_top_tb;
     end
   end
 
+  // Time of hclk rising edge number count, counted from 1 as the AHB master counts them
+  function automatic real hclk_edge_time(input longint count);
+    return 0.5 + 2.5 * real'(count - 1) + 0.5 * real'((count - 1) / 97);
+  endfunction
+
+  // Cycle that begins at the first clk edge strictly after a time
+  function automatic longint cycle_after(input real time_ns);
+    return longint'($floor((time_ns / clk_half_ns + 1.0) / 2.0)) + 1;
+  endfunction
+
+  // Cycle S in which the register file takes a transfer whose address phase is sampled at an hclk edge
+  // With the handshake free the request rises at the next hclk edge, and S begins at the
+  // third clk edge after it.
+  function automatic longint register_cycle(input longint address_edge);
+    return cycle_after(hclk_edge_time(address_edge + 1)) + 2;
+  endfunction
+
   initial begin
     scan_en = 1'b0;
     scan_in = '0;
@@ -1139,6 +1156,134 @@ module asp_top_tb;
     end
   endtask
 
+  // Write a setting so that its S lies a given number of cycles after a frame_sync in cycle n
+  // frame_sync is high in cycle n alone. The master waits a few idle cycles first, so that
+  // the handshake is free when the transfer starts. done_seen is the first cycle after n
+  // with done high, -1 if there is none within 40 cycles.
+  task automatic timed_write(input logic [11:0] offset, input logic [31:0] value, input int sync_to_access,
+    output int response, output longint sync_cycle, output longint done_seen);
+    logic [31:0] unused;
+    longint address_edge;
+    longint access_cycle;
+    u_ahb.acquire();
+    repeat (4) @(negedge hclk);
+    address_edge = u_ahb.edge_count + 1;
+    access_cycle = register_cycle(address_edge);
+    sync_cycle = access_cycle - sync_to_access;
+    done_seen = -1;
+    if (cycle >= sync_cycle) begin
+      abort_bench($sformatf("frame_sync for S %0d cannot be placed in cycle %0d", access_cycle, sync_cycle));
+    end
+    fork
+      begin
+        while (cycle < sync_cycle) begin
+          @(negedge clk);
+        end
+        frame_sync = 1'b1;
+        frame_sync_cycle = cycle + 1;
+        @(negedge clk);
+        frame_sync = 1'b0;
+      end
+      begin
+        while (cycle <= sync_cycle) begin
+          @(negedge clk);
+        end
+        while (!done && cycle < sync_cycle + 40) begin
+          @(negedge clk);
+        end
+        if (done) begin
+          done_seen = cycle;
+        end
+      end
+      begin
+        u_ahb.run_transfer(1, 1, offset, value, 3'd2, 1, unused, response);
+      end
+      begin
+        wait (u_ahb.slave_data_phase);
+        if (u_ahb.edge_count != address_edge) begin
+          report_error($sformatf("address phase to %03h at hclk edge %0d, not %0d", offset, u_ahb.edge_count, address_edge));
+        end
+      end
+    join
+    u_ahb.release_bus();
+
+    // Check the handshake's length, which would move S
+    if (u_ahb.last_wait_states != HANDSHAKE_WAITS + (response == RESPONSE_ERROR ? 1 : 0)) begin
+      report_error($sformatf("write of %03h answered after %0d wait states, so its S was not cycle %0d", offset, u_ahb.last_wait_states, access_cycle));
+    end
+  endtask
+
+  // Write a setting with S at frame_sync's cycle n plus an offset, around a frame without steps
+  // The frame takes frame_sync in n + 1 and raises done in n + 3, so the settings are locked
+  // from n + 1 to n + 3. A locked write to STEPS must also leave the frame without reads.
+  task automatic lock_window_write(input logic [11:0] offset, input logic [31:0] value, input int sync_to_access);
+    logic [31:0] data;
+    int response;
+    int read_response;
+    bit locked;
+    longint sync_cycle;
+    longint done_seen;
+    longint reads_before;
+    string moment;
+    locked = sync_to_access >= 1 && sync_to_access <= 3;
+    if (sync_to_access == 0) begin
+      moment = "S = n";
+    end else begin
+      moment = $sformatf("S = n %s %0d", sync_to_access < 0 ? "-" : "+", sync_to_access < 0 ? -sync_to_access : sync_to_access);
+    end
+    if (sync_to_access == 3) begin
+      moment = {moment, " (the cycle of done)"};
+    end
+    reads_before = u_memory.reads_accepted;
+    timed_write(offset, value, sync_to_access, response, sync_cycle, done_seen);
+    if (done_seen != sync_cycle + 3) begin
+      report_error($sformatf("frame without steps after frame_sync in cycle %0d raised done in cycle %0d, not n + 3", sync_cycle, done_seen));
+    end
+    if (locked && response != RESPONSE_ERROR) begin
+      report_error($sformatf("write of %08h to %03h with %s got response %0d instead of ERROR", value, offset, moment, response));
+    end
+    if (!locked && response != RESPONSE_OKAY) begin
+      report_error($sformatf("write of %08h to %03h with %s got response %0d instead of OKAY", value, offset, moment, response));
+    end
+    if (!locked && response == RESPONSE_OKAY) begin
+      register_model[offset / 4] = value & register_mask(offset);
+    end
+
+    // the register holds its value, and a wrong one is put back before the next frame
+    u_ahb.read(offset, data, read_response);
+    if (read_response != RESPONSE_OKAY) begin
+      report_error($sformatf("read of %03h got response %0d", offset, read_response));
+    end else if (data != register_model[offset / 4]) begin
+      report_error($sformatf("%03h reads %08h after a write of %08h with %s, expected %08h", offset, data, value, moment, register_model[offset / 4]));
+      expect_write(offset, register_model[offset / 4]);
+    end
+    repeat (40) @(posedge clk);
+    if (u_memory.reads_accepted != reads_before) begin
+      report_error($sformatf("frame with STEPS %03h made %0d reads after a write of %08h to %03h with %s",
+        register_model[REGISTER_STEPS / 4], u_memory.reads_accepted - reads_before, value, offset, moment));
+    end
+  endtask
+
+  // Write one setting of each kind with S from n - 1 to n + 4 around a frame without steps
+  // Locked writes to STEPS set step 0, which the frame must not run.
+  task automatic lock_window_cases();
+    logic [11:0] targets [9];
+    logic [31:0] value;
+    targets = '{REGISTER_SCALE, REGISTER_PITCH, REGISTER_WAVELENGTH0 + 12'h004, REGISTER_DZ0, REGISTER_FIELD0 + 12'h008,
+                REGISTER_SCRATCHP, REGISTER_SCRATCHQ, REGISTER_STEPS, REGISTER_LAYER0 + 12'h02C};
+    for (int index = 0; index < 9; index++) begin
+      for (int sync_to_access = -1; sync_to_access <= 4; sync_to_access++) begin
+        if (targets[index] == REGISTER_STEPS) begin
+          value = sync_to_access >= 1 && sync_to_access <= 3 ? 32'h1 : 32'h0;
+        end else begin
+          value = 32'h5A00_0000 | (32'(index) << 8) | 32'(sync_to_access + 8);
+        end
+        lock_window_write(targets[index], value, sync_to_access);
+      end
+    end
+    $display("LOCK %0d writes around frames without steps, with S from n - 1 to n + 4", 9 * 6);
+  endtask
+
   task automatic test_regs();
     logic [11:0] unmapped [9];
     logic [2:0] sizes [3];
@@ -1147,6 +1292,7 @@ module asp_top_tb;
     longint reads_before;
     longint writes_before;
     longint sync_cycle;
+    longint done_seen;
     unmapped = '{12'h01C, 12'h048, 12'h07C, 12'h0B0, 12'h0EC, 12'h0F4, 12'h100, 12'h800, 12'hFFC};
     sizes = '{3'd0, 3'd1, 3'd3};
     cycle_limit = 200000;
@@ -1218,12 +1364,21 @@ module asp_top_tb;
     end
     expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
 
-    // STATUS bits during a frame
-    program_settings(12'h001);
+    // settings written in the cycles around a frame start
+    lock_window_cases();
+    check_registers();
+
+    // STATUS bits during a frame, whose step is written in the cycle of its frame_sync
+    program_settings(12'h000);
     set_regions(12'h001);
     poll_enable = 1;
     stall_watch = 1;
-    pulse_frame_sync();
+    timed_write(REGISTER_STEPS, 32'h001, 0, response, sync_cycle, done_seen);
+    if (response != RESPONSE_OKAY) begin
+      report_error($sformatf("write of STEPS with S in the cycle of frame_sync got response %0d", response));
+    end else begin
+      register_model[REGISTER_STEPS / 4] = 32'h001;
+    end
     wait_phase(0, PHASE_A);
     expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_A), 4'h0, 4'b0001}, 32'h0000_07F7);
     pulse_frame_sync();
