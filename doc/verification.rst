@@ -105,7 +105,11 @@ clk_reset_16, clk_reset_1  clk resets alone in mid-traffic at latency 16 and 1, 
                            transfers in the handshake, during the reset and in the first
                            hclk cycle after it, then a checked frame
 hclk_reset                 hclk resets alone during writes while idle and during a frame,
-                           each followed by a transfer in the first hclk cycle after it
+                           each followed by a transfer in the first hclk cycle after it.
+                           Writes of FIELD0 and FIELD1 with hresetn falling 10 ps into and
+                           10 ps before the end of their START cycle (the first cycle of
+                           the data phase, with the handshake free) must take effect, and
+                           the next transfer must take six wait states.
 regs                       reset values, field widths, unlisted addresses, transfers other
                            than words, a frame without steps, STATUS bits and locked writes.
                            Around a frame without steps whose frame_sync is high in cycle
@@ -151,7 +155,8 @@ top:flag_hclk_reset    hclk reset alone during flag reads, and during clearing w
                        the reset half an hclk cycle before and after the request rises,
                        while the frame runs; the first read after each gives the flags
                        as they stood, the written bit either value and every other bit
-                       exact, and the credits stay at 24
+                       exact, and the credits stay at 24. A clearing write with the
+                       reset 10 ps before the end of its START cycle must clear its flag.
 top:credits            phase A at a latency of 40 cycles reaches exactly 24 reads
                        outstanding, also with ``fmr_req_ready`` low at random; then,
                        while the first corner turn runs, 2,000 reads at a latency of 23

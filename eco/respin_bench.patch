@@ -449,7 +449,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1303,7 +1307,7 @@
+@@ -1372,7 +1376,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -458,7 +458,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -1432,6 +1436,558 @@
+@@ -1501,6 +1505,575 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -639,6 +639,13 @@ Respin bench: saturation flag and read-credit tests
 +      end
 +    end
 +    return count >= 2 ? lane : -1;
++  endfunction
++
++  function automatic int highest_flag(input logic [3:0] flags);
++    for (int index = 3; index >= 0; index--) begin
++      if (flags[index]) return index;
++    end
++    return -1;
 +  endfunction
 +
 +  // Run frame3 up to its first step's phase A, with the images of steps 3 and 7 in memory
@@ -879,6 +886,16 @@ Respin bench: saturation flag and read-credit tests
 +      unchanged = data;
 +    end
 +
++    // a clearing write with the reset 10 ps before the end of its START cycle takes effect
++    lane = highest_flag(unchanged[3:0]);
++    if (lane < 0) begin
++      abort_bench($sformatf("no flag left to clear in a START cycle, SATURATION %08h", unchanged));
++      return;
++    end
++    written = 32'h1 << lane;
++    start_cycle_reset(REGISTER_SATURATION, written, unchanged & ~written, 1, data);
++    unchanged = data;
++
 +    // a read in the first hclk cycle after the reset gives the flags as they stood
 +    hclk_reset_event(0, REGISTER_SATURATION, 32'h0, 4, 0, REGISTER_SATURATION, 32'h0, response, next_response, data);
 +    if (next_response != RESPONSE_OKAY || data != unchanged) begin
@@ -1017,7 +1034,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1445,12 +2001,15 @@
+@@ -1514,12 +2087,15 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1034,7 +1051,7 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1464,6 +2023,11 @@
+@@ -1533,6 +2109,11 @@
        "regs": test_regs();
        "far": test_far();
        "frame3": test_frame3();

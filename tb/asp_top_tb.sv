@@ -1072,6 +1072,68 @@ module asp_top_tb;
     poll_enable = 1;
   endtask
 
+  // Reset hclk in the START cycle of a write, the first cycle of its data phase
+  // The fall comes 10 ps after the edge that begins the cycle, or 10 ps before the edge that
+  // ends it. Either way the write is launched whole and takes effect, and the clk side
+  // finishes its handshake. data is the register as read in the first hclk cycle after the
+  // reset, and a later read must give the same after a free handshake.
+  task automatic start_cycle_reset(input logic [11:0] offset, input logic [31:0] value, input logic [31:0] expected, input bit fall_late,
+    output logic [31:0] data);
+    logic [31:0] unused;
+    logic [31:0] again;
+    int response;
+    int read_response;
+    longint address_edge;
+    real end_time;
+    string moment;
+    moment = fall_late ? "10 ps before the end of" : "10 ps into";
+    poll_enable = 0;
+    u_ahb.acquire();
+    repeat (4) @(negedge hclk);
+    address_edge = u_ahb.edge_count + 1;
+    end_time = hclk_edge_time(address_edge + 1);
+    fork
+      u_ahb.run_transfer(1, 1, offset, value, 3'd2, 1, unused, response);
+      begin
+        wait (u_ahb.slave_data_phase);
+        if (u_ahb.edge_count != address_edge) begin
+          report_error($sformatf("address phase to %03h at hclk edge %0d, not %0d", offset, u_ahb.edge_count, address_edge));
+        end
+        if (fall_late) begin
+          #(end_time - $realtime - 0.010);
+        end else begin
+          #0.010;
+        end
+        hresetn = 1'b0;
+        @(posedge hclk);
+        if ($realtime != end_time) begin
+          report_error($sformatf("START cycle ended at %0.3f ns, not at %0.3f ns", $realtime, end_time));
+        end
+      end
+    join
+    repeat (2) @(negedge hclk);
+    hresetn = 1'b1;
+    $display("RESET hclk %s the START cycle of a write of %08h to %03h: response %0d", moment, value, offset, response);
+
+    // read in the first hclk cycle after the reset
+    u_ahb.run_transfer(1, 0, offset, 32'h0, 3'd2, 1, data, read_response);
+    if (read_response != RESPONSE_OKAY) begin
+      report_error($sformatf("read of %03h in the first hclk cycle after an hclk reset %s the START cycle of its write got response %0d", offset, moment, read_response));
+    end else if (data != expected) begin
+      report_error($sformatf("%03h reads %08h after an hclk reset %s the START cycle of its write of %08h, expected %08h", offset, data, moment, value, expected));
+    end
+    u_ahb.release_bus();
+
+    // the next transfer takes a free handshake
+    repeat (4) @(negedge hclk);
+    u_ahb.read(offset, again, read_response);
+    if (read_response != RESPONSE_OKAY || u_ahb.last_wait_states != HANDSHAKE_WAITS || again != data) begin
+      report_error($sformatf("read of %03h after an hclk reset %s the START cycle of a write: response %0d after %0d wait states, %08h then %08h",
+        offset, moment, read_response, u_ahb.last_wait_states, data, again));
+    end
+    poll_enable = 1;
+  endtask
+
   task automatic test_hclk_reset();
     logic [11:0] settings [$];
     logic [11:0] first;
@@ -1120,6 +1182,13 @@ module asp_top_tb;
       end
       check_registers();
     end
+
+    // resets in the START cycle of a write
+    start_cycle_reset(REGISTER_FIELD0, 32'h0012_3456, 32'h0012_3456, 0, data);
+    register_model[REGISTER_FIELD0 / 4] = data;
+    start_cycle_reset(REGISTER_FIELD0 + 12'h004, 32'h0065_4321, 32'h0065_4321, 1, data);
+    register_model[(REGISTER_FIELD0 + 12'h004) / 4] = data;
+    check_registers();
 
     // restore the settings and run a frame through hclk resets, with latency bursts
     // Both readies stay high, so the lanes must not stall in phase A.
