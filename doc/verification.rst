@@ -103,7 +103,14 @@ traffic                    case ``step1_divide``: a clk reset in the corner turn
                            latency and ready, latency bursts and write stalls
 clk_reset_16, clk_reset_1  clk resets alone in mid-traffic at latency 16 and 1, with
                            transfers in the handshake, during the reset and in the first
-                           hclk cycle after it, then a checked frame
+                           hclk cycle after it, then a checked frame. Before that, clk
+                           resets from idle with the registers at their reset values. A
+                           frame_sync high in one cycle, the first cycle after the reset
+                           (lengths of 3 to 10 cycles, releases from 0.05 to 0.99 of a
+                           cycle) or 1 to 20 cycles later, must start its frame when the
+                           20-cycle window ends, one cycle before the frame of a frame_sync
+                           21 cycles after the reset. A frame_sync high only during the
+                           reset, or held high through it, must start none.
 hclk_reset                 hclk resets alone during writes while idle and during a frame,
                            each followed by a transfer in the first hclk cycle after it.
                            Writes of FIELD0 and FIELD1 with hresetn falling 10 ps into and

@@ -422,9 +422,9 @@ Respin bench: saturation flag and read-credit tests
      read_pending_address = fmr_req_addr;
 --- a/tb/asp_top_tb.sv
 +++ b/tb/asp_top_tb.sv
-@@ -16,6 +16,9 @@
-   localparam int KIND_CT2 = 4;
-   localparam int KIND_D = 5;
+@@ -20,6 +20,9 @@
+   localparam int SYNC_THROUGH = 2;
+   localparam int SYNC_WATCH_CYCLES = 300;
  
 +  // The respin's vectors add the model's saturation flags to the base cases
 +  localparam string CASE_ROOT = "tests/cases/respin/top";
@@ -432,7 +432,7 @@ Respin bench: saturation flag and read-credit tests
    // Ports
    logic                   clk;
    logic                   rst_n;
-@@ -349,7 +352,7 @@
+@@ -353,7 +356,7 @@
          for (int kind = 0; kind < kind_count; kind++) begin
            if (step < last_step || kind <= last_kind) begin
              label = $sformatf("s%0d_%s", step, kind_name(kind));
@@ -441,7 +441,7 @@ Respin bench: saturation flag and read-credit tests
              checkpoint_index[step][kind] = index;
            end
          end
-@@ -488,6 +491,7 @@
+@@ -492,6 +495,7 @@
        register_model[word] = setting_reset_value(12'(4 * word));
      end
      register_model[REGISTER_ID / 4] = ID_VALUE;
@@ -449,7 +449,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1372,7 +1376,7 @@
+@@ -1538,7 +1542,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -458,7 +458,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -1501,6 +1505,575 @@
+@@ -1667,6 +1671,575 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -1034,7 +1034,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1514,12 +2087,15 @@
+@@ -1680,12 +2253,15 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1051,7 +1051,7 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1533,6 +2109,11 @@
+@@ -1699,6 +2275,11 @@
        "regs": test_regs();
        "far": test_far();
        "frame3": test_frame3();

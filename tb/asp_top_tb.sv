@@ -15,6 +15,10 @@ module asp_top_tb;
   localparam int KIND_C = 3;
   localparam int KIND_CT2 = 4;
   localparam int KIND_D = 5;
+  localparam int SYNC_PULSE = 0;
+  localparam int SYNC_INSIDE = 1;
+  localparam int SYNC_THROUGH = 2;
+  localparam int SYNC_WATCH_CYCLES = 300;
 
   // Ports
   logic                   clk;
@@ -1010,14 +1014,176 @@ module asp_top_tb;
     end
   endtask
 
+  // Reset clk alone from idle with frame_sync around the release, and find the first read request
+  // rst_n falls fall_offset of a cycle into cycle fall_cycle and rises release_offset of a
+  // cycle into cycle fall_cycle + length, so cycle R = fall_cycle + length + 1 is the first
+  // cycle after the reset. frame_sync is high in cycle R + delay alone (SYNC_PULSE), from
+  // the first whole cycle of the reset through cycle R - 1 (SYNC_INSIDE), or from two cycles
+  // before the fall through cycle R + 40 (SYNC_THROUGH). first_read counts from R to the
+  // first cycle with fmr_req_valid high, -1 if none comes in SYNC_WATCH_CYCLES.
+  task automatic sync_reset_event(input longint fall_cycle, input int length, input real fall_offset, input real release_offset,
+    input int sync_kind, input int delay, output longint first_read, output string described);
+    longint first_cycle;
+    real period;
+    period = 2.0 * clk_half_ns;
+    first_cycle = fall_cycle + length + 1;
+    described = $sformatf("rst_n low from %0.2f into cycle %0d to %0.2f into cycle %0d", fall_offset, fall_cycle, release_offset, fall_cycle + length);
+    if (cycle >= fall_cycle - 3) begin
+      abort_bench($sformatf("clk reset at cycle %0d requested at cycle %0d", fall_cycle, cycle));
+    end
+    fork
+      begin
+        case (sync_kind)
+          SYNC_PULSE: begin
+            while (cycle < first_cycle + delay) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b1;
+            @(negedge clk);
+            frame_sync = 1'b0;
+          end
+          SYNC_INSIDE: begin
+            while (cycle < fall_cycle + 1) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b1;
+            while (cycle < first_cycle) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b0;
+          end
+          default: begin
+            while (cycle < fall_cycle - 2) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b1;
+            while (cycle < first_cycle + 40) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b0;
+          end
+        endcase
+      end
+      begin
+        while (cycle < fall_cycle - 1) begin
+          @(negedge clk);
+        end
+        @(posedge clk);
+        #(fall_offset * period);
+        rst_n = 1'b0;
+        while (cycle < fall_cycle + length - 1) begin
+          @(negedge clk);
+        end
+        @(posedge clk);
+        #(release_offset * period);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // watch for the frame from cycle R on
+    while (cycle < first_cycle) begin
+      @(negedge clk);
+    end
+    reset_register_model();
+    status_busy = 0;
+    status_key = 0;
+    while (!fmr_req_valid && cycle < first_cycle + SYNC_WATCH_CYCLES) begin
+      @(negedge clk);
+    end
+    first_read = fmr_req_valid ? cycle - first_cycle : -1;
+    while (frame_sync || cycle < first_cycle + 41) begin
+      @(negedge clk);
+    end
+
+    // end a frame that started, and let its reads return
+    if (first_read >= 0) begin
+      #0.1;
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      #0.1;
+      rst_n = 1'b1;
+    end
+    repeat (40) @(negedge clk);
+  endtask
+
+  // Check that frame_sync in the first cycle after a clk reset or later in its window is held
+  // A pulse one cycle after the window starts its frame at once, one cycle after a held frame
+  // would start, so its first read less one is the expected first read of a held frame.
+  // frame_sync high only during the reset, or held high through it, must start no frame.
+  task automatic first_cycle_sync_cases();
+    real offsets [4];
+    longint fresh_read;
+    longint held_read;
+    longint first_read;
+    string described;
+    int held_cases;
+    offsets = '{0.05, 0.5, 0.8, 0.99};
+    held_cases = 0;
+    u_memory.region_checks = 0;
+
+    // a pulse after the window
+    sync_reset_event(200, 5, 0.7, 0.8, SYNC_PULSE, 21, fresh_read, described);
+    $display("SYNC after the clk reset window: first read request %0d cycles after the reset", fresh_read);
+    if (fresh_read < 0) begin
+      report_error($sformatf("frame_sync 21 cycles after the first cycle after a clk reset (%s) started no frame", described));
+      return;
+    end
+    held_read = fresh_read - 1;
+
+    // in the first cycle, then with other lengths and release points
+    for (int index = 0; index <= 16; index++) begin
+      longint fall_cycle;
+      int length;
+      real fall_offset;
+      real release_offset;
+      fall_cycle = index == 0 ? 356 : cycle + 10;
+      length = index == 0 ? 5 : 3 + (index - 1) / 2;
+      fall_offset = index == 0 ? 0.7 : offsets[(index + 1) % 4];
+      release_offset = index == 0 ? 0.8 : offsets[index % 4];
+      sync_reset_event(fall_cycle, length, fall_offset, release_offset, SYNC_PULSE, 0, first_read, described);
+      held_cases++;
+      if (first_read < 0) begin
+        report_error($sformatf("frame_sync in cycle %0d, the first cycle after a clk reset (%s), started no frame: no read request in %0d cycles",
+          fall_cycle + length + 1, described, SYNC_WATCH_CYCLES));
+      end else if (first_read != held_read) begin
+        report_error($sformatf("frame_sync in the first cycle after a clk reset (%s) gave the first read request %0d cycles after the reset, not %0d",
+          described, first_read, held_read));
+      end
+    end
+
+    // later in the window
+    for (int delay = 1; delay <= 20; delay++) begin
+      sync_reset_event(cycle + 10, 5, 0.7, 0.8, SYNC_PULSE, delay, first_read, described);
+      held_cases++;
+      if (first_read != held_read) begin
+        report_error($sformatf("frame_sync %0d cycles after the first cycle after a clk reset (%s) gave the first read request %0d cycles after the reset, not %0d",
+          delay, described, first_read, held_read));
+      end
+    end
+
+    // only during the reset, and held high through it
+    for (int length = 3; length <= 10; length += 7) begin
+      sync_reset_event(cycle + 10, length, 0.7, 0.8, SYNC_INSIDE, 0, first_read, described);
+      if (first_read >= 0) begin
+        report_error($sformatf("frame_sync high only during a clk reset (%s) started a frame, first read request %0d cycles after the reset", described, first_read));
+      end
+      sync_reset_event(cycle + 10, length, 0.7, 0.8, SYNC_THROUGH, 0, first_read, described);
+      if (first_read >= 0) begin
+        report_error($sformatf("frame_sync held high through a clk reset (%s) started a frame, first read request %0d cycles after the reset", described, first_read));
+      end
+    end
+    $display("SYNC %0d frame_syncs held through clk reset windows, expected first read request %0d cycles after each reset", held_cases, held_read);
+  endtask
+
   task automatic test_clk_reset(input bit short_latency);
     cycle_limit = 800000;
     if (short_latency) begin
       u_memory.latency_mode = LATENCY_FIXED1;
     end
     u_memory.fill_images(12'h002);
-    set_regions(12'h002);
     start_bench();
+    first_cycle_sync_cases();
+    set_regions(12'h002);
     program_settings(12'h002);
     poll_enable = 1;
     pulse_frame_sync();
