@@ -289,7 +289,7 @@ Respin bench: saturation flag and read-credit tests
    localparam logic [31:0] ID_VALUE = 32'h41535031;
  
    // Bench memory map in beats
-@@ -55,6 +58,7 @@
+@@ -63,6 +66,7 @@
    localparam int LATENCY_FIXED1 = 1;
    localparam int LATENCY_RANDOM = 2;
    localparam int LATENCY_BURST = 3;
@@ -422,9 +422,9 @@ Respin bench: saturation flag and read-credit tests
      read_pending_address = fmr_req_addr;
 --- a/tb/asp_top_tb.sv
 +++ b/tb/asp_top_tb.sv
-@@ -16,6 +16,9 @@
-   localparam int KIND_CT2 = 4;
-   localparam int KIND_D = 5;
+@@ -20,6 +20,9 @@
+   localparam int SYNC_THROUGH = 2;
+   localparam int SYNC_WATCH_CYCLES = 300;
  
 +  // The respin's vectors add the model's saturation flags to the base cases
 +  localparam string CASE_ROOT = "tests/cases/respin/top";
@@ -432,7 +432,7 @@ Respin bench: saturation flag and read-credit tests
    // Ports
    logic                   clk;
    logic                   rst_n;
-@@ -332,7 +335,7 @@
+@@ -353,7 +356,7 @@
          for (int kind = 0; kind < kind_count; kind++) begin
            if (step < last_step || kind <= last_kind) begin
              label = $sformatf("s%0d_%s", step, kind_name(kind));
@@ -441,7 +441,7 @@ Respin bench: saturation flag and read-credit tests
              checkpoint_index[step][kind] = index;
            end
          end
-@@ -471,6 +474,7 @@
+@@ -492,6 +495,7 @@
        register_model[word] = setting_reset_value(12'(4 * word));
      end
      register_model[REGISTER_ID / 4] = ID_VALUE;
@@ -449,7 +449,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1149,7 +1153,7 @@
+@@ -1538,7 +1542,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -458,7 +458,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -1250,6 +1254,558 @@
+@@ -1667,6 +1671,575 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -639,6 +639,13 @@ Respin bench: saturation flag and read-credit tests
 +      end
 +    end
 +    return count >= 2 ? lane : -1;
++  endfunction
++
++  function automatic int highest_flag(input logic [3:0] flags);
++    for (int index = 3; index >= 0; index--) begin
++      if (flags[index]) return index;
++    end
++    return -1;
 +  endfunction
 +
 +  // Run frame3 up to its first step's phase A, with the images of steps 3 and 7 in memory
@@ -879,6 +886,16 @@ Respin bench: saturation flag and read-credit tests
 +      unchanged = data;
 +    end
 +
++    // a clearing write with the reset 10 ps before the end of its START cycle takes effect
++    lane = highest_flag(unchanged[3:0]);
++    if (lane < 0) begin
++      abort_bench($sformatf("no flag left to clear in a START cycle, SATURATION %08h", unchanged));
++      return;
++    end
++    written = 32'h1 << lane;
++    start_cycle_reset(REGISTER_SATURATION, written, unchanged & ~written, 1, data);
++    unchanged = data;
++
 +    // a read in the first hclk cycle after the reset gives the flags as they stood
 +    hclk_reset_event(0, REGISTER_SATURATION, 32'h0, 4, 0, REGISTER_SATURATION, 32'h0, response, next_response, data);
 +    if (next_response != RESPONSE_OKAY || data != unchanged) begin
@@ -1017,7 +1034,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1263,11 +1819,14 @@
+@@ -1680,12 +2253,15 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1025,6 +1042,7 @@ Respin bench: saturation flag and read-credit tests
 +        "flag_clk_reset": case_name = "frame3";
 +        "flag_hclk_reset": case_name = "frame3";
          "traffic": case_name = "step1_divide";
+         "far": case_name = "step1_far";
          default: case_name = "step1";
        endcase
      end
@@ -1033,9 +1051,9 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1280,6 +1839,11 @@
-       "hclk_reset": test_hclk_reset();
+@@ -1699,6 +2275,11 @@
        "regs": test_regs();
+       "far": test_far();
        "frame3": test_frame3();
 +      "workload_respin": test_workload_respin();
 +      "flags": test_flags();

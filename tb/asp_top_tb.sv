@@ -15,6 +15,10 @@ module asp_top_tb;
   localparam int KIND_C = 3;
   localparam int KIND_CT2 = 4;
   localparam int KIND_D = 5;
+  localparam int SYNC_PULSE = 0;
+  localparam int SYNC_INSIDE = 1;
+  localparam int SYNC_THROUGH = 2;
+  localparam int SYNC_WATCH_CYCLES = 300;
 
   // Ports
   logic                   clk;
@@ -192,6 +196,23 @@ module asp_top_tb;
       end
     end
   end
+
+  // Time of hclk rising edge number count, counted from 1 as the AHB master counts them
+  function automatic real hclk_edge_time(input longint count);
+    return 0.5 + 2.5 * real'(count - 1) + 0.5 * real'((count - 1) / 97);
+  endfunction
+
+  // Cycle that begins at the first clk edge strictly after a time
+  function automatic longint cycle_after(input real time_ns);
+    return longint'($floor((time_ns / clk_half_ns + 1.0) / 2.0)) + 1;
+  endfunction
+
+  // Cycle S in which the register file takes a transfer whose address phase is sampled at an hclk edge
+  // With the handshake free the request rises at the next hclk edge, and S begins at the
+  // third clk edge after it.
+  function automatic longint register_cycle(input longint address_edge);
+    return cycle_after(hclk_edge_time(address_edge + 1)) + 2;
+  endfunction
 
   initial begin
     scan_en = 1'b0;
@@ -537,10 +558,18 @@ module asp_top_tb;
     end
   endtask
 
+  function automatic int case_geometry();
+    case (case_name)
+      "step1_divide": return GEOMETRY_DIVIDE;
+      "step1_far": return GEOMETRY_FAR;
+      default: return GEOMETRY_BENCH;
+    endcase
+  endfunction
+
   task automatic program_settings(input logic [11:0] steps);
     for (int word = 0; word < register_words; word++) begin
       if (is_setting(12'(4 * word))) begin
-        expect_write(12'(4 * word), bench_setting(12'(4 * word), steps, case_name == "step1_divide"));
+        expect_write(12'(4 * word), bench_setting(12'(4 * word), steps, case_geometry()));
       end
     end
   endtask
@@ -985,14 +1014,176 @@ module asp_top_tb;
     end
   endtask
 
+  // Reset clk alone from idle with frame_sync around the release, and find the first read request
+  // rst_n falls fall_offset of a cycle into cycle fall_cycle and rises release_offset of a
+  // cycle into cycle fall_cycle + length, so cycle R = fall_cycle + length + 1 is the first
+  // cycle after the reset. frame_sync is high in cycle R + delay alone (SYNC_PULSE), from
+  // the first whole cycle of the reset through cycle R - 1 (SYNC_INSIDE), or from two cycles
+  // before the fall through cycle R + 40 (SYNC_THROUGH). first_read counts from R to the
+  // first cycle with fmr_req_valid high, -1 if none comes in SYNC_WATCH_CYCLES.
+  task automatic sync_reset_event(input longint fall_cycle, input int length, input real fall_offset, input real release_offset,
+    input int sync_kind, input int delay, output longint first_read, output string described);
+    longint first_cycle;
+    real period;
+    period = 2.0 * clk_half_ns;
+    first_cycle = fall_cycle + length + 1;
+    described = $sformatf("rst_n low from %0.2f into cycle %0d to %0.2f into cycle %0d", fall_offset, fall_cycle, release_offset, fall_cycle + length);
+    if (cycle >= fall_cycle - 3) begin
+      abort_bench($sformatf("clk reset at cycle %0d requested at cycle %0d", fall_cycle, cycle));
+    end
+    fork
+      begin
+        case (sync_kind)
+          SYNC_PULSE: begin
+            while (cycle < first_cycle + delay) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b1;
+            @(negedge clk);
+            frame_sync = 1'b0;
+          end
+          SYNC_INSIDE: begin
+            while (cycle < fall_cycle + 1) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b1;
+            while (cycle < first_cycle) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b0;
+          end
+          default: begin
+            while (cycle < fall_cycle - 2) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b1;
+            while (cycle < first_cycle + 40) begin
+              @(negedge clk);
+            end
+            frame_sync = 1'b0;
+          end
+        endcase
+      end
+      begin
+        while (cycle < fall_cycle - 1) begin
+          @(negedge clk);
+        end
+        @(posedge clk);
+        #(fall_offset * period);
+        rst_n = 1'b0;
+        while (cycle < fall_cycle + length - 1) begin
+          @(negedge clk);
+        end
+        @(posedge clk);
+        #(release_offset * period);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // watch for the frame from cycle R on
+    while (cycle < first_cycle) begin
+      @(negedge clk);
+    end
+    reset_register_model();
+    status_busy = 0;
+    status_key = 0;
+    while (!fmr_req_valid && cycle < first_cycle + SYNC_WATCH_CYCLES) begin
+      @(negedge clk);
+    end
+    first_read = fmr_req_valid ? cycle - first_cycle : -1;
+    while (frame_sync || cycle < first_cycle + 41) begin
+      @(negedge clk);
+    end
+
+    // end a frame that started, and let its reads return
+    if (first_read >= 0) begin
+      #0.1;
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      #0.1;
+      rst_n = 1'b1;
+    end
+    repeat (40) @(negedge clk);
+  endtask
+
+  // Check that frame_sync in the first cycle after a clk reset or later in its window is held
+  // A pulse one cycle after the window starts its frame at once, one cycle after a held frame
+  // would start, so its first read less one is the expected first read of a held frame.
+  // frame_sync high only during the reset, or held high through it, must start no frame.
+  task automatic first_cycle_sync_cases();
+    real offsets [4];
+    longint fresh_read;
+    longint held_read;
+    longint first_read;
+    string described;
+    int held_cases;
+    offsets = '{0.05, 0.5, 0.8, 0.99};
+    held_cases = 0;
+    u_memory.region_checks = 0;
+
+    // a pulse after the window
+    sync_reset_event(200, 5, 0.7, 0.8, SYNC_PULSE, 21, fresh_read, described);
+    $display("SYNC after the clk reset window: first read request %0d cycles after the reset", fresh_read);
+    if (fresh_read < 0) begin
+      report_error($sformatf("frame_sync 21 cycles after the first cycle after a clk reset (%s) started no frame", described));
+      return;
+    end
+    held_read = fresh_read - 1;
+
+    // in the first cycle, then with other lengths and release points
+    for (int index = 0; index <= 16; index++) begin
+      longint fall_cycle;
+      int length;
+      real fall_offset;
+      real release_offset;
+      fall_cycle = index == 0 ? 356 : cycle + 10;
+      length = index == 0 ? 5 : 3 + (index - 1) / 2;
+      fall_offset = index == 0 ? 0.7 : offsets[(index + 1) % 4];
+      release_offset = index == 0 ? 0.8 : offsets[index % 4];
+      sync_reset_event(fall_cycle, length, fall_offset, release_offset, SYNC_PULSE, 0, first_read, described);
+      held_cases++;
+      if (first_read < 0) begin
+        report_error($sformatf("frame_sync in cycle %0d, the first cycle after a clk reset (%s), started no frame: no read request in %0d cycles",
+          fall_cycle + length + 1, described, SYNC_WATCH_CYCLES));
+      end else if (first_read != held_read) begin
+        report_error($sformatf("frame_sync in the first cycle after a clk reset (%s) gave the first read request %0d cycles after the reset, not %0d",
+          described, first_read, held_read));
+      end
+    end
+
+    // later in the window
+    for (int delay = 1; delay <= 20; delay++) begin
+      sync_reset_event(cycle + 10, 5, 0.7, 0.8, SYNC_PULSE, delay, first_read, described);
+      held_cases++;
+      if (first_read != held_read) begin
+        report_error($sformatf("frame_sync %0d cycles after the first cycle after a clk reset (%s) gave the first read request %0d cycles after the reset, not %0d",
+          delay, described, first_read, held_read));
+      end
+    end
+
+    // only during the reset, and held high through it
+    for (int length = 3; length <= 10; length += 7) begin
+      sync_reset_event(cycle + 10, length, 0.7, 0.8, SYNC_INSIDE, 0, first_read, described);
+      if (first_read >= 0) begin
+        report_error($sformatf("frame_sync high only during a clk reset (%s) started a frame, first read request %0d cycles after the reset", described, first_read));
+      end
+      sync_reset_event(cycle + 10, length, 0.7, 0.8, SYNC_THROUGH, 0, first_read, described);
+      if (first_read >= 0) begin
+        report_error($sformatf("frame_sync held high through a clk reset (%s) started a frame, first read request %0d cycles after the reset", described, first_read));
+      end
+    end
+    $display("SYNC %0d frame_syncs held through clk reset windows, expected first read request %0d cycles after each reset", held_cases, held_read);
+  endtask
+
   task automatic test_clk_reset(input bit short_latency);
     cycle_limit = 800000;
     if (short_latency) begin
       u_memory.latency_mode = LATENCY_FIXED1;
     end
     u_memory.fill_images(12'h002);
-    set_regions(12'h002);
     start_bench();
+    first_cycle_sync_cases();
+    set_regions(12'h002);
     program_settings(12'h002);
     poll_enable = 1;
     pulse_frame_sync();
@@ -1047,6 +1238,68 @@ module asp_top_tb;
     poll_enable = 1;
   endtask
 
+  // Reset hclk in the START cycle of a write, the first cycle of its data phase
+  // The fall comes 10 ps after the edge that begins the cycle, or 10 ps before the edge that
+  // ends it. Either way the write is launched whole and takes effect, and the clk side
+  // finishes its handshake. data is the register as read in the first hclk cycle after the
+  // reset, and a later read must give the same after a free handshake.
+  task automatic start_cycle_reset(input logic [11:0] offset, input logic [31:0] value, input logic [31:0] expected, input bit fall_late,
+    output logic [31:0] data);
+    logic [31:0] unused;
+    logic [31:0] again;
+    int response;
+    int read_response;
+    longint address_edge;
+    real end_time;
+    string moment;
+    moment = fall_late ? "10 ps before the end of" : "10 ps into";
+    poll_enable = 0;
+    u_ahb.acquire();
+    repeat (4) @(negedge hclk);
+    address_edge = u_ahb.edge_count + 1;
+    end_time = hclk_edge_time(address_edge + 1);
+    fork
+      u_ahb.run_transfer(1, 1, offset, value, 3'd2, 1, unused, response);
+      begin
+        wait (u_ahb.slave_data_phase);
+        if (u_ahb.edge_count != address_edge) begin
+          report_error($sformatf("address phase to %03h at hclk edge %0d, not %0d", offset, u_ahb.edge_count, address_edge));
+        end
+        if (fall_late) begin
+          #(end_time - $realtime - 0.010);
+        end else begin
+          #0.010;
+        end
+        hresetn = 1'b0;
+        @(posedge hclk);
+        if ($realtime != end_time) begin
+          report_error($sformatf("START cycle ended at %0.3f ns, not at %0.3f ns", $realtime, end_time));
+        end
+      end
+    join
+    repeat (2) @(negedge hclk);
+    hresetn = 1'b1;
+    $display("RESET hclk %s the START cycle of a write of %08h to %03h: response %0d", moment, value, offset, response);
+
+    // read in the first hclk cycle after the reset
+    u_ahb.run_transfer(1, 0, offset, 32'h0, 3'd2, 1, data, read_response);
+    if (read_response != RESPONSE_OKAY) begin
+      report_error($sformatf("read of %03h in the first hclk cycle after an hclk reset %s the START cycle of its write got response %0d", offset, moment, read_response));
+    end else if (data != expected) begin
+      report_error($sformatf("%03h reads %08h after an hclk reset %s the START cycle of its write of %08h, expected %08h", offset, data, moment, value, expected));
+    end
+    u_ahb.release_bus();
+
+    // the next transfer takes a free handshake
+    repeat (4) @(negedge hclk);
+    u_ahb.read(offset, again, read_response);
+    if (read_response != RESPONSE_OKAY || u_ahb.last_wait_states != HANDSHAKE_WAITS || again != data) begin
+      report_error($sformatf("read of %03h after an hclk reset %s the START cycle of a write: response %0d after %0d wait states, %08h then %08h",
+        offset, moment, read_response, u_ahb.last_wait_states, data, again));
+    end
+    poll_enable = 1;
+  endtask
+
   task automatic test_hclk_reset();
     logic [11:0] settings [$];
     logic [11:0] first;
@@ -1096,6 +1349,13 @@ module asp_top_tb;
       check_registers();
     end
 
+    // resets in the START cycle of a write
+    start_cycle_reset(REGISTER_FIELD0, 32'h0012_3456, 32'h0012_3456, 0, data);
+    register_model[REGISTER_FIELD0 / 4] = data;
+    start_cycle_reset(REGISTER_FIELD0 + 12'h004, 32'h0065_4321, 32'h0065_4321, 1, data);
+    register_model[(REGISTER_FIELD0 + 12'h004) / 4] = data;
+    check_registers();
+
     // restore the settings and run a frame through hclk resets, with latency bursts
     // Both readies stay high, so the lanes must not stall in phase A.
     program_settings(12'h002);
@@ -1131,6 +1391,134 @@ module asp_top_tb;
     end
   endtask
 
+  // Write a setting so that its S lies a given number of cycles after a frame_sync in cycle n
+  // frame_sync is high in cycle n alone. The master waits a few idle cycles first, so that
+  // the handshake is free when the transfer starts. done_seen is the first cycle after n
+  // with done high, -1 if there is none within 40 cycles.
+  task automatic timed_write(input logic [11:0] offset, input logic [31:0] value, input int sync_to_access,
+    output int response, output longint sync_cycle, output longint done_seen);
+    logic [31:0] unused;
+    longint address_edge;
+    longint access_cycle;
+    u_ahb.acquire();
+    repeat (4) @(negedge hclk);
+    address_edge = u_ahb.edge_count + 1;
+    access_cycle = register_cycle(address_edge);
+    sync_cycle = access_cycle - sync_to_access;
+    done_seen = -1;
+    if (cycle >= sync_cycle) begin
+      abort_bench($sformatf("frame_sync for S %0d cannot be placed in cycle %0d", access_cycle, sync_cycle));
+    end
+    fork
+      begin
+        while (cycle < sync_cycle) begin
+          @(negedge clk);
+        end
+        frame_sync = 1'b1;
+        frame_sync_cycle = cycle + 1;
+        @(negedge clk);
+        frame_sync = 1'b0;
+      end
+      begin
+        while (cycle <= sync_cycle) begin
+          @(negedge clk);
+        end
+        while (!done && cycle < sync_cycle + 40) begin
+          @(negedge clk);
+        end
+        if (done) begin
+          done_seen = cycle;
+        end
+      end
+      begin
+        u_ahb.run_transfer(1, 1, offset, value, 3'd2, 1, unused, response);
+      end
+      begin
+        wait (u_ahb.slave_data_phase);
+        if (u_ahb.edge_count != address_edge) begin
+          report_error($sformatf("address phase to %03h at hclk edge %0d, not %0d", offset, u_ahb.edge_count, address_edge));
+        end
+      end
+    join
+    u_ahb.release_bus();
+
+    // Check the handshake's length, which would move S
+    if (u_ahb.last_wait_states != HANDSHAKE_WAITS + (response == RESPONSE_ERROR ? 1 : 0)) begin
+      report_error($sformatf("write of %03h answered after %0d wait states, so its S was not cycle %0d", offset, u_ahb.last_wait_states, access_cycle));
+    end
+  endtask
+
+  // Write a setting with S at frame_sync's cycle n plus an offset, around a frame without steps
+  // The frame takes frame_sync in n + 1 and raises done in n + 3, so the settings are locked
+  // from n + 1 to n + 3. A locked write to STEPS must also leave the frame without reads.
+  task automatic lock_window_write(input logic [11:0] offset, input logic [31:0] value, input int sync_to_access);
+    logic [31:0] data;
+    int response;
+    int read_response;
+    bit locked;
+    longint sync_cycle;
+    longint done_seen;
+    longint reads_before;
+    string moment;
+    locked = sync_to_access >= 1 && sync_to_access <= 3;
+    if (sync_to_access == 0) begin
+      moment = "S = n";
+    end else begin
+      moment = $sformatf("S = n %s %0d", sync_to_access < 0 ? "-" : "+", sync_to_access < 0 ? -sync_to_access : sync_to_access);
+    end
+    if (sync_to_access == 3) begin
+      moment = {moment, " (the cycle of done)"};
+    end
+    reads_before = u_memory.reads_accepted;
+    timed_write(offset, value, sync_to_access, response, sync_cycle, done_seen);
+    if (done_seen != sync_cycle + 3) begin
+      report_error($sformatf("frame without steps after frame_sync in cycle %0d raised done in cycle %0d, not n + 3", sync_cycle, done_seen));
+    end
+    if (locked && response != RESPONSE_ERROR) begin
+      report_error($sformatf("write of %08h to %03h with %s got response %0d instead of ERROR", value, offset, moment, response));
+    end
+    if (!locked && response != RESPONSE_OKAY) begin
+      report_error($sformatf("write of %08h to %03h with %s got response %0d instead of OKAY", value, offset, moment, response));
+    end
+    if (!locked && response == RESPONSE_OKAY) begin
+      register_model[offset / 4] = value & register_mask(offset);
+    end
+
+    // the register holds its value, and a wrong one is put back before the next frame
+    u_ahb.read(offset, data, read_response);
+    if (read_response != RESPONSE_OKAY) begin
+      report_error($sformatf("read of %03h got response %0d", offset, read_response));
+    end else if (data != register_model[offset / 4]) begin
+      report_error($sformatf("%03h reads %08h after a write of %08h with %s, expected %08h", offset, data, value, moment, register_model[offset / 4]));
+      expect_write(offset, register_model[offset / 4]);
+    end
+    repeat (40) @(posedge clk);
+    if (u_memory.reads_accepted != reads_before) begin
+      report_error($sformatf("frame with STEPS %03h made %0d reads after a write of %08h to %03h with %s",
+        register_model[REGISTER_STEPS / 4], u_memory.reads_accepted - reads_before, value, offset, moment));
+    end
+  endtask
+
+  // Write one setting of each kind with S from n - 1 to n + 4 around a frame without steps
+  // Locked writes to STEPS set step 0, which the frame must not run.
+  task automatic lock_window_cases();
+    logic [11:0] targets [9];
+    logic [31:0] value;
+    targets = '{REGISTER_SCALE, REGISTER_PITCH, REGISTER_WAVELENGTH0 + 12'h004, REGISTER_DZ0, REGISTER_FIELD0 + 12'h008,
+                REGISTER_SCRATCHP, REGISTER_SCRATCHQ, REGISTER_STEPS, REGISTER_LAYER0 + 12'h02C};
+    for (int index = 0; index < 9; index++) begin
+      for (int sync_to_access = -1; sync_to_access <= 4; sync_to_access++) begin
+        if (targets[index] == REGISTER_STEPS) begin
+          value = sync_to_access >= 1 && sync_to_access <= 3 ? 32'h1 : 32'h0;
+        end else begin
+          value = 32'h5A00_0000 | (32'(index) << 8) | 32'(sync_to_access + 8);
+        end
+        lock_window_write(targets[index], value, sync_to_access);
+      end
+    end
+    $display("LOCK %0d writes around frames without steps, with S from n - 1 to n + 4", 9 * 6);
+  endtask
+
   task automatic test_regs();
     logic [11:0] unmapped [9];
     logic [2:0] sizes [3];
@@ -1139,6 +1527,7 @@ module asp_top_tb;
     longint reads_before;
     longint writes_before;
     longint sync_cycle;
+    longint done_seen;
     unmapped = '{12'h01C, 12'h048, 12'h07C, 12'h0B0, 12'h0EC, 12'h0F4, 12'h100, 12'h800, 12'hFFC};
     sizes = '{3'd0, 3'd1, 3'd3};
     cycle_limit = 200000;
@@ -1210,12 +1599,21 @@ module asp_top_tb;
     end
     expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
 
-    // STATUS bits during a frame
-    program_settings(12'h001);
+    // settings written in the cycles around a frame start
+    lock_window_cases();
+    check_registers();
+
+    // STATUS bits during a frame, whose step is written in the cycle of its frame_sync
+    program_settings(12'h000);
     set_regions(12'h001);
     poll_enable = 1;
     stall_watch = 1;
-    pulse_frame_sync();
+    timed_write(REGISTER_STEPS, 32'h001, 0, response, sync_cycle, done_seen);
+    if (response != RESPONSE_OKAY) begin
+      report_error($sformatf("write of STEPS with S in the cycle of frame_sync got response %0d", response));
+    end else begin
+      register_model[REGISTER_STEPS / 4] = 32'h001;
+    end
     wait_phase(0, PHASE_A);
     expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_A), 4'h0, 4'b0001}, 32'h0000_07F7);
     pulse_frame_sync();
@@ -1231,6 +1629,25 @@ module asp_top_tb;
       end
     end
     expect_read(REGISTER_ID, ID_VALUE, 32'hFFFFFFFF);
+  endtask
+
+  // Run one step at a distance where G passes 32 bits, through the first rows of phase B
+  // The band limit there is 6, so row 0 of B shows a wrong limit in the bins next to DC.
+  task automatic test_far();
+    cycle_limit = 700000;
+    if (rows_to_check == 0) begin
+      rows_to_check = 64;
+    end
+    u_memory.fill_images(12'h002);
+    set_regions(12'h002);
+    start_bench();
+    program_settings(12'h002);
+    check_registers();
+    setup_checkpoints(12'h002, KIND_B, 1);
+    stall_watch = 1;
+    poll_enable = 1;
+    pulse_frame_sync();
+    wait_rows(1, KIND_B, rows_to_check);
   endtask
 
   task automatic test_frame3();
@@ -1264,6 +1681,7 @@ module asp_top_tb;
       case (test_name)
         "frame3": case_name = "frame3";
         "traffic": case_name = "step1_divide";
+        "far": case_name = "step1_far";
         default: case_name = "step1";
       endcase
     end
@@ -1279,6 +1697,7 @@ module asp_top_tb;
       "clk_reset_1": test_clk_reset(1);
       "hclk_reset": test_hclk_reset();
       "regs": test_regs();
+      "far": test_far();
       "frame3": test_frame3();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
