@@ -18,6 +18,8 @@ module asp_derive (
     LOAD,
     DIVIDE,
     MULTIPLY,
+    SPREAD,
+    NORMALIZE,
     ROOT
   } state_t;
 
@@ -30,6 +32,7 @@ module asp_derive (
     CALC_ZZ,
     CALC_T,
     CALC_G,
+    CALC_H,
     CALC_BOUND,
     CALC_M,
     CALC_K
@@ -48,6 +51,7 @@ module asp_derive (
   logic        upper_half;
   logic [16:0] lower_sum;
   logic        lower_carry;
+  logic        spread_carry;
 
   logic        dividing;
   logic        subtracting;
@@ -61,9 +65,6 @@ module asp_derive (
 
   logic        product_saturated;
   logic [31:0] coef_c_product;
-  logic        g_saturated;
-  logic [31:0] g_value;
-  logic [32:0] h_value;
   logic        bound_saturated;
 
   logic [11:0] root_remainder;
@@ -90,9 +91,6 @@ module asp_derive (
   // Split the finished products and quotients
   assign product_saturated = |partial[32:12];
   assign coef_c_product = {partial[11:0], quotient[69:50]};
-  assign g_saturated = |quotient[69:32];
-  assign g_value = g_saturated ? 32'hffff_ffff : quotient[31:0];
-  assign h_value = {1'b0, g_value} + 33'h0_0001_0000;
   assign bound_saturated = |quotient[69:18];
 
   // Take two bits of the square root per iteration
@@ -116,6 +114,7 @@ module asp_derive (
       upper_half <= 1'b0;
       lower_sum <= 17'd0;
       lower_carry <= 1'b0;
+      spread_carry <= 1'b0;
       ready <= 1'b1;
       frac_a <= 16'd0;
       coef_b <= 32'd0;
@@ -185,10 +184,18 @@ module asp_derive (
               count <= 7'd70;
               state <= DIVIDE;
             end
+            CALC_H: begin
+              // add 2**16 to the lowest slice
+              {spread_carry, quotient[33:16]} <= {1'b0, quotient[33:16]} + 19'd1;
+              count <= 7'd2;
+              state <= SPREAD;
+            end
             CALC_BOUND: begin
+              // Divide 2**(66 - e) by H >> e
+              // The division takes the 67 - e steps left by the shifts, so it consumes only
+              // the leading 67 - e bits of 2**66.
               quotient <= {1'b1, 69'd0};
-              operand <= h_value;
-              count <= 7'd67;
+              operand <= quotient[32:0];
               state <= DIVIDE;
             end
             CALC_M: begin
@@ -228,6 +235,31 @@ module asp_derive (
           if (upper_half) begin
             quotient <= {adder_result[0], quotient[69:1]};
             partial <= {1'b0, adder_result[33:1]};
+          end
+        end
+
+        // Carry into the upper slices of H, one a cycle
+        // G is below 2**70 - 2**39, so H never carries out of bit 69.
+        SPREAD: begin
+          if (count == 7'd2) begin
+            {spread_carry, quotient[51:34]} <= {1'b0, quotient[51:34]} + 19'(spread_carry);
+            count <= 7'd1;
+          end else begin
+            quotient[69:52] <= quotient[69:52] + 18'(spread_carry);
+            count <= 7'd67;
+            state <= NORMALIZE;
+          end
+        end
+
+        // Shift H right until it fits 33 bits, one bit a cycle
+        // Each shift takes one step off the division that follows.
+        NORMALIZE: begin
+          if (|quotient[69:33]) begin
+            quotient <= {1'b0, quotient[69:1]};
+            count <= count - 7'd1;
+          end else begin
+            calc <= CALC_BOUND;
+            state <= LOAD;
           end
         end
 
