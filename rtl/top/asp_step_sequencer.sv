@@ -86,15 +86,13 @@ module asp_step_sequencer (
   logic        turn_done;
   logic        start_b;
 
-  // frame_sync edge
+  // Sample frame_sync without reset
+  // The core reset still holds its flops at the edge that samples the first cycle after
+  // rst_n rises, and a reset here would lose a frame_sync in that cycle. A level held
+  // through the reset makes no edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sync_q <= 1'b0;
-      sync_prev <= 1'b0;
-    end else begin
-      sync_q <= frame_sync;
-      sync_prev <= sync_q;
-    end
+    sync_q <= frame_sync;
+    sync_prev <= sync_q;
   end
 
   assign sync_event = sync_q && !sync_prev;
