@@ -20,6 +20,7 @@ module asp_reg_file (
   output logic [287:0] cfg_layer_base,
   output logic [11:0]  cfg_steps,
   input  logic         stat_busy,
+  input  logic         settings_locked,
   input  logic         stat_held,
   input  logic         stat_late_set,
   input  logic [3:0]   stat_step,
@@ -125,7 +126,7 @@ module asp_reg_file (
                 || address == SCRATCHQ_OFFSET
                 || address == STEPS_OFFSET
                 || |layer_select;
-  assign setting_write = access && write && setting && !stat_busy;
+  assign setting_write = access && write && setting && !settings_locked;
   assign status_write = access && write && address == STATUS_OFFSET;
   assign reserved_read = access && !write && address == SATURATION_OFFSET;
   assign reserved_write = access && write && address == SATURATION_OFFSET;
@@ -226,7 +227,7 @@ module asp_reg_file (
   always_ff @(posedge clk) begin
     if (access) begin
       response_rdata <= read_value;
-      response_error <= write && setting && stat_busy;
+      response_error <= write && setting && settings_locked;
     end
   end
 

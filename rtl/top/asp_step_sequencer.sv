@@ -15,6 +15,7 @@ module asp_step_sequencer (
   input  logic [287:0]    cfg_layer_base,
   input  logic [11:0]     cfg_steps,
   output logic            stat_busy,
+  output logic            settings_locked,
   output logic            stat_held,
   output logic            stat_late_set,
   output logic [3:0]      stat_step,
@@ -310,6 +311,11 @@ module asp_step_sequencer (
       endcase
     end
   end
+
+  // Lock the settings while a frame takes them
+  // STEPS is taken in the cycle of frame_start, which for a held frame is the cycle of the
+  // previous frame's done, so the lock spans both besides the busy states.
+  assign settings_locked = state != IDLE || frame_start || done;
 
   // status
   assign stat_busy = state != IDLE;

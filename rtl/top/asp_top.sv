@@ -52,6 +52,7 @@ module asp_top (
   logic [287:0]        cfg_layer_base;
   logic [11:0]         cfg_steps;
   logic                stat_busy;
+  logic                settings_locked;
   logic                stat_held;
   logic                stat_late_set;
   logic [3:0]          stat_step;
@@ -181,6 +182,7 @@ module asp_top (
     .cfg_layer_base (cfg_layer_base),
     .cfg_steps      (cfg_steps),
     .stat_busy      (stat_busy),
+    .settings_locked (settings_locked),
     .stat_held      (stat_held),
     .stat_late_set  (stat_late_set),
     .stat_step      (stat_step),
@@ -219,6 +221,7 @@ module asp_top (
     .cfg_layer_base        (cfg_layer_base),
     .cfg_steps             (cfg_steps),
     .stat_busy             (stat_busy),
+    .settings_locked       (settings_locked),
     .stat_held             (stat_held),
     .stat_late_set         (stat_late_set),
     .stat_step             (stat_step),
