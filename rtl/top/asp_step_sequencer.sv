@@ -69,6 +69,8 @@ module asp_step_sequencer (
   state_t      state;
   logic        sync_q;
   logic        sync_prev;
+  logic        sync_earlier;
+  logic        released;
   logic        sync_event;
   logic        held;
   logic        frame_start;
@@ -89,14 +91,23 @@ module asp_step_sequencer (
 
   // Sample frame_sync without reset
   // The core reset still holds its flops at the edge that samples the first cycle after
-  // rst_n rises, and a reset here would lose a frame_sync in that cycle. A level held
-  // through the reset makes no edge.
+  // rst_n rises, so in the first cycle out of reset an edge one sample further back counts
+  // too, as long as frame_sync is still high. A level held through the reset makes no edge.
   always_ff @(posedge clk) begin
     sync_q <= frame_sync;
     sync_prev <= sync_q;
+    sync_earlier <= sync_prev;
   end
 
-  assign sync_event = sync_q && !sync_prev;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
+  assign sync_event = sync_q && (!sync_prev || (!released && !sync_earlier));
 
   // Hold one frame_sync while busy or in the reset window
   assign frame_start = state == IDLE && !blocked && (held || sync_event);
