@@ -34,6 +34,7 @@ module asp_ahb_slave (
   } state_t;
 
   state_t       state;
+  logic         reset_q;
   logic         ready_q;
   logic         error_response_q;
   logic [1:0]   core_reset_delay;
@@ -47,10 +48,20 @@ module asp_ahb_slave (
   logic         handshake_start;
   logic         early_phase;
   logic         early_phase_held;
+  logic         early_phase_last;
   logic         early_pending;
   logic [11:2]  early_address;
   logic         early_write;
   logic         early_size_error;
+
+  // Register the synchronized hclk reset
+  // hresetn clears the synchronizer at any point of a cycle. Only this flop samples it, and
+  // every other flip-flop takes its reset, its load enables and its data from this copy, so
+  // they all see a reset from the same edge and a handshake in its start cycle launches
+  // whole. The asynchronous view drives only hreadyout and hresp.
+  always_ff @(posedge hclk) begin
+    reset_q <= reset_n;
+  end
 
   // Delay the clk reset view by two more flops
   // The reset synchronizer output falls asynchronously, and the state machine must not see
@@ -74,32 +85,33 @@ module asp_ahb_slave (
 
   assign address_phase = hsel && (htrans == NONSEQ || htrans == SEQ) && hready;
 
-  // Catch a transfer while the reset synchronizer lags
-  // hresetn rises two hclk edges before the synchronized reset releases the state machine,
-  // and a master may address the slave at the first of them. Such a transfer is caught here
-  // and held with hreadyout low until the state machine takes it. The flip-flops have no
-  // reset: they only sample, and two edges in reset with an idle bus clear them.
+  // Catch a transfer while the reset lags
+  // The state machine leaves reset three hclk edges after hresetn rises, and a master may
+  // address the slave at the first of them. Such a transfer is caught here and held with
+  // hreadyout low until the state machine takes it. The flip-flops have no reset: they only
+  // sample, and three edges in reset with an idle bus clear them.
   always_ff @(posedge hclk) begin
-    early_phase <= !reset_n && address_phase;
-    early_phase_held <= !reset_n && early_phase;
+    early_phase <= !reset_q && address_phase;
+    early_phase_held <= !reset_q && early_phase;
+    early_phase_last <= !reset_q && early_phase_held;
   end
 
   always_ff @(posedge hclk) begin
-    if (!reset_n && address_phase) begin
+    if (!reset_q && address_phase) begin
       early_address <= haddr;
       early_write <= hwrite;
       early_size_error <= hsize != 3'b010;
     end
   end
 
-  assign early_pending = early_phase || early_phase_held;
+  assign early_pending = early_phase || early_phase_held || early_phase_last;
 
   // Show ready and OKAY from the moment hresetn is asserted
-  // The reset synchronizer clears at once, the flip-flops below only at the next edge.
+  // The reset synchronizer clears at once, the flip-flops below only from the second edge.
   assign hreadyout = reset_n ? ready_q && !early_pending : !early_pending;
   assign hresp = error_response_q && reset_n;
   assign handshake_free = !request && !acknowledge_seen;
-  assign handshake_start = reset_n && state == START && !core_in_reset && handshake_free;
+  assign handshake_start = reset_q && state == START && !core_in_reset && handshake_free;
 
   // Load the holding registers
   // They have no reset and load only while request and acknowledge are both low, so the
@@ -117,7 +129,7 @@ module asp_ahb_slave (
   // handshake completes and the clk side never answers a request that was given up. The
   // request is cleared only while both domains are in reset.
   always_ff @(posedge hclk) begin
-    if (!reset_n && core_in_reset) begin
+    if (!reset_q && core_in_reset) begin
       request <= 1'b0;
     end else if (request && acknowledge_seen) begin
       request <= 1'b0;
@@ -127,7 +139,7 @@ module asp_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if (!reset_n) begin
+    if (!reset_q) begin
       state <= IDLE;
       ready_q <= 1'b1;
       error_response_q <= 1'b0;
