@@ -121,11 +121,6 @@ it; the other STATUS bits ignore writes. A transfer to an address that is not li
 completes with OKAY, reads 0 and changes nothing. A transfer with ``hsize`` other than 2
 gets an ERROR response and changes nothing.
 
-Settings are locked during a frame. From the cycle in which a frame starts until the cycle
-of its ``done``, a write to SCALE, PITCH, WAVELENGTH, DZ, FIELD, SCRATCH, STEPS or LAYER registers
-gets an ERROR response and leaves the register unchanged. Reads are always allowed. So every
-step of a frame uses the settings that stood when the frame started.
-
 The registers live on ``clk``. An AHB transfer is carried to them by a request and
 acknowledge handshake, so every transfer to the slave takes wait states: ``hreadyout`` is
 low for six ``hclk`` cycles (seven when a synchronizer resolves late, which simulation
@@ -133,13 +128,30 @@ does not show) and then high for one cycle with the response. An ERROR
 response takes two cycles as AHB-Lite requires: ``hreadyout`` low with ``hresp`` high, then
 both high.
 
+The slave raises the request at the ``hclk`` edge that ends the transfer's start cycle. That
+is its first data-phase cycle, or, when the handshake of an earlier transfer has not yet
+ended, the first data-phase cycle after it has, which can happen after a reset and when a
+synchronizer resolves late. The register file takes the transfer in the ``clk`` cycle ``S``
+that begins at the third ``clk`` edge after the request rises (the fourth when a
+synchronizer resolves late). A write takes effect at the end of ``S``, and a read returns the
+registers as they stand in ``S``.
+
+Settings are locked while a frame takes them, from the cycle in which the frame starts
+(see Ordering) through the cycle of its ``done``. With ``frame_sync`` first high in cycle
+``n`` while idle, the lock begins in cycle ``n + 1``. A held frame starts in the cycle of the
+previous frame's ``done``, so its lock follows that frame's without a gap. While locked, a
+write to SCALE, PITCH, WAVELENGTH, DZ, FIELD, SCRATCH, STEPS or LAYER registers gets an ERROR
+response and leaves the register unchanged. Reads are always allowed. A write with its ``S``
+before the cycle in which a frame starts, in cycle ``n`` or earlier for a frame from idle, is
+used by the frame, so every step of a frame uses the settings that stood when it started.
+
 Operation
 ---------
 
 A frame is twelve steps, three colors of four layers. Step ``s`` has color ``c = s // 4`` and
 layer ``l = s % 4`` and uses WAVELENGTH ``c``, DZ ``l``, LAYER ``s`` and FIELD ``c``. The
 frame runs, in order, the steps whose bit is set in STEPS, so software can render one color
-or fewer layers; a frame with no step set raises ``done`` in the cycle after it starts. A step
+or fewer layers; a frame with no step set raises ``done`` two cycles after it starts. A step
 runs these phases, each row transform on all 1024 rows, four rows at a time:
 
 =====  ==========================================  ===============  ==========
@@ -203,48 +215,81 @@ These rules settle every case where requests meet on one address or resource.
   turn are merged one beat a cycle; the lanes have priority.
 - Reads return in request order, so each returned beat goes to the destination reserved for
   it when the request was issued. Every destination takes a beat in any cycle.
-- A frame_sync while idle starts a frame in the next cycle. A frame_sync while busy is held
-  (STATUS.held) and sets STATUS.late; the held frame starts in the cycle after ``done``.
-  Further frame_sync events while one is held are ignored.
+- A frame_sync is taken in the cycle after it is first high (Resets gives which ones are
+  taken around a clk reset). Taken while idle, it starts a frame in that cycle: with
+  ``frame_sync`` first high in cycle ``n``, the frame starts and takes STEPS in cycle
+  ``n + 1``, and STATUS.busy is set from cycle ``n + 2``. Taken while a frame is busy, or in
+  the window after a clk reset, it is held (STATUS.held), and while busy it also sets
+  STATUS.late. A held frame starts in the cycle of the running frame's ``done``, in which
+  STATUS.busy is low, or in cycle ``F + 21`` after a clk reset (see Resets). Further
+  frame_sync events while one is held are ignored.
 - An AHB write to a step setting during a frame gets ERROR (see Registers). An AHB read of
-  STATUS returns the state at the cycle in which the clk side answered the handshake.
+  STATUS returns the state in cycle ``S`` (see Registers).
 
 Resets
 ------
 
-``rst_n`` resets every register on ``clk``, and ``hresetn`` every register on ``hclk``. Each
-is asynchronous at its pin and synchronized in its own domain; the flip-flops behind the
-synchronizer use a synchronous reset.
+``rst_n`` resets the logic on ``clk``, and ``hresetn`` the logic on ``hclk``. Each is
+asynchronous at its pin and synchronized in its own domain, and the logic behind the
+synchronizer takes the reset at a clock edge. A reset must hold its pin low over at least
+one rising edge of its clock. A reset pin that changes within the setup time of a clock edge
+can count as changing after that edge. Below, cycle ``F`` is the first ``clk`` cycle after
+``rst_n`` rises, the one that begins at the first ``clk`` edge after the rise.
 
 Reset of ``clk`` alone. All traffic ends. During the reset ``fmr_req_valid``,
-``fmw_valid`` and ``done`` are low, and ``frame_sync`` and returned beats are ignored. For
-20 cycles after the synchronized reset is released the read engine issues nothing and drops
-every returned beat, because reads accepted before the reset may still return for up to 16
-cycles. A frame_sync in that window is held and starts the frame when the window ends. The
-registers return to 0, so software must program them again. On the AHB side, ``hclk`` sees
+``fmw_valid`` and ``done`` are low, and returned beats are ignored. Up to cycle ``F + 20``
+the read engine issues nothing and drops every returned beat, because reads accepted before
+the reset may still return for up to 16 cycles. A frame_sync taken in that time (see First
+cycle after a reset) is held, and its frame starts in cycle ``F + 21``. The registers return
+to 0, so software must program them again. On the AHB side, ``hclk`` sees
 ``rst_n`` through its own synchronizer, asserted at once and released after two ``hclk``
 edges, followed by two more ``hclk`` flip-flops before the slave logic uses it. While that
 signal shows the clk side in reset, a new transfer gets ERROR, and a transfer that is
 waiting for the handshake ends with ERROR. Such a write may or may not have taken effect.
 The first transfer after the signal clears is served normally.
 
-Reset of ``hclk`` alone. The AHB transfer in progress ends; during ``hresetn``,
-``hreadyout`` is high and ``hresp`` is OKAY, and no transfer is accepted. A write whose
-request had already reached the clk side may or may not take effect. The address and data
-holding registers have no reset and load only while the request and the acknowledge are
-both low, so a register never takes a value that no master sent. After the reset the slave
-waits for the acknowledge to fall before it starts a new handshake; a transfer in that time
-waits. The slave's own logic leaves reset two ``hclk`` edges after ``hresetn`` rises, because
-the pin passes a synchronizer. A transfer whose address phase falls in those two cycles is
-caught by flip-flops without reset and held with ``hreadyout`` low until the slave takes it,
-so it is served like any other. The clk side keeps running, and a frame in progress is not
-disturbed.
+Reset of ``hclk`` alone. From the moment ``hresetn`` falls, ``hreadyout`` is high and
+``hresp`` is OKAY, so the transfer in progress ends with OKAY at the next ``hclk`` edge, an
+ERROR response included. The slave's own logic takes the reset only from the edge after
+that one, so what the transfer leaves behind depends on the cycle in which ``hresetn``
+falls:
 
-First cycle after a reset. A transfer presented in the first ``hclk`` cycle after
-``hresetn`` rises is served as an ordinary transfer. After a reset of ``rst_n`` alone, a
-transfer is answered with ERROR until the hclk view of the clk reset clears (four ``hclk``
-edges after ``rst_n`` rises) and served normally from the next cycle. A frame_sync in the
-first ``clk`` cycle after ``rst_n`` ends is held for the 20-cycle window.
+=========================================  ==================================================
+``hresetn`` falls in                       outcome
+=========================================  ==================================================
+the address phase                          no effect
+a data-phase cycle before the start cycle  no effect
+the start cycle, at any point of it        a write is carried out on ``clk``
+a later wait cycle before the last         a write is carried out on ``clk``
+the last wait cycle or a response cycle    a write is carried out on ``clk``, and a read
+                                           returns its data
+=========================================  ==================================================
+
+A write that is carried out acts as if it had completed, so a locked setting stays
+unchanged. A read that ends before its last wait cycle returns an earlier value. For a fall
+in the start cycle, the slave takes ``hwdata`` at the edge at which the transfer ends on the
+bus, so the master holds it as for any data phase. A handshake that has started runs to its
+end during and after the reset, and after the reset the slave waits for the acknowledge to
+fall before it starts a new one. The address and data holding registers have no reset and
+load only at the edge that raises the request, so the clk side never takes a value that no
+master sent.
+
+A transfer whose address phase is sampled while ``hresetn`` is low has no effect. It ends
+with OKAY at the next edge when it is sampled at the first edge after ``hresetn`` falls, and
+after three wait states when it is sampled later. The slave's logic leaves reset three
+``hclk`` edges after ``hresetn`` rises, because the pin passes a synchronizer and one more
+flip-flop. A transfer whose address phase is sampled at one of those three edges is caught by
+flip-flops without reset and held with ``hreadyout`` low until the slave takes it, so it is
+served like any other, with up to three more wait states. The clk side keeps running, and a
+frame in progress is not disturbed.
+
+First cycle after a reset. A transfer whose address phase is sampled at the first ``hclk``
+edge after ``hresetn`` rises is served as an ordinary transfer. After a reset of ``rst_n``
+alone, a transfer is answered with ERROR until the hclk view of the clk reset clears (four
+``hclk`` edges after ``rst_n`` rises) and served normally from the next cycle. A frame_sync
+that rises in cycle ``F`` or later, or rises in cycle ``F - 1``, in which ``rst_n`` rises, and
+is still high in cycle ``F``, is taken. One that rises earlier, or is high only before cycle
+``F``, is ignored, so a frame_sync held high through the reset starts no frame.
 
 Lane partition ``asp_lane``
 ---------------------------
@@ -367,10 +412,8 @@ cycle        clearing a flag with a write of 1 to bit ``k``
              ``sat_event`` was high in ``S + 3`` or later
 ===========  =======================================================================
 
-On the bus you see these cycles through the handshake. The request rises at the ``hclk``
-edge that ends the transfer's first wait cycle (later when the previous handshake has not
-yet finished), and ``S`` begins at the third ``clk`` edge after it (the fourth when a
-synchronizer resolves late). A read therefore returns the flags as they stood at the last
+On the bus you see these cycles through the handshake, which places ``S`` after the rise of
+the request (see Registers). A read therefore returns the flags as they stood at the last
 ``clk`` edge before the request rose. A testbench that sees only the ports can rely on these
 rules:
 
@@ -396,15 +439,15 @@ constant in every cycle, during the reset too. The first frame after the reset t
 runs with 24 credits, after the 20-cycle window of the base.
 
 Reset of ``hclk`` alone. The flags and the credits do not change, and a frame in progress
-goes on setting flags. A clearing write that the reset ends may or may not take effect, as
-for any write (see Resets).
+goes on setting flags. A clearing write that the reset ends is carried out or not by the
+cycle in which ``hresetn`` falls, as for any write (see Resets).
 
 First transfer after a reset. After ``rst_n`` alone, transfers get ERROR until the hclk
 view of the clk reset clears, and the first transfer served then reads SATURATION as
-0x80000000, with every flag clear. After ``hresetn`` alone, a read presented in the first
-``hclk`` cycle after ``hresetn`` rises is served normally. It returns the flags as they
-stood before the reset, less those cleared by a clearing write that the reset cut short,
-with any events that came since.
+0x80000000, with every flag clear. After ``hresetn`` alone, a read whose address phase is
+sampled at the first ``hclk`` edge after ``hresetn`` rises is served normally. It returns the
+flags as they stood before the reset, less those cleared by a clearing write that the reset
+ended after its start cycle had begun, with any events that came since.
 
 Read credits
 ~~~~~~~~~~~~
