@@ -77,7 +77,7 @@ Respin: sticky saturation flag of each lane
      .FORWARD_WIDTH(17),
 --- a/rtl/top/asp_reg_file.sv
 +++ b/rtl/top/asp_reg_file.sv
-@@ -23,7 +23,9 @@
+@@ -24,7 +24,9 @@
    input  logic         stat_held,
    input  logic         stat_late_set,
    input  logic [3:0]   stat_step,
@@ -88,7 +88,7 @@ Respin: sticky saturation flag of each lane
  );
  
    localparam logic [11:0] ID_OFFSET = 12'h000;
-@@ -63,13 +65,11 @@
+@@ -64,13 +66,11 @@
    logic               status_write;
    logic [31:0]        read_value;
  
@@ -105,7 +105,7 @@ Respin: sticky saturation flag of each lane
  
    // Synchronize the request
    asp_sync2 u_request_sync (
-@@ -130,6 +130,9 @@
+@@ -131,6 +131,9 @@
    assign reserved_read = access && !write && address == SATURATION_OFFSET;
    assign reserved_write = access && write && address == SATURATION_OFFSET;
  
@@ -115,7 +115,7 @@ Respin: sticky saturation flag of each lane
    // Write the settings
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -220,12 +223,18 @@
+@@ -221,12 +224,18 @@
      endcase
    end
  
@@ -132,12 +132,12 @@ Respin: sticky saturation flag of each lane
      if (access) begin
 -      response_rdata <= read_value;
 +      response_rdata <= read_value | saturation_read;
-       response_error <= write && setting && stat_busy;
+       response_error <= write && setting && settings_locked;
      end
    end
 --- a/rtl/top/asp_regs.sv
 +++ b/rtl/top/asp_regs.sv
-@@ -36,7 +36,9 @@
+@@ -37,7 +37,9 @@
    input  logic         stat_held,
    input  logic         stat_late_set,
    input  logic [3:0]   stat_step,
@@ -148,7 +148,7 @@ Respin: sticky saturation flag of each lane
  );
  
    logic        hreset_n;
-@@ -109,7 +111,9 @@
+@@ -111,7 +113,9 @@
      .stat_held      (stat_held),
      .stat_late_set  (stat_late_set),
      .stat_step      (stat_step),
@@ -161,7 +161,7 @@ Respin: sticky saturation flag of each lane
  endmodule
 --- a/rtl/top/asp_top.sv
 +++ b/rtl/top/asp_top.sv
-@@ -56,6 +56,8 @@
+@@ -57,6 +57,8 @@
    logic                stat_late_set;
    logic [3:0]          stat_step;
    logic [2:0]          stat_phase;
@@ -170,7 +170,7 @@ Respin: sticky saturation flag of each lane
  
    // step constants
    logic                derive_start;
-@@ -184,7 +186,9 @@
+@@ -186,7 +188,9 @@
      .stat_held      (stat_held),
      .stat_late_set  (stat_late_set),
      .stat_step      (stat_step),
@@ -181,7 +181,7 @@ Respin: sticky saturation flag of each lane
    );
  
    // step constants
-@@ -344,15 +348,17 @@
+@@ -347,15 +351,17 @@
  
    // four lanes
    for (genvar k = 0; k < 4; k++) begin : lane
@@ -203,7 +203,7 @@ Respin: sticky saturation flag of each lane
  
      asp_staging #(
        .LANE (2'(k))
-@@ -390,19 +396,26 @@
+@@ -393,19 +399,26 @@
        .in_data      (lane_in_data[k])
      );
  
