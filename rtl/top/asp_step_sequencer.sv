@@ -99,6 +99,7 @@ module asp_step_sequencer (
     sync_earlier <= sync_prev;
   end
 
+  // Flag every cycle after the first one out of reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released <= 1'b0;
