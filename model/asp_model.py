@@ -228,7 +228,7 @@ def step_constants(wavelength, pitch, dz):
     growth = (dz * dz << 16) // (1024 * pitch * pitch)
     spread = 2**16 + growth
     # Keep the divisor to 33 bits
-    # Far distances give up to 71 bits, so the divisor keeps its leading 33 and the dividend
+    # Far distances give up to 70 bits, so the divisor keeps its leading 33 and the dividend
     # drops as many, which moves the bound by less than 2**-32 of itself.
     shift = max(0, spread.bit_length() - 33)
     k_limit = 511

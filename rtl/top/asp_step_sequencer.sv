@@ -15,6 +15,7 @@ module asp_step_sequencer (
   input  logic [287:0]    cfg_layer_base,
   input  logic [11:0]     cfg_steps,
   output logic            stat_busy,
+  output logic            settings_locked,
   output logic            stat_held,
   output logic            stat_late_set,
   output logic [3:0]      stat_step,
@@ -68,6 +69,8 @@ module asp_step_sequencer (
   state_t      state;
   logic        sync_q;
   logic        sync_prev;
+  logic        sync_earlier;
+  logic        released;
   logic        sync_event;
   logic        held;
   logic        frame_start;
@@ -86,18 +89,26 @@ module asp_step_sequencer (
   logic        turn_done;
   logic        start_b;
 
-  // frame_sync edge
+  // Sample frame_sync without reset
+  // The core reset still holds its flops at the edge that samples the first cycle after
+  // rst_n rises, so in the first cycle out of reset an edge one sample further back counts
+  // too, as long as frame_sync is still high. A level held through the reset makes no edge.
+  always_ff @(posedge clk) begin
+    sync_q <= frame_sync;
+    sync_prev <= sync_q;
+    sync_earlier <= sync_prev;
+  end
+
+  // Flag every cycle after the first one out of reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sync_q <= 1'b0;
-      sync_prev <= 1'b0;
+      released <= 1'b0;
     end else begin
-      sync_q <= frame_sync;
-      sync_prev <= sync_q;
+      released <= 1'b1;
     end
   end
 
-  assign sync_event = sync_q && !sync_prev;
+  assign sync_event = sync_q && (!sync_prev || (!released && !sync_earlier));
 
   // Hold one frame_sync while busy or in the reset window
   assign frame_start = state == IDLE && !blocked && (held || sync_event);
@@ -312,6 +323,11 @@ module asp_step_sequencer (
       endcase
     end
   end
+
+  // Lock the settings while a frame takes them
+  // STEPS is taken in the cycle of frame_start, which for a held frame is the cycle of the
+  // previous frame's done, so the lock spans both besides the busy states.
+  assign settings_locked = state != IDLE || frame_start || done;
 
   // status
   assign stat_busy = state != IDLE;
