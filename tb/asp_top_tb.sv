@@ -1393,8 +1393,9 @@ module asp_top_tb;
 
   // Write a setting so that its S lies a given number of cycles after a frame_sync in cycle n
   // frame_sync is high in cycle n alone. The master waits a few idle cycles first, so that
-  // the handshake is free when the transfer starts. done_seen is the first cycle after n
-  // with done high, -1 if there is none within 40 cycles.
+  // the handshake is free when the transfer starts, and longer when n lies further ahead of S.
+  // done_seen is the first cycle after n with done high, -1 if there is none by 40 cycles
+  // after S.
   task automatic timed_write(input logic [11:0] offset, input logic [31:0] value, input int sync_to_access,
     output int response, output longint sync_cycle, output longint done_seen);
     logic [31:0] unused;
@@ -1403,12 +1404,12 @@ module asp_top_tb;
     u_ahb.acquire();
     repeat (4) @(negedge hclk);
     address_edge = u_ahb.edge_count + 1;
+    while (register_cycle(address_edge) - sync_to_access <= cycle) begin
+      address_edge++;
+    end
     access_cycle = register_cycle(address_edge);
     sync_cycle = access_cycle - sync_to_access;
     done_seen = -1;
-    if (cycle >= sync_cycle) begin
-      abort_bench($sformatf("frame_sync for S %0d cannot be placed in cycle %0d", access_cycle, sync_cycle));
-    end
     fork
       begin
         while (cycle < sync_cycle) begin
@@ -1423,7 +1424,7 @@ module asp_top_tb;
         while (cycle <= sync_cycle) begin
           @(negedge clk);
         end
-        while (!done && cycle < sync_cycle + 40) begin
+        while (!done && cycle < access_cycle + 40) begin
           @(negedge clk);
         end
         if (done) begin
@@ -1431,6 +1432,9 @@ module asp_top_tb;
         end
       end
       begin
+        while (u_ahb.edge_count < address_edge - 1) begin
+          @(negedge hclk);
+        end
         u_ahb.run_transfer(1, 1, offset, value, 3'd2, 1, unused, response);
       end
       begin
