@@ -25,6 +25,7 @@
       "+test=clk_reset_1 +rows=64",
       "+test=hclk_reset +rows=64",
       "+test=regs",
+      "+test=held_lock",
       "+test=random_pace",
       "+test=far"
     ]

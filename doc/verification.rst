@@ -125,6 +125,12 @@ regs                       reset values, field widths, unlisted addresses, trans
                            ``n + 1`` to ``n + 3`` (the cycle of ``done``), and OKAY
                            otherwise. A STEPS write refused in ``n + 1`` leaves the frame
                            without reads, and one taken in ``n`` starts its step.
+held_lock                  a frame of step 0 with a second frame_sync held, run twice from
+                           the same state, the second time after a clk reset. ``done`` must
+                           come as many cycles after frame_sync in both runs. On the second,
+                           a write of STEPS = 0 with ``S`` in the cycle of ``done`` must get
+                           ERROR and leave STEPS at 1, and the held frame must start in that
+                           cycle and run step 0.
 random_pace                no lane stall in the first 256 rows of phase A under random
                            latency
 far                        case ``step1_far``: phases A and CT1 and the first 64 rows of B

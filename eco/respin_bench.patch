@@ -449,7 +449,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1538,7 +1542,7 @@
+@@ -1542,7 +1546,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -458,7 +458,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -1667,6 +1671,575 @@
+@@ -1777,6 +1781,575 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -1034,7 +1034,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1680,12 +2253,15 @@
+@@ -1790,12 +2363,15 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1051,7 +1051,7 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1699,6 +2275,11 @@
+@@ -1810,6 +2386,11 @@
        "regs": test_regs();
        "far": test_far();
        "frame3": test_frame3();

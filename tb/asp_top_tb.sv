@@ -1635,6 +1635,112 @@ module asp_top_tb;
     expect_read(REGISTER_ID, ID_VALUE, 32'hFFFFFFFF);
   endtask
 
+  // Raise a held frame_sync after the frame's first 1000 reads
+  task automatic hold_next_frame();
+    fork
+      begin
+        wait_reads(1000);
+        pulse_frame_sync();
+      end
+    join_none
+  endtask
+
+  // Write STEPS = 0 with S in the cycle D of done, in which a held frame starts and takes STEPS
+  // The ports do not tell D in advance, but the bench and its memory are deterministic at a
+  // fixed latency. A first run of a one-step frame therefore measures D from frame_sync, and
+  // a second run from the same state aims S at it. Step 0 reads no field, which makes it the
+  // shortest step, and leaves its layer image unchanged, so the second run needs no new
+  // preload.
+  task automatic test_held_lock();
+    int response;
+    logic [31:0] data;
+    longint sync_cycle;
+    longint done_seen;
+    longint lead;
+    longint first_delay;
+    longint held_done;
+    longint held_read;
+    cycle_limit = 2400000;
+    u_memory.fill_images(12'h001);
+    set_regions(12'h001);
+    start_bench();
+    u_ahb.wait_check = 1;
+    program_settings(12'h001);
+    stall_watch = 1;
+
+    // measure D on the first run
+    hold_next_frame();
+    timed_write(REGISTER_STEPS, 32'h001, 0, response, sync_cycle, done_seen);
+    if (response != RESPONSE_OKAY) begin
+      report_error($sformatf("write of STEPS with S in the cycle of frame_sync got response %0d", response));
+    end
+    while (!done) begin
+      @(negedge clk);
+    end
+    lead = cycle - sync_cycle;
+    first_delay = u_memory.first_read_cycle - sync_cycle;
+    $display("LOCK first run: frame_sync in cycle n = %0d, first read in n + %0d, done in D = n + %0d", sync_cycle, first_delay, lead);
+
+    // end the held frame with a clk reset once it reads, then program the same settings
+    wait_reads(1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    reset_register_model();
+    repeat (40) @(negedge clk);
+    program_settings(12'h001);
+
+    // watch for done and the held frame's first read
+    held_done = -1;
+    held_read = -1;
+    fork
+      begin
+        longint reads_before;
+        while (!done) begin
+          @(negedge clk);
+        end
+        held_done = cycle;
+        reads_before = u_memory.reads_accepted;
+        while (u_memory.reads_accepted == reads_before && cycle < held_done + SYNC_WATCH_CYCLES) begin
+          @(negedge clk);
+        end
+        if (u_memory.reads_accepted != reads_before) begin
+          held_read = cycle;
+        end
+      end
+    join_none
+
+    // aim the write of STEPS = 0 at D on the second run
+    hold_next_frame();
+    timed_write(REGISTER_STEPS, 32'h000, int'(lead), response, sync_cycle, done_seen);
+    if (done_seen != sync_cycle + lead) begin
+      abort_bench($sformatf("second run: done in n + %0d, not in n + %0d as in the first run, so S missed D", done_seen - sync_cycle, lead));
+    end
+    $display("LOCK second run: frame_sync in cycle %0d, done and S in cycle %0d, response %0d", sync_cycle, done_seen, response);
+    if (response != RESPONSE_ERROR) begin
+      report_error($sformatf("write of STEPS = 0 with S = D, the cycle of done in which the held frame starts, got response %0d instead of ERROR", response));
+    end
+    u_ahb.read(REGISTER_STEPS, data, response);
+    if (response != RESPONSE_OKAY || data != register_model[REGISTER_STEPS / 4]) begin
+      report_error($sformatf("STEPS reads %08h (response %0d) after a write of 0 with S = D, expected %08h", data, response, register_model[REGISTER_STEPS / 4]));
+    end
+
+    // the held frame runs step 0 and reads one cycle sooner after D than a frame after n
+    while (held_read < 0 && cycle < done_seen + SYNC_WATCH_CYCLES) begin
+      @(negedge clk);
+    end
+    if (held_read < 0) begin
+      report_error($sformatf("the held frame made no read in %0d cycles after done", SYNC_WATCH_CYCLES));
+    end else begin
+      $display("LOCK held frame: first read in D + %0d", held_read - held_done);
+      if (held_read - held_done != first_delay - 1) begin
+        report_error($sformatf("the held frame's first read came in D + %0d, not D + %0d", held_read - held_done, first_delay - 1));
+      end
+    end
+    expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_A), 4'h0, 4'b0101}, 32'h0000_07F7);
+  endtask
+
   // Run one step at a distance where G passes 32 bits, through the first rows of phase B
   // The band limit there is 6, so row 0 of B shows a wrong limit in the bins next to DC.
   task automatic test_far();
@@ -1700,6 +1806,7 @@ module asp_top_tb;
       "clk_reset_16": test_clk_reset(0);
       "clk_reset_1": test_clk_reset(1);
       "hclk_reset": test_hclk_reset();
+      "held_lock": test_held_lock();
       "regs": test_regs();
       "far": test_far();
       "frame3": test_frame3();
