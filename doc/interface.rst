@@ -289,6 +289,10 @@ flip-flops without reset and held with ``hreadyout`` low until the slave takes i
 served like any other, with up to three more wait states. The clk side keeps running, and a
 frame in progress is not disturbed.
 
+Reset of both. While both domains are in reset, a raised request is dropped. When both
+resets have ended, every register holds its reset value, and no transfer presented before
+them is carried out.
+
 First cycle after a reset. A transfer whose address phase is sampled at the first ``hclk``
 edge after ``hresetn`` rises is served as an ordinary transfer. After a reset of ``rst_n``
 alone, a transfer is answered with ERROR until the hclk view of the clk reset clears (four
