@@ -62,6 +62,11 @@ $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_SCRIPTS)/port_clock.tcl $(FLOW_SCRIPTS)/clo
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+# Leave the stage's repair to the hook
+# The flow's own repair spent 57 of the stage's 87 minutes on one scan input (r27) and left
+# setup at -94.9 ps, and the hook repairs slew and setup and mends hold on the same estimate
+# in any case.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The SRAM inputs lost about 26 ps of hold from the post-route repair's estimate to the
 # extracted route (r23), so they are repaired to 35 ps here, where cells can still move.
 export ASP_MACRO_HOLD_MARGIN = 35
