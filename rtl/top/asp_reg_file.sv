@@ -41,6 +41,7 @@ module asp_reg_file (
   localparam logic [11:0] SATURATION_OFFSET = 12'h0f0;
   localparam logic [31:0] ID_VALUE = 32'h4153_5031;
 
+  logic               reset_q;
   logic               request_seen;
   logic               capture;
   logic               access;
@@ -72,10 +73,18 @@ module asp_reg_file (
   (* keep *) logic reserved_write;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Register the synchronized clk reset
+  // rst_n falls at any point of a cycle. Only this flop samples it, so the other flip-flops
+  // here all take the reset at one edge, one after the rest of the clk side, and the
+  // acknowledge that hclk samples never goes metastable on it.
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
   // Synchronize the request
   asp_sync2 u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_q),
     .async_in (request),
     .sync_out (request_seen)
   );
@@ -86,7 +95,7 @@ module asp_reg_file (
   assign capture = request_seen && !acknowledge && !access;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       access <= 1'b0;
       address_word <= '0;
       write <= 1'b0;
@@ -133,7 +142,7 @@ module asp_reg_file (
 
   // Write the settings
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       cfg_scale_fwd <= 3'd0;
       cfg_scale_inv <= 3'd0;
       cfg_pitch <= 20'd0;
@@ -185,7 +194,7 @@ module asp_reg_file (
   // Keep the late flag
   // A new late event in the cycle of a clearing write wins, so no event is lost.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       late <= 1'b0;
     end else if (stat_late_set) begin
       late <= 1'b1;
@@ -232,7 +241,7 @@ module asp_reg_file (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q) begin
       acknowledge <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;
