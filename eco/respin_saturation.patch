@@ -88,7 +88,7 @@ Respin: sticky saturation flag of each lane
  );
  
    localparam logic [11:0] ID_OFFSET = 12'h000;
-@@ -64,13 +66,11 @@
+@@ -65,13 +67,11 @@
    logic               status_write;
    logic [31:0]        read_value;
  
@@ -103,9 +103,9 @@ Respin: sticky saturation flag of each lane
 -  /* verilator lint_on UNUSEDSIGNAL */
 +  logic [31:0]        saturation_read;
  
-   // Synchronize the request
-   asp_sync2 u_request_sync (
-@@ -131,6 +131,9 @@
+   // Register the synchronized clk reset
+   // rst_n falls at any point of a cycle. Only this flop samples it, so the other flip-flops
+@@ -140,6 +140,9 @@
    assign reserved_read = access && !write && address == SATURATION_OFFSET;
    assign reserved_write = access && write && address == SATURATION_OFFSET;
  
@@ -114,8 +114,8 @@ Respin: sticky saturation flag of each lane
 +
    // Write the settings
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -221,12 +224,18 @@
+     if (!reset_q) begin
+@@ -230,12 +233,18 @@
      endcase
    end
  
