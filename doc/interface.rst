@@ -242,17 +242,43 @@ one rising edge of its clock. A reset pin that changes within the setup time of 
 can count as changing after that edge. Below, cycle ``F`` is the first ``clk`` cycle after
 ``rst_n`` rises, the one that begins at the first ``clk`` edge after the rise.
 
-Reset of ``clk`` alone. All traffic ends. During the reset ``fmr_req_valid``,
-``fmw_valid`` and ``done`` are low, and returned beats are ignored. Up to cycle ``F + 20``
-the read engine issues nothing and drops every returned beat, because reads accepted before
-the reset may still return for up to 16 cycles. A frame_sync taken in that time (see First
-cycle after a reset) is held, and its frame starts in cycle ``F + 21``. The registers return
-to 0, so software must program them again. On the AHB side, ``hclk`` sees
-``rst_n`` through its own synchronizer, asserted at once and released after two ``hclk``
-edges, followed by two more ``hclk`` flip-flops before the slave logic uses it. While that
-signal shows the clk side in reset, a new transfer gets ERROR, and a transfer that is
-waiting for the handshake ends with ERROR. Such a write may or may not have taken effect.
-The first transfer after the signal clears is served normally.
+Reset of ``clk`` alone. All traffic ends. From the first ``clk`` edge after ``rst_n``
+falls, ``fmr_req_valid``, ``fmw_valid`` and ``done`` are low, so a request or write that has
+not been accepted is withdrawn, and returned beats are ignored. When ``rst_n`` falls within
+the setup time of that edge, each of the three can take its next value at that edge instead
+and go low at the next one. A request or write that is high in the cycle between them
+carries the address and data issued with it. Up to cycle ``F + 20`` the read engine issues
+nothing and drops every returned beat, because reads accepted before the reset may still
+return for up to 16 cycles. A frame_sync taken in that time (see First cycle after a reset)
+is held, and its frame starts in cycle ``F + 21``. The register file takes the reset at the
+second ``clk`` edge after ``rst_n`` falls, and the registers return to 0, so software must
+program them again.
+
+On the AHB side, ``hclk`` sees ``rst_n`` through its own synchronizer, asserted at once and
+released after two ``hclk`` edges, followed by two more ``hclk`` flip-flops before the slave
+logic uses it. While that signal shows the clk side in reset, a new transfer gets ERROR and
+raises no request, and a transfer that is waiting for the handshake ends with ERROR. A
+request that has risen stays high until the slave sees the acknowledge, and the register
+file takes a transfer whose request is high when it leaves reset. The outcome of such a
+transfer depends on the ``clk`` cycle in which ``rst_n`` falls, counted from the cycle ``S``
+in which the register file would take it (see Registers):
+
+======================  ==========================================================
+``rst_n`` falls in      outcome
+======================  ==========================================================
+a cycle before ``S``    ERROR, and the register file takes the transfer after the
+                        reset, so a write takes effect then
+``S`` or ``S + 1``      ERROR
+``S + 2``               OKAY or ERROR
+``S + 3`` or later      OKAY
+======================  ==========================================================
+
+From ``S`` on, a write takes effect at the end of ``S`` and the reset then clears it, and a
+read that ends with OKAY returns the registers as they stood in ``S``. For a fall in ``S`` to
+``S + 2`` the request can still be high when the register file leaves reset, so the register
+file can take the transfer again and a write can take effect after the reset as well. A
+synchronizer that resolves late can move each boundary of the table by one cycle. The first
+transfer after the signal clears is served normally.
 
 Reset of ``hclk`` alone. From the moment ``hresetn`` falls, ``hreadyout`` is high and
 ``hresp`` is OKAY, so the transfer in progress ends with OKAY at the next ``hclk`` edge, an

@@ -175,8 +175,13 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, a
 ``scan_en`` is an input with half the period as its budget, so the mode times the shift
 paths, the capture paths and the scan enable's own tree. ``func`` holds ``scan_en`` at 0.
 ``rst_n`` and ``hresetn`` are asynchronous at their pins and synchronized in their own
-domains. Every other flip-flop has a synchronous reset, because ASAP7's scan
-flip-flops have none. The clk reset reaches the lanes through top registers.
+domains. Only the three reset synchronizers keep an asynchronous clear, because ASAP7's scan
+flip-flops have none. The control flip-flops take a synchronous reset, which the AHB slave
+and the register file take from a registered copy of their synchronizer's output, so that no
+flip-flop of theirs sees the reset change within its setup time. Data registers that are
+written before they are read, the reset copies, the sequencer's frame_sync sampling
+flip-flops and the AHB slave's catch flip-flops have no reset. The clk reset reaches the
+lanes through top registers.
 
 Sign-off times each mode with its own constraints. The flow times both at once: from the
 floorplan on it reads the functional constraints with ``scan_en`` free, so that the scan
