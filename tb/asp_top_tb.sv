@@ -1300,6 +1300,108 @@ module asp_top_tb;
     poll_enable = 1;
   endtask
 
+  // Reset both domains while a write waits for its handshake
+  // The request rises at the hclk edge that ends the write's START cycle, and rst_n falls
+  // 100 ps after it, before S, so the clk side cannot answer. With hclk_first, hresetn falls
+  // 10 ps into the START cycle, and the write still launches. Otherwise the write must end
+  // with ERROR once the slave sees the clk reset, and hresetn falls after that. Both stay
+  // low over eight hclk edges together, then one is released four hclk edges before the
+  // other. No register may take the write after the resets.
+  task automatic both_reset_event(input logic [11:0] offset, input logic [31:0] value, input logic [31:0] next_value,
+    input bit hclk_first, input bit clk_released_first);
+    logic [31:0] unused;
+    logic [31:0] data;
+    int response;
+    int read_response;
+    longint address_edge;
+    longint release_edge;
+    string described;
+    described = hclk_first ? "hresetn asserted first" : "rst_n asserted first";
+    described = {described, clk_released_first ? ", rst_n released first" : ", hresetn released first"};
+    poll_enable = 0;
+    u_ahb.acquire();
+    repeat (4) @(negedge hclk);
+    address_edge = u_ahb.edge_count + 1;
+
+    // assert both resets around the rise of the request
+    fork
+      u_ahb.run_transfer(1, 1, offset, value, 3'd2, 1, unused, response);
+      begin
+        wait (u_ahb.slave_data_phase);
+        if (u_ahb.edge_count != address_edge) begin
+          report_error($sformatf("address phase to %03h at hclk edge %0d, not %0d", offset, u_ahb.edge_count, address_edge));
+        end
+        if (hclk_first) begin
+          #0.010;
+          hresetn = 1'b0;
+        end
+        @(posedge hclk);
+        #0.100;
+        rst_n = 1'b0;
+      end
+    join
+    if (!hclk_first) begin
+      if (response != RESPONSE_ERROR) begin
+        report_error($sformatf("write of %08h to %03h waiting for its handshake in a clk reset got response %0d instead of ERROR", value, offset, response));
+      end
+      @(negedge hclk);
+      hresetn = 1'b0;
+    end
+    $display("RESET both during a write of %08h to %03h, %s: response %0d", value, offset, described, response);
+
+    // hold both, then release them in turn
+    repeat (8) @(negedge hclk);
+    if (clk_released_first) begin
+      @(negedge clk);
+      #0.1;
+      rst_n = 1'b1;
+      repeat (4) @(negedge hclk);
+      hresetn = 1'b1;
+    end else begin
+      hresetn = 1'b1;
+      repeat (4) @(negedge hclk);
+      @(negedge clk);
+      #0.1;
+      rst_n = 1'b1;
+    end
+    release_edge = u_ahb.edge_count;
+    reset_register_model();
+    status_busy = 0;
+    status_key = 0;
+
+    // read the register in the first hclk cycle after both resets
+    if (!clk_released_first) begin
+      while (u_ahb.edge_count < release_edge + 4) begin
+        @(negedge hclk);
+      end
+    end
+    u_ahb.run_transfer(1, 0, offset, 32'h0, 3'd2, 1, data, read_response);
+    if (read_response != RESPONSE_OKAY) begin
+      report_error($sformatf("read of %03h in the first hclk cycle after a reset of both domains (%s) got response %0d", offset, described, read_response));
+    end else if (data != register_model[offset / 4]) begin
+      report_error($sformatf("%03h reads %08h after a reset of both domains (%s), not its reset value %08h: the write of %08h that waited for its handshake was carried out",
+        offset, data, described, register_model[offset / 4], value));
+    end
+    u_ahb.release_bus();
+
+    // the next write and read take a free handshake
+    repeat (4) @(negedge hclk);
+    u_ahb.write(offset, next_value, response);
+    if (response != RESPONSE_OKAY || u_ahb.last_wait_states != HANDSHAKE_WAITS) begin
+      report_error($sformatf("write of %03h after a reset of both domains (%s): response %0d after %0d wait states",
+        offset, described, response, u_ahb.last_wait_states));
+    end else begin
+      register_model[offset / 4] = next_value;
+    end
+    u_ahb.read(offset, data, read_response);
+    if (read_response != RESPONSE_OKAY || u_ahb.last_wait_states != HANDSHAKE_WAITS || data != register_model[offset / 4]) begin
+      report_error($sformatf("read of %03h after a reset of both domains (%s): response %0d after %0d wait states, %08h instead of %08h",
+        offset, described, read_response, u_ahb.last_wait_states, data, register_model[offset / 4]));
+    end
+    check_registers();
+    poll_enable = 1;
+  endtask
+
   task automatic test_hclk_reset();
     logic [11:0] settings [$];
     logic [11:0] first;
@@ -1355,6 +1457,12 @@ module asp_top_tb;
     start_cycle_reset(REGISTER_FIELD0 + 12'h004, 32'h0065_4321, 32'h0065_4321, 1, data);
     register_model[(REGISTER_FIELD0 + 12'h004) / 4] = data;
     check_registers();
+
+    // resets of both domains while a write waits for its handshake, in each order
+    both_reset_event(REGISTER_FIELD0, 32'h00c3_5a10, 32'h003c_a5e0, 0, 1);
+    both_reset_event(REGISTER_SCRATCHQ, 32'h00c3_5a11, 32'h003c_a5e1, 0, 0);
+    both_reset_event(REGISTER_FIELD0, 32'h00c3_5a12, 32'h003c_a5e2, 1, 1);
+    both_reset_event(REGISTER_SCRATCHQ, 32'h00c3_5a13, 32'h003c_a5e3, 1, 0);
 
     // restore the settings and run a frame through hclk resets, with latency bursts
     // Both readies stay high, so the lanes must not stall in phase A.
