@@ -116,7 +116,12 @@ hclk_reset                 hclk resets alone during writes while idle and during
                            Writes of FIELD0 and FIELD1 with hresetn falling 10 ps into and
                            10 ps before the end of their START cycle (the first cycle of
                            the data phase, with the handshake free) must take effect, and
-                           the next transfer must take six wait states.
+                           the next transfer must take six wait states. A write of FIELD0
+                           or SCRATCHQ caught in its handshake by resets of both domains,
+                           in either order of assertion and of release, must not take
+                           effect. Every register reads its reset value from the first
+                           hclk cycle after, and the next write and read take six wait
+                           states.
 regs                       reset values, field widths, unlisted addresses, transfers other
                            than words, a frame without steps, STATUS bits and locked writes.
                            Around a frame without steps whose frame_sync is high in cycle
