@@ -425,7 +425,7 @@ AHB-Lite through the spare lane ports and the reserved SATURATION address. The s
 event (``sat_event``) and the reserved address decode (``reserved_read``,
 ``reserved_write``) are kept nets in the base.
 
-The respin's RTL is the frozen RTL with two patches from ``eco/``. ``make respin-rtl``
+The respin's RTL is the base RTL with two patches from ``eco/``. ``make respin-rtl``
 applies them to a copy under ``build/respin/rtl``, and ``make respin-synth`` synthesizes
 each level of the copy with the base flow's settings, so that the respun netlists can be
 proved equal to it. ``respin_credits.patch`` sets the credit limit to 24, which moves the D
@@ -469,7 +469,7 @@ Changes to the plan
 Status
 ------
 
-The RTL is frozen at commit 43d545d, and the outline with it:
+The lane's RTL is frozen at commit 43d545d, and the outline with it:
 
 =====================  ==========================  ==============================
 item                   width x height (um)         notes
@@ -481,10 +481,11 @@ channels               11.856                      between neighboring lanes
 
 From the freeze on, an RTL change needs a reason from a report, a review finding or a
 failing test, and coverage is part of CI. The last change before the freeze let a staging
-read wait two cycles behind returns (see the design review, R5). The lane is routed to GDS
-in its outline, and its sign-off run is open only on its cell count and its IR drop. The
-top's band of 125.8 um routes without overflow or violations. The sign-off run of its
-rebuild after the post-route repair (run r23) passes setup at every corner, DRC on the
-windows that it samples and LVS, and fails on short hold misses, port-register skew and
-slew, which ``signoff/pending`` lists with their figures. The figures of each build are in
-``runs/``.
+read wait two cycles behind returns (see the design review, R5). After the freeze, failing
+tests found four defects of the top, which its RTL at commit 63bf825 mends: a frame_sync in
+the first clk cycle after a reset was lost, the settings lock left open the cycles in which
+a frame takes STEPS, the asynchronously asserted resets reached the load enables of the
+register handshake, and the band limit stopped following DZ beyond 131,072 pitches. The
+lane is routed to GDS in its outline and signs off. The top's last routed build (run r23)
+predates these mends and the signed-off lane, so the top is laid out again from that RTL.
+The figures of each build are in ``runs/``.
