@@ -380,8 +380,8 @@ contents are not cleared and never reach ``out_data`` with ``out_valid`` high.
 Respin
 ------
 
-The block ships in two revisions. The base is the RTL as the repository holds it. The respin is a metal-only
-change of the base with two differences: the read engine has 24 read credits instead of 16,
+The block ships in two revisions. The base is the RTL as the repository holds it. The
+respin is a metal-only change of the base with two differences: the read engine has 24 read credits instead of 16,
 and each lane has a sticky saturation flag, which you read and clear at the SATURATION
 register. Everything else on this page holds for both revisions. ID reads the same in both,
 so software tells them apart by SATURATION bit 31, which reads 1 in the respin and 0 in the
