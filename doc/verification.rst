@@ -193,16 +193,17 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check draws its mutants from the RTL, so the survivors change with the
-code. The survivors of the last top runs (commits a3de196 and 43d545d, 29 of 30 and 16 of 20 caught,
-the same five each time) were
-each traced from the mutated register to every port, and none of them can change a port:
+code. The runs at commits a3de196 and 43d545d (29 of 30 and 16 of 20 caught) left the same
+five survivors, and the run at commit 9c08711 (29 of 30 and 18 of 20) left the first three,
+at lines 44, 280 and 123. Each was traced from the mutated register to every port, and none
+of them can change a port:
 
 =================================  ==========================================================
 mutant (as the check names it)     result of the trace
 =================================  ==========================================================
 ``asp_delay_pair.sv:44``           the mutated bit of ``second`` never reaches a lane output
-``asp_step_sequencer.sv:269``      the lane settings load on the same values either way
-``asp_derive.sv:124``              the derived coefficients reach the lanes unchanged
+``asp_step_sequencer.sv:280``      the lane settings load on the same values either way
+``asp_derive.sv:123``              the derived coefficients reach the lanes unchanged
 ``asp_corner_turn.sv:259``         ``read_destination`` does not change within a corner
                                    turn, so the drain destination is the same either way
 ``asp_corner_turn.sv:116``         the clk reset reaches the corner turn through the reset
