@@ -405,3 +405,15 @@ the stage that measures them.
      - 131,801 placed, as in the base
      - 15,079.4
      - :doc:`r28_lane_respin`
+   * - r29
+     - 13edf76
+     - asp_lane
+     - GDS, rebuilt on a new machine; ``signoff run`` in full with ``--record`` at 21a6de9, with ``scan_en`` timed in the shift mode: SIGNOFF PASS
+     - +25.3 (sign-off, SS); shift +1,807
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 120,272 logic (sign-off ``size``)
+     - 15,079.4
+     - :doc:`r29_lane_shift_scan_en`
