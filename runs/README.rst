@@ -417,3 +417,27 @@ the stage that measures them.
      - 120,272 logic (sign-off ``size``)
      - 15,079.4
      - :doc:`r29_lane_shift_scan_en`
+   * - r30
+     - 9b96a5e
+     - asp_lane (respin)
+     - ``respin_lane.tcl`` on r29's routed lane: 29 nets over 14 spares, no cell added or moved; ``signoff run`` in full on ``asp_lane_respin`` with ``--record``: SIGNOFF PASS, ``scan_en`` timed in the shift mode; XOR of 36 layers clean
+     - +26.0 (sign-off, SS); shift +1,806.7
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 131,801 placed, as in the base
+     - 15,079.4
+     - :doc:`r30_lane_respin`
+   * - r31
+     - 63bf825
+     - asp_top
+     - global route, on the mended RTL and r29's lane views, the stage's own repair left to the hook
+     - -13.85 (global route)
+     - -0.021
+     - -22.37 (global route)
+     - 0
+     - not run
+     - 52,471 synthesized
+     - not measured
+     - :doc:`r31_top_mended_rtl`

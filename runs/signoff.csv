@@ -17,11 +17,11 @@ asp_lane_respin,cell_area_um2,15079.4
 asp_lane_respin,core_area_um2,28804.2
 asp_lane_respin,die_area_um2,29589.2
 asp_lane_respin,excepted_endpoints,0
-asp_lane_respin,exceptions,2
+asp_lane_respin,exceptions,1
 asp_lane_respin,hold_slack_ns,0.007135
 asp_lane_respin,period_ns,1
 asp_lane_respin,power_mw,73.8819
 asp_lane_respin,setup_slack_ns,0.02603
 asp_lane_respin,synth_cells,123402
-asp_lane_respin,timed_endpoints,30524
+asp_lane_respin,timed_endpoints,38096
 asp_lane_respin,wire_length_um,389712
