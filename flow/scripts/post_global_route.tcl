@@ -11,6 +11,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 global_route -start_incremental
+
+# Feed the far loads of slow clock nets through repeaters
+# The flow's repair leaves clock nets alone, and r31's route estimate gave the leaf buffers
+# on clknet_1_0_2_clk_regs, 10 of them over 168 x 102 um, up to 542 ps of slew, which the
+# tree stage's placement estimate had kept under the target.
+source [file join [file dirname [info script]] clock_repeaters.tcl]
+asp_clock_repeaters $::env(ASP_TRUNK_SEGMENT) [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}] clkrepeat_grt
 repair_design_helper
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
