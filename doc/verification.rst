@@ -89,7 +89,7 @@ Top bench runs
 
 The runs are those of ``design.json``. With ``+rows=N`` a run ends once N rows of its last
 checkpoint are checked. ``S`` is the cycle in which the register file takes a transfer, as
-in the interface specification, section "Flag timing". With the handshake free, the bench
+in the interface specification, section "Registers". With the handshake free, the bench
 places it at the third clk edge after the hclk edge that follows the address phase.
 
 =========================  ==================================================================
