@@ -18,6 +18,14 @@ global_route -start_incremental
 # tree stage's placement estimate had kept under the target.
 source [file join [file dirname [info script]] clock_repeaters.tcl]
 asp_clock_repeaters $::env(ASP_TRUNK_SEGMENT) [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}] clkrepeat_grt
+
+# Route the repeaters' nets before the repair
+# The repeaters are made in the database, outside the resizer, so its route estimate no
+# longer matches the nets and repair_design stops with EST-0104 (r31's second try).
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
