@@ -78,10 +78,11 @@ Open:
   bins next to DC, the only ones then left in the band, are up to 1/4 cycle off. Mending it
   needs a wider `coef_c` port, which is a change of the lane's RTL.
 
-A full `make signoff` takes most of a working day on this machine: about 2 hours for
-the lane with its sign-off, about 5 hours for the top to its post-route repair (r27 took
-2 h 20 min to global route), 1 to 2 hours for its sign-off, and the respin after them. Its stages are keyed on content, so it resumes from the
-stages already built when `build/` is kept.
+A full `make signoff` takes more than a working day on this machine: about 2 hours for
+the lane with its sign-off (r29: 90 min to GDS at 8 threads, 29 min of sign-off at 4), 1.5
+hours for the top to global route (r31), at least 2 hours more for its detailed route and
+post-route repair, 1 to 2 hours for its sign-off, and the respin after them. Its stages are
+keyed on content, so it resumes from the stages already built when `build/` is kept.
 
 ## Using the repository
 
