@@ -356,3 +356,68 @@ each reset alone apart from V3, in the credits at latencies 1 and 16, in the pol
 scripts' gates through the QN-only spare flip-flops, or in the rule that no cell is added or
 moved. It noted that ``sat_event`` and the reserved address decode drove nothing in the
 base, so their arrival at SS should be read on the base databases before the respin runs.
+
+Review of the top's RTL mends
+-----------------------------
+
+The mends of the top's RTL at commit 63bf825 (frame_sync sampling, the settings lock, the
+registered resets of the register handshake and the band-limit derivation) were reviewed
+against the plan and the interface specification, with cycle-by-cycle simulations of the
+top RTL in Icarus. The derivation matched the specification on 4,839 vectors, and the
+frame_sync cycles, the settings lock and each reset alone matched the specification's
+tables. M1 and M2 are not mended yet and stand in the specification as known defects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - test or run that covers it
+   * - M1
+     - serious
+     - A write's request is raised, and ``rst_n`` is low for 2 to 3 ns inside a long
+       ``hresetn``. The register file leaves reset 3 to 4 ns after ``rst_n`` rises and
+       takes the write before the slave, which sees the clk reset through its delayed
+       view, drops the request, so PITCH reads the written value after both resets. With
+       the pins not overlapping, the same lag can drop a waiting write that the clk-alone
+       rules carry out.
+     - Open. The planned fix lets the register file take a request only after it has seen
+       the request low since its reset, and lets the slave drop the request whenever its
+       view shows the clk reset, so that a write waiting across a clk reset always ends
+       with ERROR and is never carried out. The interface states the defect.
+     - Not covered yet. The hclk reset run's reset of both domains holds both resets over
+       8 hclk edges and passes.
+   * - M2
+     - serious
+     - ``hresetn`` is released, a write is sampled at the first edge after the release and
+       caught, and ``hresetn`` falls again 0.3 ns later. ``hreadyout`` stays low for three
+       edges while ``hresetn`` is low.
+     - Open. The planned fix drives ``hreadyout`` high whenever the ``hresetn`` pin is low,
+       with a written exception for that port-to-port path. The interface states the
+       defect.
+     - Not covered yet.
+   * - M3
+     - minor
+     - WAVELENGTH 10240 (640 nm) and PITCH 6400 (400 nm) give ``k_limit`` 511, and 29,148
+       evanescent bins inside the square band are rotated with ``S = 0`` instead of zeroed.
+     - The interface states that the band limit zeroes every evanescent bin only while
+       ``2 * k_limit**2 * coef_b < 2**50``, which holds with PITCH above about 0.71
+       wavelengths.
+     - None in the benches; the model's phase checks use pitches of 3.74 um.
+   * - M4
+     - minor
+     - A frame_sync while busy and a write of 1 to STATUS.late in the same or the next
+       cycle had no stated outcome.
+     - The interface gives the cycles in which held and late read 1 and which clearing
+       writes leave late set.
+     - Not covered by a bench case yet.
+   * - M5
+     - minor
+     - The interface said that the registers return to 0 after a clk reset (STEPS returns
+       to 0xFFF), and the plan left flip-flops without reset out of its list and said that
+       no flip-flop of the handshake sees the reset change within its setup time.
+     - The sentences are corrected.
+     - None needed.

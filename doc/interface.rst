@@ -121,8 +121,11 @@ during C with CT2), so 1 and 4 show only the rest of each turn. It reads 7 while
 the cycle before each step and the cycle after the last, and throughout a frame with no
 step set.
 
-Every RW register but STEPS resets to 0 on ``rst_n``. STATUS bit ``late`` is cleared by writing 1 to
-it; the other STATUS bits ignore writes. A transfer to an address that is not listed
+Every RW register but STEPS resets to 0 on ``rst_n``. STATUS bit ``late`` is cleared by
+writing 1 to it; the other STATUS bits ignore writes. With ``frame_sync`` first high in
+cycle ``n`` while busy, STATUS.held reads 1 from ``n + 2`` and STATUS.late from ``n + 3``. A
+write of 1 to late with its ``S`` in ``n + 2`` or earlier leaves late set, and one in ``n + 3``
+or later clears it. A transfer to an address that is not listed
 completes with OKAY, reads 0 and changes nothing. A transfer with ``hsize`` other than 2
 gets an ERROR response and changes nothing.
 
@@ -195,7 +198,10 @@ k_limit      the largest ``k`` in 0 to 511 with ``k*k * coef_b * (H >> e) <= 2**
 ``k_limit`` is the band limit of the angular-spectrum method,
 ``k <= 1024 * pitch / (lam * sqrt(1 + (z / (512 * pitch))**2))``, on the bin grid, for every
 DZ. The shift ``e`` keeps the divisor to 33 bits and moves the bound by less than ``2**-32``
-of itself. A register value of zero in PITCH or WAVELENGTH gives all-zero constants.
+of itself. A register value of zero in PITCH or WAVELENGTH gives all-zero constants. The
+band limit zeroes every evanescent bin while ``2 * k_limit**2 * coef_b < 2**50``, which
+always holds with PITCH above about 0.71 wavelengths. With a finer pitch, bins with
+``coef_b * K >= 2**50`` inside the square band are rotated with ``S = 0`` instead of zeroed.
 
 ``coef_c`` saturates once ``C`` reaches 1/4, which is at ``z >= 2**18 * pitch**2 / lam``
 (0.49 m at 1 um and 532 nm, beyond the 4.29 m range of DZ at 3.74 um). The band limit is
@@ -251,8 +257,8 @@ carries the address and data issued with it. Up to cycle ``F + 20`` the read eng
 nothing and drops every returned beat, because reads accepted before the reset may still
 return for up to 16 cycles. A frame_sync taken in that time (see First cycle after a reset)
 is held, and its frame starts in cycle ``F + 21``. The register file takes the reset at the
-second ``clk`` edge after ``rst_n`` falls, and the registers return to 0, so software must
-program them again.
+second ``clk`` edge after ``rst_n`` falls, and the registers return to their reset values,
+so software must program them again.
 
 On the AHB side, ``hclk`` sees ``rst_n`` through its own synchronizer, asserted at once and
 released after two ``hclk`` edges, followed by two more ``hclk`` flip-flops before the slave
@@ -308,16 +314,21 @@ master sent.
 
 A transfer whose address phase is sampled while ``hresetn`` is low has no effect. It ends
 with OKAY at the next edge when it is sampled at the first edge after ``hresetn`` falls, and
-after three wait states when it is sampled later. The slave's logic leaves reset three
+after three wait states when it is sampled later, so ``hreadyout`` is then low during the
+reset, against AHB-Lite's rule. This is a known defect of the design. The slave's logic leaves reset three
 ``hclk`` edges after ``hresetn`` rises, because the pin passes a synchronizer and one more
 flip-flop. A transfer whose address phase is sampled at one of those three edges is caught by
 flip-flops without reset and held with ``hreadyout`` low until the slave takes it, so it is
 served like any other, with up to three more wait states. The clk side keeps running, and a
 frame in progress is not disturbed.
 
-Reset of both. While both domains are in reset, a raised request is dropped. When both
-resets have ended, every register holds its reset value, and no transfer presented before
-them is carried out.
+Reset of both. The slave drops a raised request at the first ``hclk`` edge at which it sees
+both its own reset and the hclk view of the clk reset. The register file leaves reset about
+3 to 4 ns after ``rst_n`` rises, while that view shows the clk reset only from up to two
+``hclk`` edges after ``rst_n`` falls. A clk reset that ends before the slave drops the request
+therefore lets the register file take the waiting write after the reset, and a clk reset
+that ends before ``hresetn`` falls can have its waiting write dropped, which departs from the
+rows above. This is a known defect of the design.
 
 First cycle after a reset. A transfer whose address phase is sampled at the first ``hclk``
 edge after ``hresetn`` rises is served as an ordinary transfer. After a reset of ``rst_n``

@@ -177,10 +177,12 @@ paths, the capture paths and the scan enable's own tree. ``func`` holds ``scan_e
 ``rst_n`` and ``hresetn`` are asynchronous at their pins and synchronized in their own
 domains. Only the three reset synchronizers keep an asynchronous clear, because ASAP7's scan
 flip-flops have none. The control flip-flops take a synchronous reset, which the AHB slave
-and the register file take from a registered copy of their synchronizer's output, so that no
-flip-flop of theirs sees the reset change within its setup time. Data registers that are
-written before they are read, the reset copies, the sequencer's frame_sync sampling
-flip-flops and the AHB slave's catch flip-flops have no reset. The clk reset reaches the
+and the register file take from a registered copy of their synchronizer's output, so that
+only that copy samples the reset's asynchronous fall and has nearly a cycle to resolve. Data
+registers that are written before they are read, the reset copies, the sequencer's
+frame_sync sampling flip-flops, the AHB slave's catch flip-flops, its acknowledge
+synchronizer and its two delay flip-flops of the clk reset view have no reset, and the
+handshake request is cleared only while both domains are in reset. The clk reset reaches the
 lanes through top registers.
 
 Sign-off times each mode with its own constraints. The flow times both at once: from the
