@@ -72,6 +72,11 @@ Open:
 - The respin of the top. Its RTL patches apply to the mended RTL and its bench passes
   there, but `respin_top.tcl`, its sign-off and XOR, the hand-off views and release 1.0
   need the routed top. No ECO or metal-change script became unneeded with the mends.
+- Two defects of the register handshake found by the design review of the mends
+  (`doc/design_review.rst`, M1 and M2): a write that waits across a clk reset of 2 to 3 ns
+  inside an hclk reset is carried out after both resets, and `hreadyout` is low during an
+  hclk reset that follows a caught transfer. Both are stated in the interface
+  specification and not yet mended.
 - The phase of far distances. The lane's 32-bit `coef_c` saturates once C = dz x
   wavelength / (2^20 x pitch^2) reaches 1/4, so for DZ of at least 2^18 pitch^2 /
   wavelength (0.49 m at 1 um and 532 nm, beyond the 4.29 m range of DZ at 3.74 um) the 8
