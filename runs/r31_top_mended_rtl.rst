@@ -52,6 +52,23 @@ slew buffer to 3 loads across 169 um of the band, reaches 579 ps::
     place12555/A                          320.0  579.0 -259.0 (VIOLATED)
     clkbuf_leaf_34_clk_regs/A             320.0  541.7 -221.7 (VIOLATED)
 
+Three more tries of the global-route stage, each from r31's clock-tree database, were made
+on those causes and none is kept, so the flow stands as it built r31:
+
+- The hook's ``asp_clock_repeaters`` before its repair, as the post-route repair runs it,
+  found ``clknet_1_0_2_clk_regs`` at 541.7 ps and put 11 repeaters on 2 nets, and then
+  ``repair_design`` stopped with EST-0104 (inconsistent parasitics state). The repeaters
+  are made in the database, outside the resizer.
+- Legalizing and routing the repeaters' nets incrementally and estimating again before the
+  repair stopped with the same EST-0104.
+- With the repeaters after the hold mends and the mend reading 5,000 ends a round instead
+  of 500, the mend's first round found 2,517 short pins and took about 20 minutes, so the
+  six rounds could not end before the end of the working day, and the run was stopped.
+
+The next try should mend the GRT hold misses with a bounded ``repair_timing -hold``, which
+sizes and buffers in one pass, and make the clock repeaters through the resizer (or leave
+them to the post-route repair, which reads extracted parasitics).
+
 Not run on r31: the detailed route, the post-route repair, the finish, the top's sign-off
 (so ``scan_en``'s timing in the shift mode at the top is not yet judged), the flat timing,
 the scan flush of the top, the top's own checks and the top's respin. None fit in the

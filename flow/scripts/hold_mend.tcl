@@ -5,13 +5,12 @@
 # input, at -26.5 ps with 93 ps of setup slack). Each such pin gets a buffer in front of it,
 # one a round, until its slack reaches the margin. A buffer costs about 25 ps at SS, so a
 # pin with less than 40 ps of setup slack is left. Path ends are read before any setup
-# query, since get_property frees them. Each round reads up to 5,000 ends, because r31's
-# global route had over 500 short in every one of six rounds of 500.
+# query, since get_property frees them.
 proc asp_hold_mend {margin_ps prefix} {
   set margin [expr {$margin_ps * 1e-12}]
   set mends 0
   for {set round 0} {$round < 6} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
     set short {}
     foreach end $ends {
       if {[$end slack] >= $margin} {

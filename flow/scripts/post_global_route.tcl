@@ -20,15 +20,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 # router places their buffers with the rest.
 asp_hold_mend $::env(HOLD_SLACK_MARGIN) grt_hold_mend
 asp_macro_hold_mend $::env(ASP_MACRO_HOLD_MARGIN) grt_sram_hold
-
-# Feed the far loads of slow clock nets through repeaters
-# The flow's repair leaves clock nets alone, and r31's route estimate gave the leaf buffers
-# on clknet_1_0_2_clk_regs, 10 of them over 168 x 102 um, up to 542 ps of slew, which the
-# tree stage's placement estimate had kept under the target. The repeaters are made in the
-# database, outside the resizer, and any repair after them stops with EST-0104 (r31's second
-# and third tries), so they come last and the post-route repair times them.
-source [file join [file dirname [info script]] clock_repeaters.tcl]
-asp_clock_repeaters $::env(ASP_TRUNK_SEGMENT) [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}] clkrepeat_grt
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_global_route_tcl.rpt
