@@ -35,7 +35,7 @@ route). Figures are from the runs named in the last column (records in `runs/`).
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane signed off: setup +25.3 ps at SS, hold +8.2 ps at FF and +21.4 ps at SS, both modes; top after its post-route repair, before the RTL mends: setup +14.7 ps at SS, hold -13.2 ps at SS and -15.8 ps at FF (1 and 9 endpoints) | r29, r23 |
 | `scan_en` to every scan flip-flop and clock gate, shift mode | 5 ns, half of 10 ns | lane: setup +1,807 ps at SS, the mode's hold +8.2 ps at FF; top: not yet timed on a layout | r29 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (base); 1,195,899 in the respin, 1,236,313 at latency 24 | top bench `+test=workload` and respin bench at commit 9c08711 |
-| lane latency, first sample in to first out | at most 1,100 cycles | 1,058 | lane bench, r26 |
+| lane latency, first sample in to first out | at most 1,100 cycles | 1,058 | lane bench, r29 |
 | phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries and DZ up to 4.29 m at 3.74 um; not met once `coef_c` saturates (DZ of at least 2^18 pitch^2 / wavelength, 0.49 m at 1 um and 532 nm), see Open | `make model-check` |
 | cells in the synthesized netlist | 1.5 times the cell settings of 102,000 (lane) and 100,000 (top), themselves twice the planned sizes: at most 153,000 and 150,000 | lane 120,272 logic cells, passing sign-off's `size`; top 52,471 on the mended RTL | r29, r31 |
 | SLVT share per level | at most 28% | lane 0.12%; top 19.74% | r29, r23 |
