@@ -129,7 +129,12 @@ regs                       reset values, field widths, unlisted addresses, trans
                            ``n - 1`` to ``n + 4`` gets ERROR and keeps its value from
                            ``n + 1`` to ``n + 3`` (the cycle of ``done``), and OKAY
                            otherwise. A STEPS write refused in ``n + 1`` leaves the frame
-                           without reads, and one taken in ``n`` starts its step.
+                           without reads, and one taken in ``n`` starts its step. With
+                           frame_sync first high in ``n`` during a frame of step 0, STATUS
+                           read with ``S`` in ``n + 1`` must show held 0 and late 0, and in
+                           ``n + 2`` held 1 and late 0. A write of 1 to late must leave it
+                           set with ``S`` in ``n + 1`` or ``n + 2`` and clear it in
+                           ``n + 3``. Each try starts from a clk reset.
 held_lock                  a frame of step 0 with a second frame_sync held, run twice from
                            the same state, the second time after a clk reset. ``done`` must
                            come as many cycles after frame_sync in both runs. On the second,

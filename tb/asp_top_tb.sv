@@ -1499,14 +1499,13 @@ module asp_top_tb;
     end
   endtask
 
-  // Write a setting so that its S lies a given number of cycles after a frame_sync in cycle n
+  // Run a transfer so that its S lies a given number of cycles after a frame_sync in cycle n
   // frame_sync is high in cycle n alone. The master waits a few idle cycles first, so that
   // the handshake is free when the transfer starts, and longer when n lies further ahead of S.
   // done_seen is the first cycle after n with done high, -1 if there is none by 40 cycles
   // after S.
-  task automatic timed_write(input logic [11:0] offset, input logic [31:0] value, input int sync_to_access,
-    output int response, output longint sync_cycle, output longint done_seen);
-    logic [31:0] unused;
+  task automatic timed_access(input bit write, input logic [11:0] offset, input logic [31:0] value, input int sync_to_access,
+    output logic [31:0] read_data, output int response, output longint sync_cycle, output longint done_seen);
     longint address_edge;
     longint access_cycle;
     u_ahb.acquire();
@@ -1543,7 +1542,7 @@ module asp_top_tb;
         while (u_ahb.edge_count < address_edge - 1) begin
           @(negedge hclk);
         end
-        u_ahb.run_transfer(1, 1, offset, value, 3'd2, 1, unused, response);
+        u_ahb.run_transfer(1, write, offset, value, 3'd2, 1, read_data, response);
       end
       begin
         wait (u_ahb.slave_data_phase);
@@ -1556,8 +1555,14 @@ module asp_top_tb;
 
     // Check the handshake's length, which would move S
     if (u_ahb.last_wait_states != HANDSHAKE_WAITS + (response == RESPONSE_ERROR ? 1 : 0)) begin
-      report_error($sformatf("write of %03h answered after %0d wait states, so its S was not cycle %0d", offset, u_ahb.last_wait_states, access_cycle));
+      report_error($sformatf("%s of %03h answered after %0d wait states, so its S was not cycle %0d", write ? "write" : "read", offset, u_ahb.last_wait_states, access_cycle));
     end
+  endtask
+
+  task automatic timed_write(input logic [11:0] offset, input logic [31:0] value, input int sync_to_access,
+    output int response, output longint sync_cycle, output longint done_seen);
+    logic [31:0] unused;
+    timed_access(1, offset, value, sync_to_access, unused, response, sync_cycle, done_seen);
   endtask
 
   // Write a setting with S at frame_sync's cycle n plus an offset, around a frame without steps
@@ -1629,6 +1634,67 @@ module asp_top_tb;
       end
     end
     $display("LOCK %0d writes around frames without steps, with S from n - 1 to n + 4", 9 * 6);
+  endtask
+
+  // End the frame and its held frame_sync with a clk reset, then start a frame of step 0
+  task automatic restart_frame();
+    u_ahb.acquire();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    u_ahb.release_bus();
+    reset_register_model();
+    repeat (40) @(negedge clk);
+    program_settings(12'h001);
+    pulse_frame_sync();
+    repeat (FRAME_SYNC_CYCLES + 4) @(negedge clk);
+    expect_status(1, 0, 0);
+  endtask
+
+  // Check STATUS busy, held and late against the expected bits
+  task automatic check_status_bits(input logic [31:0] data, input logic [2:0] expected, input string moment);
+    if (data[2:0] != expected) begin
+      report_error($sformatf("STATUS %08h %s, expected busy %0d held %0d late %0d", data, moment, expected[0], expected[1], expected[2]));
+    end
+  endtask
+
+  // Write 1 to late, or read STATUS, with S from n + 1 to n + 3 after a frame_sync in cycle n during a frame
+  // Every try starts from a clk reset, because a frame_sync while one is held sets no late.
+  task automatic late_clear_cases();
+    logic [31:0] data;
+    int response;
+    longint sync_cycle;
+    longint done_seen;
+    string moment;
+    for (int sync_to_access = 1; sync_to_access <= 3; sync_to_access++) begin
+      moment = $sformatf("with S = n + %0d", sync_to_access);
+
+      // read STATUS as it stands in S
+      if (sync_to_access <= 2) begin
+        restart_frame();
+        timed_access(0, REGISTER_STATUS, 32'h0, sync_to_access, data, response, sync_cycle, done_seen);
+        if (response != RESPONSE_OKAY) begin
+          report_error($sformatf("STATUS read %s got response %0d", moment, response));
+        end
+        check_status_bits(data, {1'b0, sync_to_access == 2, 1'b1}, {"read ", moment});
+        expect_status(1, 1, 1);
+        expect_write(REGISTER_STATUS, 32'h4);
+        expect_status(1, 1, 0);
+      end
+
+      // write 1 to late, which clears it only from n + 3
+      restart_frame();
+      timed_access(1, REGISTER_STATUS, 32'h4, sync_to_access, data, response, sync_cycle, done_seen);
+      if (response != RESPONSE_OKAY) begin
+        report_error($sformatf("write of 1 to late %s got response %0d", moment, response));
+      end
+      read_status(data);
+      check_status_bits(data, {sync_to_access <= 2, 1'b1, 1'b1}, {"after a write of 1 to late ", moment});
+      expect_write(REGISTER_STATUS, 32'h4);
+      expect_status(1, 1, 0);
+    end
+    $display("LATE STATUS read with S = n + 1 and n + 2, late written with S from n + 1 to n + 3, each after a clk reset");
   endtask
 
   task automatic test_regs();
@@ -1741,6 +1807,10 @@ module asp_top_tb;
       end
     end
     expect_read(REGISTER_ID, ID_VALUE, 32'hFFFFFFFF);
+
+    // late around a clearing write, on fresh frames
+    poll_enable = 0;
+    late_clear_cases();
   endtask
 
   // Raise a held frame_sync after the frame's first 1000 reads
