@@ -413,7 +413,8 @@ tables. M1 and M2 are not mended yet and stand in the specification as known def
        cycle had no stated outcome.
      - The interface gives the cycles in which held and late read 1 and which clearing
        writes leave late set.
-     - Not covered by a bench case yet.
+     - Top bench run ``regs``, clearing writes with ``S`` at ``n + 1``, ``n + 2`` and
+       ``n + 3`` against a fresh late event.
    * - M5
      - minor
      - The interface said that the registers return to 0 after a clk reset (STEPS returns
