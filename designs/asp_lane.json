@@ -30,7 +30,10 @@
       "+case=rot_dz10 +gaps=1 +seed=5",
       "+case=inv_random +test=reset +gaps=1 +seed=11",
       "+case=rot_dz50 +test=reset",
-      "+case=rot_divide"
+      "+case=rot_divide",
+      "+case=rot_wide_c",
+      "+case=rot_top_c +gaps=1 +seed=13",
+      "+case=rot_fine"
     ]
   },
   "spec": "doc/plan.rst",

@@ -297,20 +297,22 @@ falls:
 =========================================  ==================================================
 the address phase                          no effect
 a data-phase cycle before the start cycle  no effect
-the start cycle, at any point of it        a write is carried out on ``clk``
+the start cycle, at any point of it        no effect
 a later wait cycle before the last         a write is carried out on ``clk``
 the last wait cycle or a response cycle    a write is carried out on ``clk``, and a read
                                            returns its data
 =========================================  ==================================================
 
 A write that is carried out acts as if it had completed, so a locked setting stays
-unchanged. A read that ends before its last wait cycle returns an earlier value. For a fall
-in the start cycle, the slave takes ``hwdata`` at the edge at which the transfer ends on the
-bus, so the master holds it as for any data phase. A handshake that has started runs to its
-end during and after the reset, and after the reset the slave waits for the acknowledge to
-fall before it starts a new one. The address and data holding registers have no reset and
-load only at the edge that raises the request, so the clk side never takes a value that no
-master sent.
+unchanged. A read that ends before its last wait cycle returns an earlier value. The request
+rises at the edge that ends the start cycle only if ``hresetn`` is still high at that edge,
+and the write then carries the ``hwdata`` sampled there. A master that ``hresetn`` puts in
+reset during the start cycle may therefore drive any ``hwdata`` from that moment on. Note that
+a fall within the setup time of that edge can count as a fall after it, so ``hwdata`` must
+stay valid up to the edge. A handshake that has started runs to its end during and after the
+reset, and after the reset the slave waits for the acknowledge to fall before it starts a new
+one. The address and data holding registers have no reset and change only while the request
+and acknowledge are both low, so the clk side never takes a value that no master sent.
 
 A transfer whose address phase is sampled while ``hresetn`` is low has no effect. It ends
 with OKAY at the next edge when it is sampled at the first edge after ``hresetn`` falls, and

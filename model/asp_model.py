@@ -203,7 +203,9 @@ def rotate_spectrum(i, q, row_indices, frac_a, coef_b, coef_c, k_limit):
     sine = PHASE_SINE[h]
     rotated_i = saturate((i * cosine - q * sine + 2**14) >> 15, 16)
     rotated_q = saturate((i * sine + q * cosine + 2**14) >> 15, 16)
-    outside = (np.abs(k1) > k_limit) | (np.abs(k2) > k_limit)
+    k_square = k1.astype(np.int64) ** 2 + k2.astype(np.int64) ** 2
+    evanescent = np.int64(coef_b) * k_square > 2**50
+    outside = (np.abs(k1) > k_limit) | (np.abs(k2) > k_limit) | evanescent
     return np.where(outside, 0, rotated_i), np.where(outside, 0, rotated_q)
 
 
@@ -224,7 +226,7 @@ def step_constants(wavelength, pitch, dz):
     if ratio >= 2**33:
         raise ValueError("pitch must be above half a wavelength")
     coef_b = min(2**32 - 1, (ratio * ratio) >> 34)
-    coef_c = min(2**32 - 1, (a16 * coef_b) >> 32)
+    coef_c = min(2**34 - 1, (a16 * coef_b) >> 32)
     growth = (dz * dz << 16) // (1024 * pitch * pitch)
     spread = 2**16 + growth
     # Keep the divisor to 33 bits

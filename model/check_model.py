@@ -12,6 +12,8 @@ PITCH = 59840
 WAVELENGTHS = (8512, 8320, 7200)
 DISTANCES = (50_000_000, 20_000_000, 10_000_000, 5_000_000)
 FAR_DISTANCES = (500_000_000, 2_190_047_353, 2**32 - 1)
+C_DISTANCES = (700_000_000, 800_000_000, 950_000_000)
+FINE_PITCH = 5107
 PHASE_LIMIT = 2.0**-8
 BIT_REVERSED = model.bit_reverse(model.POSITIONS)
 
@@ -75,25 +77,29 @@ def check_floor_sqrt(generator):
     report("floor square root", mismatches == 0, "%d values up to 2**48, %d mismatches" % (values.size, mismatches))
 
 
-def exact_phase(k1, k2, wavelength, dz):
-    ratio = (wavelength / 16) / (1024 * PITCH / 16)
+def exact_phase(k1, k2, wavelength, dz, pitch_register=PITCH):
+    ratio = (wavelength / 16) / (1024 * pitch_register / 16)
     distance = dz / (wavelength / 16)
     cycles = distance * np.sqrt(1 - ratio**2 * (k1 * k1 + k2 * k2))
     return cycles - np.floor(cycles)
 
 
-def check_phase(wavelength, dz):
-    constants = model.step_constants(wavelength, PITCH, dz)
-    if constants["coef_c"] == 2**32 - 1:
+def check_phase(wavelength, dz, pitch_register=PITCH):
+    constants = model.step_constants(wavelength, pitch_register, dz)
+    if constants["coef_c"] == 2**34 - 1:
         raise ValueError("coef_c saturates at %d nm %d nm" % (wavelength // 16, dz))
     limit = constants["k_limit"]
     band = np.arange(-limit, limit + 1, dtype=np.int64)
     k1 = band[None, :]
     k2 = band[:, None]
     ph = model.bin_phase(k1, k2, constants["frac_a"], constants["coef_b"], constants["coef_c"])
-    error = ph / 2.0**16 - exact_phase(k1.astype(float), k2.astype(float), wavelength, dz)
+
+    # Judge only propagating bins
+    propagating = constants["coef_b"] * (k1 * k1 + k2 * k2) <= 2**50
+    exact = exact_phase(k1.astype(float), k2.astype(float), wavelength, dz, pitch_register)
+    error = np.where(propagating, ph / 2.0**16 - np.nan_to_num(exact), 0.0)
     error = np.abs(error - np.round(error)).max()
-    name = "phase %d nm %d mm" % (wavelength // 16, dz // 1_000_000)
+    name = "phase %d nm %d mm pitch %d" % (wavelength // 16, dz // 1_000_000, pitch_register)
     report(name, error <= PHASE_LIMIT, "max error %.3g cycle (%.4f of 2**-8) over %d bins, k_limit %d" % (error, error / PHASE_LIMIT, band.size**2, limit))
 
 
@@ -183,6 +189,37 @@ def check_step(wavelength, dz, step, rms_limit):
     name = "step %d nm %d mm against float" % (wavelength // 16, dz // 1_000_000)
     detail = "rms %.2f LSB (limit %.1f), max %.1f LSB, signal rms %.0f, %d saturated, %.1f s" % (rms, rms_limit, largest, signal, saturated, elapsed)
     report(name, rms <= rms_limit, detail)
+
+
+# Propagate one step of a field with an empty layer, against the exact transfer function
+# Evanescent bins get their true decay, which is below 1e-5 at the distances used here.
+def check_propagation(name, wavelength, pitch_register, dz, field_i, field_q, rms_limit):
+    constants = model.step_constants(wavelength, pitch_register, dz)
+    pixels = np.zeros((model.SIZE, model.SIZE), dtype=np.int64)
+    start = time.time()
+    out_i, out_q, _, _ = model.run_step(field_i, field_q, pixels, constants, 2, 2)
+    elapsed = time.time() - start
+    band = model.signed_index(np.arange(model.SIZE))
+    ky = band[:, None].astype(float)
+    kx = band[None, :].astype(float)
+    ratio = (wavelength / 16) / (1024 * pitch_register / 16)
+    root = np.sqrt((1 - ratio**2 * (kx * kx + ky * ky)).astype(complex))
+    transfer = np.exp(2j * np.pi * (dz / (wavelength / 16)) * root)
+    limit = constants["k_limit"]
+    transfer[(np.abs(kx) > limit) | (np.abs(ky) > limit)] = 0
+    reference = np.fft.ifft2(np.fft.fft2(field_i + 1j * field_q) * transfer)
+    signal = math.sqrt((np.abs(reference) ** 2).mean())
+    error = math.sqrt((np.abs(out_i + 1j * out_q - reference) ** 2).mean())
+    detail = "relative rms %.4f (limit %.2f), signal rms %.1f, k_limit %d, coef_c %09x, %.1f s" % (error / signal, rms_limit, signal, limit, constants["coef_c"], elapsed)
+    report(name, error / signal <= rms_limit, detail)
+
+
+def spot_field(generator):
+    rows = np.arange(model.SIZE, dtype=float)[:, None] - 512
+    columns = np.arange(model.SIZE, dtype=float)[None, :] - 512
+    spot = np.floor(150 * np.exp(-(rows**2 + columns**2) / (2 * 160.0**2)) + 0.5).astype(np.int64)
+    noise_i, noise_q = random_rows(generator, model.SIZE, 4)
+    return spot + noise_i, noise_q
 
 
 def check_respin_flags(generator):
@@ -306,6 +343,14 @@ def main():
         check_phase(8512, dz)
         check_band_limit(8512, dz)
     check_band_limit(8512, 600_000_000, 16000)
+
+    # C beyond 1/4, and a pitch under 0.71 wavelengths
+    for dz in C_DISTANCES:
+        check_phase(8512, dz, 16000)
+    check_phase(8512, 40_000, FINE_PITCH)
+    check_propagation("step 532 nm 1 um 800 mm spot against exact", 8512, 16000, 800_000_000, *spot_field(generator), 0.1)
+    check_propagation("step 532 nm 1 um 450 mm spot against exact", 8512, 16000, 450_000_000, *spot_field(generator), 0.1)
+    check_propagation("step 532 nm 319 nm 40 um against exact", 8512, FINE_PITCH, 40_000, *random_rows(generator, model.SIZE, 3000), 0.02)
 
     # Test data
     check_test_data()

@@ -29,7 +29,7 @@ module asp_lane_tb;
   logic [2:0] scale = '0;
   logic [15:0] frac_a = '0;
   logic [31:0] coef_b = '0;
-  logic [31:0] coef_c = '0;
+  logic [33:0] coef_c = '0;
   logic [9:0] k_limit = '0;
   logic [3:0] scan_out;
   logic [1:0] spare_out;
@@ -67,7 +67,7 @@ module asp_lane_tb;
   real period_ns = 1.0;
 
   // Case data
-  logic [31:0] config_words [CONFIG_WORDS];
+  logic [33:0] config_words [CONFIG_WORDS];
   logic [31:0] row_numbers [MAX_ROWS];
   logic [31:0] input_words [MAX_ROWS * ROW_LENGTH];
   logic [31:0] expected_words [MAX_ROWS * ROW_LENGTH];
@@ -278,13 +278,13 @@ module asp_lane_tb;
 
   // Set the static controls, or their complement as junk
   task automatic drive_controls(bit junk);
-    logic [31:0] mask;
-    mask = junk ? 32'hffff_ffff : 32'h0;
+    logic [33:0] mask;
+    mask = junk ? 34'h3_ffff_ffff : 34'h0;
     inverse = config_words[0][0] ^ mask[0];
     rotate = config_words[1][0] ^ mask[0];
     scale = config_words[2][2:0] ^ mask[2:0];
     frac_a = config_words[3][15:0] ^ mask[15:0];
-    coef_b = config_words[4] ^ mask;
+    coef_b = config_words[4][31:0] ^ mask[31:0];
     coef_c = config_words[5] ^ mask;
     k_limit = config_words[6][9:0] ^ mask[9:0];
   endtask
@@ -312,7 +312,7 @@ module asp_lane_tb;
     if (rows < 1 || rows > MAX_ROWS) begin
       abandon($sformatf("%s.cfg gives %0d rows, the bench takes 1 to %0d", base, rows, MAX_ROWS));
     end
-    if (config_words[0] > 1 || config_words[1] > 1 || config_words[2] > 7 || config_words[3] > 32'hffff || config_words[6] > 511) begin
+    if (config_words[0] > 1 || config_words[1] > 1 || config_words[2] > 7 || config_words[3] > 34'hffff || config_words[4] > 34'hffff_ffff || config_words[6] > 511) begin
       abandon($sformatf("%s.cfg holds a control out of range", base));
     end
     count = count_words({base, ".rows"});

@@ -14,7 +14,7 @@ module asp_lane (
   input  logic [2:0] scale,
   input  logic [15:0] frac_a,
   input  logic [31:0] coef_b,
-  input  logic [31:0] coef_c,
+  input  logic [33:0] coef_c,
   input  logic [9:0] k_limit,
   input  logic scan_en,
   // The flow stitches the scan chains to scan_in.
@@ -37,7 +37,7 @@ module asp_lane (
   logic [2:0] scale_q;
   logic [15:0] frac_a_q;
   logic [31:0] coef_b_q;
-  logic [31:0] coef_c_q;
+  logic [33:0] coef_c_q;
   logic [9:0] k_limit_q;
   logic out_valid_q;
   logic out_first_q;
@@ -60,7 +60,7 @@ module asp_lane (
   logic [2:0] scale_inverse;
   logic [15:0] frac_a_phase;
   logic [31:0] coef_b_phase;
-  logic [31:0] coef_c_phase;
+  logic [33:0] coef_c_phase;
   logic [9:0] k_limit_phase;
 
   // Step control

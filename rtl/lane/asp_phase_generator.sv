@@ -5,7 +5,7 @@ module asp_phase_generator (
   input  logic [9:0] row_index,
   input  logic [15:0] frac_a,
   input  logic [31:0] coef_b,
-  input  logic [31:0] coef_c,
+  input  logic [33:0] coef_c,
   input  logic [9:0] k_limit,
   output logic signed [15:0] cosine,
   output logic signed [15:0] sine,
@@ -39,7 +39,7 @@ module asp_phase_generator (
   logic outside_root;
   logic [31:0] quotient;
   logic outside_quotient;
-  logic [39:0] fraction_part [4];
+  logic [41:0] fraction_part [4];
   logic outside_fraction_part;
   logic [29:0] fraction_low;
   logic [29:0] fraction_high;
@@ -103,12 +103,13 @@ module asp_phase_generator (
   end
 
   // clamp 2**50 - coef_b * K, keep bits 50:26
+  // A negative difference marks an evanescent bin, which is zeroed like one outside the band.
   assign difference = UNIT - 54'(product_low) - (54'(product_high) <<< 10);
 
   always_ff @(posedge clk) begin
     clamped <= difference < 0 ? '0 : difference[50:26];
     k_square_clamped <= k_square_product;
-    outside_clamped <= outside_product;
+    outside_clamped <= outside_product || difference < 0;
   end
 
   asp_square_root #(
@@ -135,7 +136,7 @@ module asp_phase_generator (
   // multiply by coef_c in parts of eight bits
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      fraction_part[n] <= 40'(coef_c) * 40'(quotient[8*n +: 8]);
+      fraction_part[n] <= 42'(coef_c) * 42'(quotient[8*n +: 8]);
     end
     outside_fraction_part <= outside_quotient;
   end

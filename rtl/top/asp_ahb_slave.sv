@@ -55,10 +55,9 @@ module asp_ahb_slave (
   logic         early_size_error;
 
   // Register the synchronized hclk reset
-  // hresetn clears the synchronizer at any point of a cycle. Only this flop samples it, and
-  // every other flip-flop takes its reset, its load enables and its data from this copy, so
-  // they all see a reset from the same edge and a handshake in its start cycle launches
-  // whole. The asynchronous view drives only hreadyout and hresp.
+  // hresetn clears the synchronizer at any point of a cycle. Every flip-flop but the request
+  // takes its reset, its load enables and its data from this copy, so they all see a reset
+  // from the same edge. The asynchronous view drives only the request, hreadyout and hresp.
   always_ff @(posedge hclk) begin
     reset_q <= reset_n;
   end
@@ -125,15 +124,18 @@ module asp_ahb_slave (
   end
 
   // Drive the request
-  // An hclk reset alone leaves a raised request up until the acknowledge arrives, so every
-  // handshake completes and the clk side never answers a request that was given up. The
-  // request is cleared only while both domains are in reset.
+  // The request rises only if the asynchronous reset view is still high at the edge that
+  // samples hwdata, because a master in reset gives hwdata no duty. The holding registers
+  // may then load from such a master, but no request carries them. An hclk reset alone
+  // leaves a raised request up until the acknowledge arrives, so every handshake completes
+  // and the clk side never answers a request that was given up. The request is cleared only
+  // while both domains are in reset.
   always_ff @(posedge hclk) begin
     if (!reset_q && core_in_reset) begin
       request <= 1'b0;
     end else if (request && acknowledge_seen) begin
       request <= 1'b0;
-    end else if (handshake_start) begin
+    end else if (handshake_start && reset_n) begin
       request <= 1'b1;
     end
   end

@@ -9,7 +9,7 @@ module asp_derive (
   output logic        ready,
   output logic [15:0] frac_a,
   output logic [31:0] coef_b,
-  output logic [31:0] coef_c,
+  output logic [33:0] coef_c,
   output logic [9:0]  k_limit
 );
 
@@ -64,7 +64,7 @@ module asp_derive (
   logic [33:0] adder_result;
 
   logic        product_saturated;
-  logic [31:0] coef_c_product;
+  logic [33:0] coef_c_product;
   logic        bound_saturated;
 
   logic [11:0] root_remainder;
@@ -89,8 +89,8 @@ module asp_derive (
   assign adder_result = {upper_sum, lower_sum};
 
   // Split the finished products and quotients
-  assign product_saturated = |partial[32:12];
-  assign coef_c_product = {partial[11:0], quotient[69:50]};
+  assign product_saturated = |partial[32:14];
+  assign coef_c_product = {partial[13:0], quotient[69:50]};
   assign bound_saturated = |quotient[69:18];
 
   // Take two bits of the square root per iteration
@@ -118,7 +118,7 @@ module asp_derive (
       ready <= 1'b1;
       frac_a <= 16'd0;
       coef_b <= 32'd0;
-      coef_c <= 32'd0;
+      coef_c <= 34'd0;
       k_limit <= 10'd0;
     end else if (start) begin
       state <= LOAD;
@@ -137,7 +137,7 @@ module asp_derive (
               if (lam_q == 16'd0 || pitch_q == 20'd0) begin
                 frac_a <= 16'd0;
                 coef_b <= 32'd0;
-                coef_c <= 32'd0;
+                coef_c <= 34'd0;
                 k_limit <= 10'd0;
                 ready <= 1'b1;
                 state <= IDLE;
@@ -168,7 +168,7 @@ module asp_derive (
               state <= MULTIPLY;
             end
             CALC_ZZ: begin
-              coef_c <= product_saturated ? 32'hffff_ffff : coef_c_product;
+              coef_c <= product_saturated ? 34'h3_ffff_ffff : coef_c_product;
               quotient <= {38'd0, dz_q};
               operand <= {1'b0, dz_q};
               count <= 7'd32;

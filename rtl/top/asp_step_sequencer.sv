@@ -28,7 +28,7 @@ module asp_step_sequencer (
   input  logic            derive_ready,
   input  logic [15:0]     derive_frac_a,
   input  logic [31:0]     derive_coef_b,
-  input  logic [31:0]     derive_coef_c,
+  input  logic [33:0]     derive_coef_c,
   input  logic [9:0]      derive_k_limit,
   output logic            pass_start,
   output logic            pass_use_field,
@@ -41,7 +41,7 @@ module asp_step_sequencer (
   output logic [2:0]      lane_scale,
   output logic [15:0]     lane_frac_a,
   output logic [31:0]     lane_coef_b,
-  output logic [31:0]     lane_coef_c,
+  output logic [33:0]     lane_coef_c,
   output logic [9:0]      lane_k_limit,
   input  logic [3:0][15:0] lane_accepted,
   output logic            turn_cmd_valid,
@@ -275,7 +275,7 @@ module asp_step_sequencer (
       lane_scale <= 3'd0;
       lane_frac_a <= 16'd0;
       lane_coef_b <= 32'd0;
-      lane_coef_c <= 32'd0;
+      lane_coef_c <= 34'd0;
       lane_k_limit <= 10'd0;
     end else if (pass_start) begin
       lane_frac_a <= derive_frac_a;

@@ -66,7 +66,7 @@ module asp_top (
   logic                derive_ready;
   logic [15:0]         derive_frac_a;
   logic [31:0]         derive_coef_b;
-  logic [31:0]         derive_coef_c;
+  logic [33:0]         derive_coef_c;
   logic [9:0]          derive_k_limit;
 
   // pass
@@ -82,7 +82,7 @@ module asp_top (
   logic [2:0]          lane_scale;
   logic [15:0]         lane_frac_a;
   logic [31:0]         lane_coef_b;
-  logic [31:0]         lane_coef_c;
+  logic [33:0]         lane_coef_c;
   logic [9:0]          lane_k_limit;
 
   // reads
