@@ -112,7 +112,7 @@ port       bits   value
 =========  =====  ====================================================
 frac_a     16     ``frac(A) * 2**16``, unsigned, ``A = dz / lambda``
 coef_b     32     ``B * 2**50``, unsigned, ``B = (lambda / (1024 * pitch))**2``
-coef_c     32     ``C * 2**34``, unsigned, ``C = A * B``
+coef_c     34     ``C * 2**34``, unsigned, ``C = A * B``
 k_limit    10     band limit, unsigned bin index, 0 to 511
 =========  =====  ====================================================
 
@@ -125,18 +125,18 @@ Steps, all on unsigned integers:
    ``sqrt(1 - B*K)``, at most ``2**24``).
 4. ``D = 2**24 + S`` and ``Q = (K * 2**36) // D``, so ``Q / 2**12`` is
    ``K / (1 + sqrt(1 - B*K))`` (32 bits).
-5. ``T = coef_c * Q`` (64 bits) and ``t = (T >> 30) mod 2**16``, the fraction of
-   ``C*K / (1 + sqrt(1 - B*K))`` in units of ``2**-16`` cycle.
+5. ``T = coef_c * Q`` (66 bits) and ``t = (T >> 30) mod 2**16``, the fraction of
+   ``C*K / (1 + sqrt(1 - B*K))`` in units of ``2**-16`` cycle. Only ``T mod 2**46`` is needed.
 6. ``ph = (frac_a - t) mod 2**16`` and ``h = ((ph + 32) >> 6) mod 1024``.
 7. ``cs = min(32767, floor(cos(2*pi*h/1024) * 2**15 + 0.5))`` and
    ``sn = min(32767, floor(sin(2*pi*h/1024) * 2**15 + 0.5))``, both 16-bit signed.
 8. ``i' = sat_16((i*cs - q*sn + 2**14) >> 15)`` and ``q' = sat_16((i*sn + q*cs + 2**14) >> 15)``.
-9. If ``abs(k1) > k_limit`` or ``abs(k2) > k_limit`` the bin is 0.
+9. If ``abs(k1) > k_limit``, ``abs(k2) > k_limit`` or ``X > 2**50`` the bin is 0.
 
-Bins with ``B*K >= 1`` are evanescent; step 2 clamps them to ``S = 0``, and the band limit
-normally zeroes them first. The model reports the error of ``ph`` against the exact phase
-over the band for the test geometries; the specification requires at most ``2**-8`` cycle
-before the 10-bit quantization of step 6.
+A bin with ``X > 2**50`` is evanescent (``B*K > 1``), so the angular-spectrum transfer
+function all but removes it. The model reports the error of ``ph`` against the exact phase
+over the propagating bins of the band for the test geometries; the specification requires at
+most ``2**-8`` cycle before the 10-bit quantization of step 6.
 
 When ``rotate`` is low the output of the transform passes unchanged and ``k_limit`` is not
 used.

@@ -365,7 +365,9 @@ registered resets of the register handshake and the band-limit derivation) were 
 against the plan and the interface specification, with cycle-by-cycle simulations of the
 top RTL in Icarus. The derivation matched the specification on 4,839 vectors, and the
 frame_sync cycles, the settings lock and each reset alone matched the specification's
-tables. M1 and M2 are not mended yet and stand in the specification as known defects.
+tables. M1 and M2 lie in cases of meeting resets that the requirements leave free, so the
+specification now states a limit and a free outcome for them. M6 and M7 were found after
+the review and are mended.
 
 .. list-table::
    :header-rows: 1
@@ -384,29 +386,29 @@ tables. M1 and M2 are not mended yet and stand in the specification as known def
        view, drops the request, so PITCH reads the written value after both resets. With
        the pins not overlapping, the same lag can drop a waiting write that the clk-alone
        rules carry out.
-     - Open. The planned fix lets the register file take a request only after it has seen
-       the request low since its reset, and lets the slave drop the request whenever its
-       view shows the clk reset, so that a write waiting across a clk reset always ends
-       with ERROR and is never carried out. The interface states the defect.
-     - Not covered yet. The hclk reset run's reset of both domains holds both resets over
-       8 hclk edges and passes.
+     - No change of the design. Each such write was answered with ERROR or cut short by
+       ``hresetn``, and every register must be programmed again after a clk reset. The
+       interface, "Reset of both", states that a write whose handshake is under way when
+       resets of both domains meet may or may not take effect.
+     - The hclk reset run's reset of both domains, with both resets held over 8 hclk edges.
    * - M2
      - serious
      - ``hresetn`` is released, a write is sampled at the first edge after the release and
        caught, and ``hresetn`` falls again 0.3 ns later. ``hreadyout`` stays low for three
        edges while ``hresetn`` is low.
-     - Open. The planned fix drives ``hreadyout`` high whenever the ``hresetn`` pin is low,
-       with a written exception for that port-to-port path. The interface states the
-       defect.
-     - Not covered yet.
+     - No change of the design. The case lies in the cycles that the interface gives for
+       leaving the hclk reset, so the interface, "Resets", states a limit: once ``hresetn``
+       has risen, it must stay high over at least four ``hclk`` edges.
+     - None needed; the benches keep to the limit.
    * - M3
      - minor
      - WAVELENGTH 10240 (640 nm) and PITCH 6400 (400 nm) give ``k_limit`` 511, and 29,148
        evanescent bins inside the square band are rotated with ``S = 0`` instead of zeroed.
-     - The interface states that the band limit zeroes every evanescent bin only while
-       ``2 * k_limit**2 * coef_b < 2**50``, which holds with PITCH above about 0.71
-       wavelengths.
-     - None in the benches; the model's phase checks use pitches of 3.74 um.
+     - The lane zeroes a bin whose ``2**50 - coef_b * K`` is negative, as one outside the
+       band (the lane arithmetic, "Rotation and band limit").
+     - Lane bench case ``rot_fine`` and the top bench's fine-pitch run (PITCH 5107, DZ1
+       40 um), and the model's one-step check against the exact transfer function at
+       319.2 nm (0.227 relative rms before, 0.0033 after).
    * - M4
      - minor
      - A frame_sync while busy and a write of 1 to STATUS.late in the same or the next
@@ -422,3 +424,24 @@ tables. M1 and M2 are not mended yet and stand in the specification as known def
        no flip-flop of the handshake sees the reset change within its setup time.
      - The sentences are corrected.
      - None needed.
+   * - M6
+     - serious
+     - A write's start cycle meets ``hresetn``, and the master, now in reset, drives a new
+       ``hwdata``. The registered reset copy still showed no reset at the edge that ends the
+       start cycle, so the request rose and the register took the bus value from the
+       reset, in 48 of 48 writes.
+     - The request rises only while the asynchronous reset view is still high at that
+       edge, so the write has no effect. The six wait states are kept.
+     - Top bench run ``hclk_reset``, 48 writes whose ``hwdata`` changes as ``hresetn`` falls
+       in the start cycle.
+   * - M7
+     - serious
+     - PITCH 16000 (1 um), 532 nm and DZ1 of 700 to 950 mm. ``coef_c`` saturated at
+       ``2**32 - 1`` (C = 1/4), and the hologram differed from the exact propagation by
+       0.53 to 0.68 in relative rms.
+     - ``coef_c`` is 34 bits from the derivation to the lane's port. Wherever ``k_limit``
+       is 1 or more, C is at most 1/2, so it saturates only where the band keeps DC alone.
+     - Lane bench cases ``rot_wide_c`` and ``rot_top_c``, the top bench's wide-C run
+       (PITCH 16000, DZ1 800 mm), and the model's phase checks at 700 to 950 mm and
+       one-step check against the exact transfer function (0.53 relative rms before,
+       0.037 after).

@@ -61,6 +61,9 @@ scratch P, Q  131,072 beats                         beat ``base + 128*r + e//8``
 layer         65,536 beats (1024 rows of 64)        beat ``base + 64*r + e//16``
 ============  ====================================  ============================================
 
+Beat addresses wrap modulo 2**24, so a region may run past 0xFFFFFF. The regions of a
+frame (F0 to F2, P, Q and the layer images of its steps) must not overlap.
+
 A sample has I in bits 31:16 and Q in bits 15:0. A layer pixel has its amplitude in bits
 15:8 (unsigned), its phase in bits 7:1 (unsigned, in 1/128 cycle) and the silhouette bit in
 bit 0.
@@ -93,7 +96,8 @@ offset  name          type  fields
 0x000   ID            RO    0x41535031
 0x004   STATUS        RO    [0] busy, a frame is running; [1] held, a frame_sync is held;
                             [2] late, a frame_sync arrived while busy (write 1 to clear);
-                            [7:4] step of the running frame; [10:8] phase (0 A, 1 CT1,
+                            [7:4] step of the running frame, while idle the last step
+                            that ran (0 after ``rst_n``); [10:8] phase (0 A, 1 CT1,
                             2 B, 3 C, 4 CT2, 5 D, 7 no phase)
 0x008   SCALE         RW    [2:0] forward shift ``f``; [6:4] inverse shift ``i``
 0x00C   PITCH         RW    [19:0] pixel pitch in 1/16 nm
@@ -130,11 +134,15 @@ completes with OKAY, reads 0 and changes nothing. A transfer with ``hsize`` othe
 gets an ERROR response and changes nothing.
 
 The registers live on ``clk``. An AHB transfer is carried to them by a request and
-acknowledge handshake, so every transfer to the slave takes wait states: ``hreadyout`` is
+acknowledge handshake, so a transfer that reaches them takes wait states: ``hreadyout`` is
 low for six ``hclk`` cycles (seven when a synchronizer resolves late, which simulation
-does not show) and then high for one cycle with the response. An ERROR
-response takes two cycles as AHB-Lite requires: ``hreadyout`` low with ``hresp`` high, then
-both high.
+does not show) and then high for one cycle with the response. An ERROR response takes two
+cycles as AHB-Lite requires: ``hreadyout`` low with ``hresp`` high, then both high. A
+transfer with ``hsize`` other than 2 gets it at once, without wait states. One that the
+slave starts while it sees the clk reset gets it after one wait state, and one that is
+waiting when that view appears gets it at once. A write to a locked setting takes the whole
+handshake (six wait states, seven when a synchronizer resolves late) and then the ERROR
+response.
 
 The slave raises the request at the ``hclk`` edge that ends the transfer's start cycle. That
 is its first data-phase cycle, or, when the handshake of an earlier transfer has not yet
@@ -189,7 +197,7 @@ constant     derivation
 A16          ``(z * 2**20) // lam``, and ``frac_a = A16 mod 2**16``
 R            ``(lam * 2**32) // p``, which must be below ``2**33`` (pitch above half a wavelength)
 coef_b       ``min(2**32 - 1, (R * R) >> 34)``
-coef_c       ``min(2**32 - 1, (A16 * coef_b) >> 32)``
+coef_c       ``min(2**34 - 1, (A16 * coef_b) >> 32)``
 G            ``(z * z * 2**16) // (1024 * p * p)``, the square of ``z / (512 * pitch)`` times ``2**16``, below ``2**70``
 H            ``2**16 + G``, and ``e = max(0, bitlength(H) - 33)``
 k_limit      the largest ``k`` in 0 to 511 with ``k*k * coef_b * (H >> e) <= 2**66 >> e``, or 511 if ``coef_b`` is 0
@@ -198,16 +206,11 @@ k_limit      the largest ``k`` in 0 to 511 with ``k*k * coef_b * (H >> e) <= 2**
 ``k_limit`` is the band limit of the angular-spectrum method,
 ``k <= 1024 * pitch / (lam * sqrt(1 + (z / (512 * pitch))**2))``, on the bin grid, for every
 DZ. The shift ``e`` keeps the divisor to 33 bits and moves the bound by less than ``2**-32``
-of itself. A register value of zero in PITCH or WAVELENGTH gives all-zero constants. The
-band limit zeroes every evanescent bin while ``2 * k_limit**2 * coef_b < 2**50``, which
-always holds with PITCH above about 0.71 wavelengths. With a finer pitch, bins with
-``coef_b * K >= 2**50`` inside the square band are rotated with ``S = 0`` instead of zeroed.
-
-``coef_c`` saturates once ``C`` reaches 1/4, which is at ``z >= 2**18 * pitch**2 / lam``
-(0.49 m at 1 um and 532 nm, beyond the 4.29 m range of DZ at 3.74 um). The band limit is
-then at most 1, and the phase of the 8 bins next to DC, the only ones left in the band, is
-up to 1/4 cycle off. The lane's 32-bit ``coef_c`` cannot carry a larger ``C``, so the phase
-accuracy of the arithmetic specification holds only below that distance.
+of itself. A register value of zero in PITCH or WAVELENGTH gives all-zero constants.
+Wherever ``k_limit`` is 1 or more, ``C`` is at most 1/2, so ``coef_c`` saturates only where the
+band keeps DC alone, whose phase does not depend on it. The lane also zeroes every evanescent
+bin inside the square band (``coef_b * K > 2**50``), which occurs with PITCH under about 0.71
+wavelengths.
 
 The frame's result. After ``done``, region F\ ``c`` holds the hologram of color ``c``:
 the field after all four layers of that color, each masked and added and then propagated
@@ -234,7 +237,9 @@ These rules settle every case where requests meet on one address or resource.
   after a clk reset, it is held (STATUS.held), and while busy it also sets STATUS.late. A
   held frame starts in the cycle of the running frame's ``done``, in which STATUS.busy is
   low, and is busy from the next cycle, or it starts in cycle ``F + 21`` after a clk reset
-  (see Resets). Further frame_sync events while one is held are ignored.
+  (see Resets). Further frame_sync events while one is held, including one taken in the
+  cycle of ``done`` in which the held frame starts, hold no frame and do not set
+  STATUS.late. One taken from the next cycle on is held as above.
 - An AHB write to a step setting during a frame gets ERROR (see Registers). An AHB read of
   STATUS returns the state in cycle ``S`` (see Registers).
 
@@ -244,8 +249,9 @@ Resets
 ``rst_n`` resets the logic on ``clk``, and ``hresetn`` the logic on ``hclk``. Each is
 asynchronous at its pin and synchronized in its own domain, and the logic behind the
 synchronizer takes the reset at a clock edge. A reset must hold its pin low over at least
-one rising edge of its clock. A reset pin that changes within the setup time of a clock edge
-can count as changing after that edge. Below, cycle ``F`` is the first ``clk`` cycle after
+one rising edge of its clock. At power-up ``hresetn`` must be held low over at least three
+``hclk`` edges, and once it has risen it must stay high over at least four. A reset pin that
+changes within the setup time of a clock edge can count as changing after that edge. Below, cycle ``F`` is the first ``clk`` cycle after
 ``rst_n`` rises, the one that begins at the first ``clk`` edge after the rise.
 
 Reset of ``clk`` alone. All traffic ends. From the first ``clk`` edge after ``rst_n``
@@ -287,7 +293,7 @@ synchronizer that resolves late can move each boundary of the table by one cycle
 transfer after the signal clears is served normally.
 
 Reset of ``hclk`` alone. From the moment ``hresetn`` falls, ``hreadyout`` is high and
-``hresp`` is OKAY, so the transfer in progress ends with OKAY at the next ``hclk`` edge, an
+``hresp`` is OKAY (at power-up from the third ``hclk`` edge of the reset), so the transfer in progress ends with OKAY at the next ``hclk`` edge, an
 ERROR response included. The slave's own logic takes the reset only from the edge after
 that one, so what the transfer leaves behind depends on the cycle in which ``hresetn``
 falls:
@@ -314,31 +320,28 @@ reset, and after the reset the slave waits for the acknowledge to fall before it
 one. The address and data holding registers have no reset and change only while the request
 and acknowledge are both low, so the clk side never takes a value that no master sent.
 
-A transfer whose address phase is sampled while ``hresetn`` is low has no effect. It ends
-with OKAY at the next edge when it is sampled at the first edge after ``hresetn`` falls, and
-after three wait states when it is sampled later, so ``hreadyout`` is then low during the
-reset, against AHB-Lite's rule. This is a known defect of the design. The slave's logic leaves reset three
-``hclk`` edges after ``hresetn`` rises, because the pin passes a synchronizer and one more
-flip-flop. A transfer whose address phase is sampled at one of those three edges is caught by
-flip-flops without reset and held with ``hreadyout`` low until the slave takes it, so it is
-served like any other, with up to three more wait states. The clk side keeps running, and a
-frame in progress is not disturbed.
+The master must drive IDLE from the first ``hclk`` edge after ``hresetn`` falls, as AHB-Lite
+requires of a master in reset. A transfer sampled at that edge has no effect and ends with
+OKAY at the next edge. The slave's logic leaves reset three ``hclk`` edges after ``hresetn``
+rises, because the pin passes a synchronizer and one more flip-flop. A transfer whose
+address phase is sampled at one of those three edges is caught by flip-flops without reset
+and held with ``hreadyout`` low until the slave takes it, so it is served like any other,
+with up to three more wait states. The clk side keeps running, and a frame in progress is
+not disturbed.
 
 Reset of both. The slave drops a raised request at the first ``hclk`` edge at which it sees
-both its own reset and the hclk view of the clk reset. The register file leaves reset about
-3 to 4 ns after ``rst_n`` rises, while that view shows the clk reset only from up to two
-``hclk`` edges after ``rst_n`` falls. A clk reset that ends before the slave drops the request
-therefore lets the register file take the waiting write after the reset, and a clk reset
-that ends before ``hresetn`` falls can have its waiting write dropped, which departs from the
-rows above. This is a known defect of the design.
+both its own reset and the hclk view of the clk reset. A write whose handshake is under way
+when resets of both domains meet (``hresetn`` falls while ``hclk`` still sees a clk reset, or
+``rst_n`` is low during ``hresetn``) may or may not take effect.
 
 First cycle after a reset. A transfer whose address phase is sampled at the first ``hclk``
 edge after ``hresetn`` rises is served as an ordinary transfer. After a reset of ``rst_n``
-alone, a transfer is answered with ERROR until the hclk view of the clk reset clears (four
-``hclk`` edges after ``rst_n`` rises) and served normally from the next cycle. A frame_sync
-that rises in cycle ``F`` or later, or rises in cycle ``F - 1``, in which ``rst_n`` rises, and
-is still high in cycle ``F``, is taken. One that rises earlier, or is high only before cycle
-``F``, is ignored, so a frame_sync held high through the reset starts no frame.
+alone, a transfer whose address phase is sampled at the fourth ``hclk`` edge after ``rst_n``
+rises, or later, is served (from the fifth when the synchronizer resolves late), and one
+sampled earlier gets ERROR. A frame_sync that rises in cycle ``F`` or later, or rises in
+cycle ``F - 1``, in which ``rst_n`` rises, and is still high in cycle ``F``, is taken. One
+that rises earlier, or is high only before cycle ``F``, is ignored, so a frame_sync held
+high through the reset starts no frame.
 
 Lane partition ``asp_lane``
 ---------------------------
@@ -363,7 +366,7 @@ rotate         1      in    apply rotation and band limit to the forward output
 scale          3      in    shift of the pass (``f`` or ``i`` of SCALE)
 frac_a         16     in    phase constant
 coef_b         32     in    phase constant
-coef_c         32     in    phase constant
+coef_c         34     in    phase constant
 k_limit        10     in    band limit
 scan_en        1      in    scan shift enable
 scan_in        4      in    scan chain inputs

@@ -471,7 +471,7 @@ Changes to the plan
 Status
 ------
 
-The lane's RTL is frozen at commit 43d545d, and the outline with it:
+The outline was frozen with the lane's RTL at commit 43d545d:
 
 =====================  ==========================  ==============================
 item                   width x height (um)         notes
@@ -482,12 +482,7 @@ channels               11.856                      between neighboring lanes
 =====================  ==========================  ==============================
 
 From the freeze on, an RTL change needs a reason from a report, a review finding or a
-failing test, and coverage is part of CI. The last change before the freeze let a staging
-read wait two cycles behind returns (see the design review, R5). After the freeze, failing
-tests found four defects of the top, which its RTL at commit 63bf825 mends: a frame_sync in
-the first clk cycle after a reset was lost, the settings lock left open the cycles in which
-a frame takes STEPS, the asynchronously asserted resets reached the load enables of the
-register handshake, and the band limit stopped following DZ beyond 131,072 pitches. The
-lane is routed to GDS in its outline and signs off. The top's last routed build (run r23)
-predates these mends and the signed-off lane, so the top is laid out again from that RTL.
-The figures of each build are in ``runs/``.
+failing test, and coverage is part of CI. The RTL has since been changed only for defects
+that tests and the review of the mends found (see the design review), and one of those
+changes widened the lane's ``coef_c`` port to 34 bits inside the frozen outline. The
+figures of each build are in ``runs/``.
