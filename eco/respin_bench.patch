@@ -10,7 +10,7 @@ Respin bench: saturation flag and read-credit tests
  
    asp_lane dut (
      .clk      (clk),
-@@ -54,13 +55,13 @@
+@@ -54,14 +55,14 @@
      .scan_en  (1'b0),
      .scan_in  (4'b0000),
      .scan_out (scan_out),
@@ -20,13 +20,14 @@ Respin bench: saturation flag and read-credit tests
    );
  
    // Run options
-   string case_name = "";
+   string case_list = "";
+   string case_names [$];
 -  string case_directory = "tests/cases/lane";
 +  string case_directory = "tests/cases/respin/lane";
    string test_name = "";
    int gaps = 0;
    int seed = 1;
-@@ -96,6 +97,23 @@
+@@ -101,6 +102,23 @@
    logic [2:0] reset_history = '0;
    logic [31:0] previous_data = '0;
  
@@ -50,7 +51,7 @@ Respin bench: saturation flag and read-credit tests
    // Clock
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -243,17 +261,74 @@
+@@ -248,17 +266,74 @@
      end
    endfunction
  
@@ -118,14 +119,14 @@ Respin bench: saturation flag and read-credit tests
      @(negedge clk);
      cycle = cycle + 1;
      if (cycle > watchdog_cycles) begin
-       abandon($sformatf("watchdog: no end after %0d cycles (pass %0d, %0d of %0d samples out)", cycle, pass_number, out_count, expected_total));
+       abandon($sformatf("watchdog: case %s has no end at cycle %0d (pass %0d, %0d of %0d samples out)", case_name, cycle, pass_number, out_count, expected_total));
      end
      monitor();
 +    flag_monitor();
    endtask
  
    // Drive a cycle without a step, with junk on the data inputs
-@@ -296,6 +371,8 @@
+@@ -301,6 +376,8 @@
      out_count = 0;
      rows_presented = 0;
      quiet = 1'b0;
@@ -133,8 +134,8 @@ Respin bench: saturation flag and read-credit tests
 +    first_event_step = -1;
    endfunction
  
-   // Read the case files
-@@ -327,6 +404,15 @@
+   // Split the case list at its commas
+@@ -347,6 +424,15 @@
      if (count != rows * ROW_LENGTH) begin
        abandon($sformatf("%s.out has %0d words, expected %0d", base, count, rows * ROW_LENGTH));
      end
@@ -150,7 +151,7 @@ Respin bench: saturation flag and read-credit tests
      $readmemh({base, ".rows"}, row_numbers);
      $readmemh({base, ".in"}, input_words);
      $readmemh({base, ".out"}, expected_words);
-@@ -348,6 +434,9 @@
+@@ -368,6 +454,9 @@
            in_cycle[row] = cycle;
            rows_presented = rows_presented + 1;
          end
@@ -160,7 +161,7 @@ Respin bench: saturation flag and read-credit tests
          tick();
          steps = steps + 1;
          if (steps == abort_step) begin
-@@ -412,6 +501,67 @@
+@@ -432,6 +521,67 @@
      rst_n = 1'b1;
    endtask
  
@@ -225,31 +226,19 @@ Respin bench: saturation flag and read-credit tests
 +    check_pass_flag();
 +  endtask
 +
-   // Main sequence
-   initial begin
+   // Run one case from its own reset to its last check
+   task automatic run_case();
      bit aborted;
-@@ -420,15 +570,19 @@
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("gaps=%d", gaps));
-     void'($value$plusargs("seed=%d", seed));
-+    void'($value$plusargs("flag=%s", flag_test));
-     if (case_name == "") begin
-       abandon("no case given, use +case=NAME");
-     end
-     if (test_name != "" && test_name != "reset") begin
-       abandon($sformatf("unknown test %s", test_name));
-     end
-+    if (flag_test != "" && (flag_test != "collide" || test_name != "")) begin
-+      abandon($sformatf("unknown flag test %s, or one combined with test %s", flag_test, test_name));
-+    end
+@@ -442,7 +592,7 @@
+     gap_left = 0;
      random_state = (32'(seed) * 32'h9e37_79b9) | 32'h1;
      load_case();
--    watchdog_cycles = 2 * (rows * ROW_LENGTH + FLUSH_LIMIT + TRAILING_STEPS + 100) * (gaps != 0 ? 4 : 1) + 1000;
-+    watchdog_cycles = 2 * (rows * ROW_LENGTH + FLUSH_LIMIT + TRAILING_STEPS + 100) * (gaps != 0 ? 4 : 1) * (flag_test != "" ? 2 : 1) + 1000;
-     $display("lane bench: case %s, %0d rows, inverse %0d, rotate %0d, scale %0d, k_limit %0d, gaps %0d, seed %0d, test %s, period %.3f ns",
-              case_name, rows, config_words[0], config_words[1], config_words[2], config_words[6], gaps, seed, test_name == "" ? "stream" : test_name, period_ns);
+-    watchdog_cycles = cycle + 2 * (rows * ROW_LENGTH + FLUSH_LIMIT + TRAILING_STEPS + 100) * (gaps != 0 ? 4 : 1) + 1000;
++    watchdog_cycles = cycle + 2 * (rows * ROW_LENGTH + FLUSH_LIMIT + TRAILING_STEPS + 100) * (gaps != 0 ? 4 : 1) * (flag_test != "" ? 2 : 1) + 1000;
+     $display("lane bench: case %s (%0d of %0d), %0d rows, inverse %0d, rotate %0d, scale %0d, k_limit %0d, gaps %0d, seed %0d, test %s, period %.3f ns",
+              case_name, case_number, case_names.size(), rows, config_words[0], config_words[1], config_words[2], config_words[6], gaps, seed, test_name == "" ? "stream" : test_name, period_ns);
  
-@@ -463,14 +617,20 @@
+@@ -482,14 +632,20 @@
      end
  
      // Stream the case, aborting it with a reset in the reset test
@@ -275,8 +264,25 @@ Respin bench: saturation flag and read-credit tests
 -    flush_rows();
 +    clear_flag_pulse();
  
-     // Report
-     if (gaps == 0 && first_latency >= 0) begin
+     // Keep the first gapless case's latency for the figure
+     if (gaps == 0 && figure_latency < 0) begin
+@@ -505,12 +661,16 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("gaps=%d", gaps));
+     void'($value$plusargs("seed=%d", seed));
++    void'($value$plusargs("flag=%s", flag_test));
+     if (case_list == "") begin
+       abandon("no case given, use +case=NAME or +case=NAME,NAME");
+     end
+     if (test_name != "" && test_name != "reset") begin
+       abandon($sformatf("unknown test %s", test_name));
+     end
++    if (flag_test != "" && (flag_test != "collide" || test_name != "")) begin
++      abandon($sformatf("unknown flag test %s, or one combined with test %s", flag_test, test_name));
++    end
+     split_cases();
+ 
+     // Check that every case exists before the first one runs
 --- a/tb/asp_tb_data.sv
 +++ b/tb/asp_tb_data.sv
 @@ -16,6 +16,9 @@

@@ -59,7 +59,8 @@ module asp_lane_tb;
   );
 
   // Run options
-  string case_name = "";
+  string case_list = "";
+  string case_names [$];
   string case_directory = "tests/cases/lane";
   string test_name = "";
   int gaps = 0;
@@ -67,6 +68,8 @@ module asp_lane_tb;
   real period_ns = 1.0;
 
   // Case data
+  string case_name = "";
+  int case_number = 0;
   logic [33:0] config_words [CONFIG_WORDS];
   logic [31:0] row_numbers [MAX_ROWS];
   logic [31:0] input_words [MAX_ROWS * ROW_LENGTH];
@@ -90,7 +93,9 @@ module asp_lane_tb;
   int last_out_cycle = 0;
   int first_latency = -1;
   int error_count = 0;
+  int case_error_start = 0;
   int report_count = 0;
+  int figure_latency = -1;
   logic valid_delay1 = 1'b0;
   logic valid_delay2 = 1'b0;
   logic [2:0] reset_history = '0;
@@ -153,7 +158,7 @@ module asp_lane_tb;
   function automatic void report(string text);
     error_count = error_count + 1;
     if (report_count < REPORT_LIMIT) begin
-      $display("lane bench: error at cycle %0d: %s", cycle, text);
+      $display("lane bench: error in case %s at cycle %0d: %s", case_name, cycle, text);
       report_count = report_count + 1;
       if (report_count == REPORT_LIMIT) begin
         $display("lane bench: further errors are counted but not printed");
@@ -251,7 +256,7 @@ module asp_lane_tb;
     @(negedge clk);
     cycle = cycle + 1;
     if (cycle > watchdog_cycles) begin
-      abandon($sformatf("watchdog: no end after %0d cycles (pass %0d, %0d of %0d samples out)", cycle, pass_number, out_count, expected_total));
+      abandon($sformatf("watchdog: case %s has no end at cycle %0d (pass %0d, %0d of %0d samples out)", case_name, cycle, pass_number, out_count, expected_total));
     end
     monitor();
   endtask
@@ -297,6 +302,21 @@ module asp_lane_tb;
     rows_presented = 0;
     quiet = 1'b0;
   endfunction
+
+  // Split the case list at its commas
+  task automatic split_cases();
+    int start;
+    start = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list.getc(i) == ",") begin
+        if (i == start) begin
+          abandon($sformatf("empty name in the case list %s", case_list));
+        end
+        case_names.push_back(case_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
 
   // Read the case files
   task automatic load_case();
@@ -412,25 +432,24 @@ module asp_lane_tb;
     rst_n = 1'b1;
   endtask
 
-  // Main sequence
-  initial begin
+  // Run one case from its own reset to its last check
+  task automatic run_case();
     bit aborted;
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("case_dir=%s", case_directory));
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("gaps=%d", gaps));
-    void'($value$plusargs("seed=%d", seed));
-    if (case_name == "") begin
-      abandon("no case given, use +case=NAME");
-    end
-    if (test_name != "" && test_name != "reset") begin
-      abandon($sformatf("unknown test %s", test_name));
-    end
+    case_error_start = error_count;
+    report_count = 0;
+    pass_number = 0;
+    first_latency = -1;
+    gap_left = 0;
     random_state = (32'(seed) * 32'h9e37_79b9) | 32'h1;
     load_case();
-    watchdog_cycles = 2 * (rows * ROW_LENGTH + FLUSH_LIMIT + TRAILING_STEPS + 100) * (gaps != 0 ? 4 : 1) + 1000;
-    $display("lane bench: case %s, %0d rows, inverse %0d, rotate %0d, scale %0d, k_limit %0d, gaps %0d, seed %0d, test %s, period %.3f ns",
-             case_name, rows, config_words[0], config_words[1], config_words[2], config_words[6], gaps, seed, test_name == "" ? "stream" : test_name, period_ns);
+    watchdog_cycles = cycle + 2 * (rows * ROW_LENGTH + FLUSH_LIMIT + TRAILING_STEPS + 100) * (gaps != 0 ? 4 : 1) + 1000;
+    $display("lane bench: case %s (%0d of %0d), %0d rows, inverse %0d, rotate %0d, scale %0d, k_limit %0d, gaps %0d, seed %0d, test %s, period %.3f ns",
+             case_name, case_number, case_names.size(), rows, config_words[0], config_words[1], config_words[2], config_words[6], gaps, seed, test_name == "" ? "stream" : test_name, period_ns);
+
+    // Flag any output in a later case's reset, since the case before it ended idle
+    if (monitor_on) begin
+      quiet = 1'b1;
+    end
 
     // Hold reset, checking out_valid once the reset has acted
     drive_controls(1'b1);
@@ -472,11 +491,47 @@ module asp_lane_tb;
     end
     flush_rows();
 
-    // Report
-    if (gaps == 0 && first_latency >= 0) begin
-      $display("FIGURE lane_latency_cycles %0d", first_latency);
+    // Keep the first gapless case's latency for the figure
+    if (gaps == 0 && figure_latency < 0) begin
+      figure_latency = first_latency;
     end
-    $display("lane bench: %0d cycles, %0d errors", cycle, error_count);
+    $display("lane bench: case %s ends at cycle %0d with %0d errors", case_name, cycle, error_count - case_error_start);
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("case=%s", case_list));
+    void'($value$plusargs("case_dir=%s", case_directory));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("gaps=%d", gaps));
+    void'($value$plusargs("seed=%d", seed));
+    if (case_list == "") begin
+      abandon("no case given, use +case=NAME or +case=NAME,NAME");
+    end
+    if (test_name != "" && test_name != "reset") begin
+      abandon($sformatf("unknown test %s", test_name));
+    end
+    split_cases();
+
+    // Check that every case exists before the first one runs
+    foreach (case_names[n]) begin
+      if (count_words({case_directory, "/", case_names[n], ".cfg"}) < 0) begin
+        abandon($sformatf("case %s has no file %s/%s.cfg", case_names[n], case_directory, case_names[n]));
+      end
+    end
+
+    // Run the cases in order
+    foreach (case_names[n]) begin
+      case_name = case_names[n];
+      case_number = n + 1;
+      run_case();
+    end
+
+    // Report
+    if (figure_latency >= 0) begin
+      $display("FIGURE lane_latency_cycles %0d", figure_latency);
+    end
+    $display("lane bench: %0d cases, %0d cycles, %0d errors", case_names.size(), cycle, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
