@@ -20,17 +20,16 @@
     "seconds": 2,
     "plusargs": [
       "+case=fwd_random",
-      "+case=fwd_random +test=reset",
-      "+case=fwd_edges",
+      "+case=fwd_random,rot_dz50 +test=reset",
+      "+case=inv_rows,fwd_edges",
       "+case=fwd_random +gaps=1 +seed=7",
       "+case=inv_random +gaps=1 +seed=3",
       "+case=inv_saturate +gaps=1 +seed=9 +flag=collide",
-      "+case=inv_rows",
-      "+case=rot_dz50",
+      "+case=rot_dz50,rot_divide",
       "+case=rot_dz10 +gaps=1 +seed=5",
       "+case=inv_random +test=reset +gaps=1 +seed=11",
-      "+case=rot_dz50 +test=reset",
-      "+case=rot_divide"
+      "+case=rot_wide_c,rot_fine",
+      "+case=rot_top_c +gaps=1 +seed=13"
     ]
   },
   "spec": "doc/plan.rst",
