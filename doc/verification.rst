@@ -84,6 +84,57 @@ sSTEP_ct2_p.hash   P after CT2
 sSTEP_d_f.hash     the step's field region after D
 =================  ===============================================
 
+Lane bench runs
+---------------
+
+The runs are those of ``designs/asp_lane.json``. ``+case`` names one case or a list of cases
+separated by commas (``+case=rot_wide_c,rot_fine``), and the bench runs them in order, each
+from its own reset, with its own controls, stream and checks. The other options apply to every
+case of the run, and the random stream starts again from ``+seed`` for each case, so a case
+gets the same gaps and junk in whichever run it is. Cases with the same options can therefore
+share a run. A run ends with one BENCH PASS or BENCH FAIL for all its cases, and prints the
+latency of the first row of its first case without gaps as FIGURE ``lane_latency_cycles``.
+The first run, ``fwd_random`` alone, gives the bench's figure and the activity for power.
+
+Every case checks each output sample against the model, ``out_first``, ``out_valid`` only in
+steps, and ``out_data`` held between steps. Without gaps, it also checks that every row leaves
+on consecutive cycles with the same latency, within the limit of the interface.
+
+=================  ==================================================================
+option             effect on each case of the run
+=================  ==================================================================
+``+test=reset``    a clk reset of 3 cycles after 1,724 steps, with steps and
+                   ``in_first`` presented while it is low, then the whole case again
+                   from the first cycle after the reset
+``+gaps=1``        random cycles without a step, from ``+seed``
+=================  ==================================================================
+
+==============  =====================================================================
+case            contents
+==============  =====================================================================
+fwd_random      forward, ``f = 2``, random samples within +-2**13
+inv_random      inverse, ``i = 2``, random samples within +-2**11
+fwd_edges       forward, ``f = 0``, impulses, full-scale DC, alternating and extreme
+                values
+inv_saturate    inverse, ``i = 0``, random samples from +-2**15 in row 0 down to
+                +-2**8 in row 7, which saturate at the narrowing
+inv_rows        inverse, ``i = 2``, changing row indices
+rot_dz50        rotation at 50 mm, 532 nm and 3.74 um, with rows at ``k_limit`` and
+                ``k_limit + 1``
+rot_dz10        rotation at 10 mm, 450 nm and 3.74 um
+rot_divide      rotation with ``coef_c = 2**32 - 1`` and ``k_limit`` 511, with bins of
+                ``K = 210625`` next to a step of the quotient, and evanescent bins
+                from ``K = 417347``
+rot_wide_c      rotation at 800 mm, 532 nm and 1 um, where ``C`` is 0.41, so
+                ``coef_c`` is above ``2**32``, and ``k_limit`` is 1
+rot_top_c       rotation with ``coef_c = 2**34 - 1`` and ``k_limit`` 511
+rot_fine        rotation at 40 um, 532 nm and 319.2 nm, with evanescent bins from
+                ``K = 377458`` inside the square band of ``k_limit`` 511, which must
+                be zero
+==============  =====================================================================
+
+Every rotation case is a forward transform with ``f = 2``.
+
 Top bench runs
 --------------
 
