@@ -6,7 +6,7 @@ the plan, and a second time later by reading alone. Each finding below is a fail
 that the review worked through, the fix that the specification now carries, and the test
 or run that covers it. A serious finding is covered by a test or run that fails if the fix
 is missing. Runs named ``top:NAME`` are runs of the top bench (``+test=NAME``), and
-``lane:NAME`` runs of the lane bench (``+case=NAME``).
+``lane:NAME`` cases of the lane bench (``+case=NAME``, alone or in a list).
 
 First review
 ------------
@@ -81,7 +81,7 @@ First review
      - ``A * sqrt(1 - B K)`` with ``A`` near 10^5 needed a 25-bit root and a 43-bit ``B``.
      - ``frac(A) - frac(C K / (1 + sqrt(1 - B K)))`` with ``C = A B``.
      - The model's phase accuracy check (``make model-check``) and the lane rotation cases,
-       including ``lane:rot_divide``, whose saturated ``coef_c`` brings every quotient bit
+       including ``lane:rot_divide``, whose large ``coef_c`` brings every quotient bit
        into the phase.
    * - R8
      - serious

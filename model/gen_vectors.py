@@ -164,7 +164,7 @@ def lane_cases():
     rows = np.array([5, 1023, 0, 512, 77, 940, 1, 300])
     cases.append(("inv_rows", "inverse, i = 2, changing row indices", 1, 0, 2, far, rows, i, q))
 
-    # Saturate coef_c, so that every bit of the quotient moves the phase
+    # Take a large coef_c, so that every bit of the quotient moves the phase
     # The rows hold the bins of K = 210625, whose quotient K * 2**36 / D is 5 / D below the
     # next integer at this coef_b. frac_a puts their phase 2 units above a step of the
     # 10-bit angle, so a quotient one too high moves the angle.
@@ -174,7 +174,7 @@ def lane_cases():
     steep["frac_a"] = (2 - 32 - phase) % 2**16
     rows = np.array([row_for_bin(k2) for k2 in bins])
     i, q = random_rows(generator, 8, 2**13)
-    cases.append(("rot_divide", "forward, f = 2, rotation with coef_c saturated, k2 = %s with bins of K = 210625 next to a quotient step" % bins, 0, 1, 2, steep, rows, i, q))
+    cases.append(("rot_divide", "forward, f = 2, rotation with coef_c = 2**32 - 1, k2 = %s with bins of K = 210625 next to a quotient step" % bins, 0, 1, 2, steep, rows, i, q))
 
     # Rotate with C above 1/4, where coef_c takes its bits 33:32
     wide = model.step_constants(8512, WIDE_C_GEOMETRY["PITCH"], WIDE_C_GEOMETRY["DZ1"])
