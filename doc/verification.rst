@@ -113,15 +113,23 @@ clk_reset_16, clk_reset_1  clk resets alone in mid-traffic at latency 16 and 1, 
                            reset, or held high through it, must start none.
 hclk_reset                 hclk resets alone during writes while idle and during a frame,
                            each followed by a transfer in the first hclk cycle after it.
-                           Writes of FIELD0 and FIELD1 with hresetn falling 10 ps into and
-                           10 ps before the end of their START cycle (the first cycle of
-                           the data phase, with the handshake free) must take effect, and
-                           the next transfer must take six wait states. A write of FIELD0
-                           or SCRATCHQ caught in its handshake by resets of both domains,
-                           in either order of assertion and of release, must not take
-                           effect. Every register reads its reset value from the first
-                           hclk cycle after, and the next write and read take six wait
-                           states.
+                           First, 48 writes of random values to random settings, each from
+                           the reset values after ten idle clk cycles, with hresetn falling
+                           at a random point of the START cycle (the first cycle of the data
+                           phase, with the handshake free) at least 50 ps from either edge.
+                           The master drives IDLE and new random hwdata as hresetn falls,
+                           and hresetn stays low over four hclk edges. A read 30 clk cycles
+                           after the release must return the old value. Writes with hresetn
+                           falling at the falling edge of data-phase cycle 1 to 8 must have
+                           no effect in cycle 1 and take effect in the others. Writes of
+                           FIELD0 and FIELD1 with hresetn falling 10 ps into their START
+                           cycle must have no effect, and 10 ps before its end, within the
+                           setup time, may also take effect. The next transfer must take
+                           six wait states. A write of FIELD0 or SCRATCHQ caught in its
+                           handshake by resets of both domains, in either order of
+                           assertion and of release, must not take effect. Every register
+                           reads its reset value from the first hclk cycle after, and the
+                           next write and read take six wait states.
 regs                       reset values, field widths, unlisted addresses, transfers other
                            than words, a frame without steps, STATUS bits and locked writes.
                            Around a frame without steps whose frame_sync is high in cycle
@@ -179,7 +187,8 @@ top:flag_hclk_reset    hclk reset alone during flag reads, and during clearing w
                        while the frame runs; the first read after each gives the flags
                        as they stood, the written bit either value and every other bit
                        exact, and the credits stay at 24. A clearing write with the
-                       reset 10 ps before the end of its START cycle must clear its flag.
+                       reset 10 ps into its START cycle must leave its flag set, and one
+                       with the reset 10 ps before the end of that cycle may clear it.
 top:credits            phase A at a latency of 40 cycles reaches exactly 24 reads
                        outstanding, also with ``fmr_req_ready`` low at random; then,
                        while the first corner turn runs, 2,000 reads at a latency of 23

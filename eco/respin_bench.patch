@@ -449,7 +449,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1542,7 +1546,7 @@
+@@ -1841,7 +1845,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -458,7 +458,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -1777,6 +1781,575 @@
+@@ -2080,6 +2084,578 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -886,14 +886,17 @@ Respin bench: saturation flag and read-credit tests
 +      unchanged = data;
 +    end
 +
-+    // a clearing write with the reset 10 ps before the end of its START cycle takes effect
++    // a clearing write with the reset 10 ps into its START cycle has no effect
 +    lane = highest_flag(unchanged[3:0]);
 +    if (lane < 0) begin
 +      abort_bench($sformatf("no flag left to clear in a START cycle, SATURATION %08h", unchanged));
 +      return;
 +    end
 +    written = 32'h1 << lane;
-+    start_cycle_reset(REGISTER_SATURATION, written, unchanged & ~written, 1, data);
++    start_cycle_reset(REGISTER_SATURATION, written, unchanged, unchanged & ~written, 0, data);
++
++    // one with the reset 10 ps before the end of that cycle clears the flag or leaves it
++    start_cycle_reset(REGISTER_SATURATION, written, unchanged, unchanged & ~written, 1, data);
 +    unchanged = data;
 +
 +    // a read in the first hclk cycle after the reset gives the flags as they stood
@@ -1034,7 +1037,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1790,12 +2363,15 @@
+@@ -2093,12 +2669,15 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1051,7 +1054,7 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1810,6 +2386,11 @@
+@@ -2113,6 +2692,11 @@
        "regs": test_regs();
        "far": test_far();
        "frame3": test_frame3();

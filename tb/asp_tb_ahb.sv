@@ -34,6 +34,11 @@ module asp_tb_ahb
   bit wait_check;
   int last_wait_states;
 
+  // Data phase from the address edge, and new hwdata as hresetn falls
+  bit data_at_address_edge;
+  bit reset_data_armed;
+  logic [31:0] reset_data;
+
   // Transfer request from a bench process to the transfer process
   bit request_pending;
   bit request_at_once;
@@ -66,6 +71,9 @@ module asp_tb_ahb
     waiting = 0;
     wait_check = 0;
     last_wait_states = 0;
+    data_at_address_edge = 0;
+    reset_data_armed = 0;
+    reset_data = 32'h0;
     request_pending = 0;
     request_at_once = 0;
     request_write = 0;
@@ -102,6 +110,15 @@ module asp_tb_ahb
     hprot = 4'b0011;
     hwdata = 32'h0;
   endtask
+
+  // Drive idle and new hwdata as hresetn falls, which a master in reset may do
+  always @(negedge hresetn) begin
+    if (reset_data_armed) begin
+      drive_idle();
+      hwdata = reset_data;
+      reset_data_armed = 0;
+    end
+  end
 
   // Check the responses on every edge
   always @(posedge hclk) begin
@@ -182,7 +199,13 @@ module asp_tb_ahb
         return;
       end
     end
-    @(negedge hclk);
+    // Drive the data phase at the falling edge, or from the address edge on request
+    // The change comes 1 ps after that edge, so that the slave samples the address phase first.
+    if (data_at_address_edge) begin
+      #0.001;
+    end else begin
+      @(negedge hclk);
+    end
     drive_idle();
     hwdata = write ? data : 32'h0;
     transfers++;

@@ -1240,11 +1240,13 @@ module asp_top_tb;
 
   // Reset hclk in the START cycle of a write, the first cycle of its data phase
   // The fall comes 10 ps after the edge that begins the cycle, or 10 ps before the edge that
-  // ends it. Either way the write is launched whole and takes effect, and the clk side
-  // finishes its handshake. data is the register as read in the first hclk cycle after the
-  // reset, and a later read must give the same after a free handshake.
-  task automatic start_cycle_reset(input logic [11:0] offset, input logic [31:0] value, input logic [31:0] expected, input bit fall_late,
-    output logic [31:0] data);
+  // ends it. The write then has no effect, except that a fall 10 ps before the edge lies
+  // within the setup time and can count as a fall after it, which carries the write out.
+  // unchanged and carried are the register's value in either case. data is the register as
+  // read in the first hclk cycle after the reset, and a later read must give the same after
+  // a free handshake.
+  task automatic start_cycle_reset(input logic [11:0] offset, input logic [31:0] value, input logic [31:0] unchanged, input logic [31:0] carried,
+    input bit fall_late, output logic [31:0] data);
     logic [31:0] unused;
     logic [31:0] again;
     int response;
@@ -1252,6 +1254,7 @@ module asp_top_tb;
     longint address_edge;
     real end_time;
     string moment;
+    string outcome;
     moment = fall_late ? "10 ps before the end of" : "10 ps into";
     poll_enable = 0;
     u_ahb.acquire();
@@ -1279,14 +1282,16 @@ module asp_top_tb;
     join
     repeat (2) @(negedge hclk);
     hresetn = 1'b1;
-    $display("RESET hclk %s the START cycle of a write of %08h to %03h: response %0d", moment, value, offset, response);
 
     // read in the first hclk cycle after the reset
     u_ahb.run_transfer(1, 0, offset, 32'h0, 3'd2, 1, data, read_response);
+    outcome = data == unchanged ? "no effect" : data == carried ? "carried out" : "neither";
+    $display("RESET hclk %s the START cycle of a write of %08h to %03h: response %0d, %08h read back (%s)", moment, value, offset, response, data, outcome);
     if (read_response != RESPONSE_OKAY) begin
       report_error($sformatf("read of %03h in the first hclk cycle after an hclk reset %s the START cycle of its write got response %0d", offset, moment, read_response));
-    end else if (data != expected) begin
-      report_error($sformatf("%03h reads %08h after an hclk reset %s the START cycle of its write of %08h, expected %08h", offset, data, moment, value, expected));
+    end else if (data != unchanged && !(fall_late && data == carried)) begin
+      report_error($sformatf("%03h reads %08h after an hclk reset %s the START cycle of its write of %08h, expected %08h%s", offset, data, moment, value, unchanged,
+        fall_late ? $sformatf(" or %08h", carried) : ": the write was not to take effect"));
     end
     u_ahb.release_bus();
 
@@ -1298,6 +1303,118 @@ module asp_top_tb;
         offset, moment, read_response, u_ahb.last_wait_states, data, again));
     end
     poll_enable = 1;
+  endtask
+
+  // Reset hclk at a random point of a write's START cycle while the master changes hwdata
+  // The write's address phase is sampled at hclk edge k after at least ten idle clk cycles,
+  // and hwdata carries the written value from edge k. hresetn falls fall_ps after edge k, and
+  // the master drives IDLE and bus_value at that moment. The reset holds over four hclk
+  // edges, and 30 clk cycles after its release the register must read its old value.
+  // draw places the fall from 50 ps after edge k to 50 ps before edge k + 1.
+  task automatic start_cycle_bus_reset(input logic [11:0] offset, input logic [31:0] value, input logic [31:0] bus_value, input logic [31:0] draw);
+    logic [31:0] unused;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] mask;
+    int response;
+    int read_response;
+    int period_ps;
+    int fall_ps;
+    longint address_edge;
+    mask = register_mask(offset);
+    old_value = register_model[offset / 4];
+    u_ahb.acquire();
+    repeat (5) @(negedge hclk);
+    address_edge = u_ahb.edge_count + 1;
+    period_ps = int'(1000.0 * (hclk_edge_time(address_edge + 1) - hclk_edge_time(address_edge)));
+    fall_ps = 50 + int'(draw % (period_ps - 99));
+
+    // write, then reset at the chosen point of the START cycle
+    u_ahb.data_at_address_edge = 1;
+    u_ahb.reset_data = bus_value;
+    u_ahb.reset_data_armed = 1;
+    fork
+      u_ahb.run_transfer(1, 1, offset, value, 3'd2, 1, unused, response);
+      begin
+        wait (u_ahb.slave_data_phase);
+        if (u_ahb.edge_count != address_edge) begin
+          report_error($sformatf("address phase to %03h at hclk edge %0d, not %0d", offset, u_ahb.edge_count, address_edge));
+        end
+        #(hclk_edge_time(address_edge) + 0.001 * fall_ps - $realtime);
+        if (hwdata != value) begin
+          report_error($sformatf("hwdata %08h before the reset in the START cycle, not the written %08h", hwdata, value));
+        end
+        hresetn = 1'b0;
+        @(posedge hclk);
+        if (hwdata != bus_value || htrans != 2'b00) begin
+          report_error($sformatf("master drove hwdata %08h and htrans %0d at the end of the START cycle, not %08h and IDLE", hwdata, htrans, bus_value));
+        end
+        repeat (3) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    u_ahb.data_at_address_edge = 0;
+    u_ahb.reset_data_armed = 0;
+
+    // read the register 30 clk cycles after the release
+    repeat (30) @(negedge clk);
+    u_ahb.run_transfer(0, 0, offset, 32'h0, 3'd2, 1, data, read_response);
+    u_ahb.release_bus();
+    $display("RESET hclk %0d ps into the START cycle of a write of %08h to %03h, hwdata %08h from the fall: %08h read back",
+      fall_ps, value, offset, bus_value, data);
+    if (read_response != RESPONSE_OKAY || u_ahb.last_wait_states != HANDSHAKE_WAITS) begin
+      report_error($sformatf("read of %03h after an hclk reset in the START cycle of its write: response %0d after %0d wait states", offset, read_response, u_ahb.last_wait_states));
+    end else if (data != old_value) begin
+      if (data == (bus_value & mask)) begin
+        report_error($sformatf("%03h holds %08h, the hwdata that the master drove in reset %0d ps into the START cycle, instead of its old %08h", offset, data, fall_ps, old_value));
+      end else if (data == (value & mask)) begin
+        report_error($sformatf("%03h holds the written %08h after an hclk reset %0d ps into the START cycle, instead of its old %08h", offset, data, fall_ps, old_value));
+      end else begin
+        report_error($sformatf("%03h holds %08h after an hclk reset %0d ps into the START cycle of a write of %08h, instead of its old %08h", offset, data, fall_ps, value, old_value));
+      end
+
+      // restore the old value for the next write
+      expect_write(offset, old_value);
+    end
+  endtask
+
+  // Write random settings with hclk resets at random points of their START cycles
+  // Every write starts from the reset values, with no frame running.
+  task automatic start_cycle_bus_cases(input int count);
+    logic [11:0] settings [$];
+    logic [11:0] offset;
+    logic [31:0] mask;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] bus_value;
+    logic [31:0] state;
+    poll_enable = 0;
+    state = 32'h6d2b79f5;
+    for (int word = 0; word < register_words; word++) begin
+      if (is_setting(12'(4 * word))) begin
+        settings.push_back(12'(4 * word));
+      end
+    end
+    for (int index = 0; index < count; index++) begin
+      // choose a setting and two values that differ from each other and from the old one
+      state = next_random(state);
+      offset = settings[state % settings.size()];
+      mask = register_mask(offset);
+      old_value = register_model[offset / 4];
+      do begin
+        state = next_random(state);
+        value = state;
+      end while ((value & mask) == old_value);
+      do begin
+        state = next_random(state);
+        bus_value = state;
+      end while ((bus_value & mask) == old_value || (bus_value & mask) == (value & mask));
+
+      state = next_random(state);
+      start_cycle_bus_reset(offset, value, bus_value, state);
+    end
+    check_registers();
   endtask
 
   // Reset both domains while a write waits for its handshake
@@ -1417,6 +1534,10 @@ module asp_top_tb;
     u_memory.fill_images(12'h002);
     set_regions(12'h002);
     start_bench();
+
+    // resets at random points of START cycles, from the reset values
+    start_cycle_bus_cases(48);
+
     program_settings(12'h002);
     for (int word = 0; word < register_words; word++) begin
       if (is_setting(12'(4 * word))) begin
@@ -1424,7 +1545,7 @@ module asp_top_tb;
       end
     end
 
-    // while idle, each register ends with its old value or the value written
+    // while idle, a reset in the START cycle leaves the old value, and a later one the written
     for (int delay = 0; delay < reset_delays; delay++) begin
       first = settings[(3 * delay) % settings.size()];
       second = settings[(3 * delay + 7) % settings.size()];
@@ -1441,20 +1562,22 @@ module asp_top_tb;
       u_ahb.read(first, data, read_response);
       if (read_response != RESPONSE_OKAY) begin
         report_error($sformatf("read of %03h after the hclk reset got response %0d", first, read_response));
-      end else if (data != old_value && data != new_value) begin
-        report_error($sformatf("%03h holds %08h after the hclk reset, neither the old %08h nor the written %08h", first, data, old_value, new_value));
-      end else if (response == RESPONSE_OKAY && data != new_value) begin
-        report_error($sformatf("%03h lost a write that completed before the hclk reset", first));
       end else begin
+        if (delay == 0 && data != old_value) begin
+          report_error($sformatf("%03h holds %08h after an hclk reset in the START cycle of its write, not the old %08h", first, data, old_value));
+        end
+        if (delay > 0 && data != new_value) begin
+          report_error($sformatf("%03h holds %08h after an hclk reset %0d cycles into its write, not the written %08h", first, data, delay, new_value));
+        end
         register_model[first / 4] = data;
       end
       check_registers();
     end
 
-    // resets in the START cycle of a write
-    start_cycle_reset(REGISTER_FIELD0, 32'h0012_3456, 32'h0012_3456, 0, data);
+    // resets 10 ps after the start and 10 ps before the end of a START cycle
+    start_cycle_reset(REGISTER_FIELD0, 32'h0012_3456, register_model[REGISTER_FIELD0 / 4], 32'h0012_3456, 0, data);
     register_model[REGISTER_FIELD0 / 4] = data;
-    start_cycle_reset(REGISTER_FIELD0 + 12'h004, 32'h0065_4321, 32'h0065_4321, 1, data);
+    start_cycle_reset(REGISTER_FIELD0 + 12'h004, 32'h0065_4321, register_model[(REGISTER_FIELD0 + 12'h004) / 4], 32'h0065_4321, 1, data);
     register_model[(REGISTER_FIELD0 + 12'h004) / 4] = data;
     check_registers();
 
@@ -1465,9 +1588,11 @@ module asp_top_tb;
     both_reset_event(REGISTER_SCRATCHQ, 32'h00c3_5a13, 32'h003c_a5e3, 1, 0);
 
     // restore the settings and run a frame through hclk resets, with latency bursts
-    // Both readies stay high, so the lanes must not stall in phase A.
+    // Both readies stay high, so the lanes must not stall in phase A. The stall watch counts
+    // from the frame_sync, because the memory has seen no traffic before it.
     program_settings(12'h002);
     setup_checkpoints(12'h002, KIND_A, 1);
+    u_memory.last_activity_cycle = cycle;
     stall_watch = 1;
     poll_enable = 1;
     u_memory.phase_origin = cycle;
