@@ -27,7 +27,8 @@
       "+test=regs",
       "+test=held_lock",
       "+test=random_pace",
-      "+test=far"
+      "+test=far",
+      "+test=wide_c_fine"
     ]
   },
   "spec": "doc/plan.rst",

@@ -56,6 +56,14 @@ The far run (case ``step1_far``) sets DZ1 to 2,190,047,353 nm. There ``G`` needs
 the band limit is 6, against 28 when ``G`` is clamped to 32 bits, so row 0 of phase B already
 shows a wrong limit.
 
+The wide_c_fine run takes two cases in turn. Case ``step1_wide_c`` sets PITCH to 16000 (1 um)
+and DZ1 to 800,000,000 nm. There ``C`` is 0.41, so ``coef_c`` needs its bits 33:32, and the
+band limit is 1, so the bins next to DC in row 0 of phase B already show a ``coef_c`` cut to
+32 bits. Case ``step1_fine`` sets PITCH to 5107 (319.2 nm) and DZ1 to 40,000 nm. The band
+limit is 511, and bins from ``K = 377458`` on are evanescent, so every row of phase B with
+``abs(k2)`` from 342 to 511, the first being rows 5 and 6, holds bins inside the square band
+that must be zeroed.
+
 Vector files
 ------------
 
@@ -152,6 +160,9 @@ held_lock                  a frame of step 0 with a second frame_sync held, run 
 random_pace                no lane stall in the first 256 rows of phase A under random
                            latency
 far                        case ``step1_far``: phases A and CT1 and the first 64 rows of B
+wide_c_fine                cases ``step1_wide_c`` and then ``step1_fine``, each through
+                           phases A and CT1 and the first 64 rows of B. A clk reset ends
+                           the first frame.
 =========================  ==================================================================
 
 Respin bench

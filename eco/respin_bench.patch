@@ -289,7 +289,7 @@ Respin bench: saturation flag and read-credit tests
    localparam logic [31:0] ID_VALUE = 32'h41535031;
  
    // Bench memory map in beats
-@@ -63,6 +66,7 @@
+@@ -73,6 +76,7 @@
    localparam int LATENCY_FIXED1 = 1;
    localparam int LATENCY_RANDOM = 2;
    localparam int LATENCY_BURST = 3;
@@ -449,7 +449,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1841,7 +1845,7 @@
+@@ -1844,7 +1848,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -458,7 +458,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -2080,6 +2084,578 @@
+@@ -2132,6 +2136,578 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -1037,7 +1037,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -2093,12 +2669,15 @@
+@@ -2145,13 +2721,16 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1046,6 +1046,7 @@ Respin bench: saturation flag and read-credit tests
 +        "flag_hclk_reset": case_name = "frame3";
          "traffic": case_name = "step1_divide";
          "far": case_name = "step1_far";
+         "wide_c_fine": case_name = "step1_wide_c";
          default: case_name = "step1";
        endcase
      end
@@ -1054,9 +1055,9 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -2113,6 +2692,11 @@
-       "regs": test_regs();
+@@ -2167,6 +2746,11 @@
        "far": test_far();
+       "wide_c_fine": test_wide_c_fine();
        "frame3": test_frame3();
 +      "workload_respin": test_workload_respin();
 +      "flags": test_flags();

@@ -44,10 +44,20 @@ package asp_tb_data;
   // Geometry of case step1_far, where G passes 32 bits and the band limit is 6
   localparam logic [31:0] FAR_DZ1 = 2190047353;
 
+  // Geometry of case step1_wide_c, where C is 0.41 and the band limit is 1
+  localparam logic [31:0] WIDE_C_PITCH = 16000;
+  localparam logic [31:0] WIDE_C_DZ1 = 800000000;
+
+  // Geometry of case step1_fine, where the corners of the square band are evanescent
+  localparam logic [31:0] FINE_PITCH = 5107;
+  localparam logic [31:0] FINE_DZ1 = 40000;
+
   // Geometries of the top cases
   localparam int GEOMETRY_BENCH = 0;
   localparam int GEOMETRY_DIVIDE = 1;
   localparam int GEOMETRY_FAR = 2;
+  localparam int GEOMETRY_WIDE_C = 3;
+  localparam int GEOMETRY_FINE = 4;
 
   // STATUS phase codes
   localparam int PHASE_A = 0;
@@ -159,6 +169,10 @@ package asp_tb_data;
     if (geometry == GEOMETRY_DIVIDE && offset == REGISTER_WAVELENGTH0) return DIVIDE_WAVELENGTH0;
     if (geometry == GEOMETRY_DIVIDE && offset == REGISTER_DZ0 + 12'h004) return DIVIDE_DZ1;
     if (geometry == GEOMETRY_FAR && offset == REGISTER_DZ0 + 12'h004) return FAR_DZ1;
+    if (geometry == GEOMETRY_WIDE_C && offset == REGISTER_PITCH) return WIDE_C_PITCH;
+    if (geometry == GEOMETRY_WIDE_C && offset == REGISTER_DZ0 + 12'h004) return WIDE_C_DZ1;
+    if (geometry == GEOMETRY_FINE && offset == REGISTER_PITCH) return FINE_PITCH;
+    if (geometry == GEOMETRY_FINE && offset == REGISTER_DZ0 + 12'h004) return FINE_DZ1;
     if (offset == REGISTER_SCALE) return SETTING_SCALE;
     if (offset == REGISTER_PITCH) return SETTING_PITCH;
     if (offset >= REGISTER_WAVELENGTH0 && offset <= 12'h018) return SETTING_WAVELENGTH[(offset - REGISTER_WAVELENGTH0) / 4];

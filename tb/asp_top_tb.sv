@@ -562,6 +562,8 @@ module asp_top_tb;
     case (case_name)
       "step1_divide": return GEOMETRY_DIVIDE;
       "step1_far": return GEOMETRY_FAR;
+      "step1_wide_c": return GEOMETRY_WIDE_C;
+      "step1_fine": return GEOMETRY_FINE;
       default: return GEOMETRY_BENCH;
     endcase
   endfunction
@@ -646,7 +648,8 @@ module asp_top_tb;
     while (u_memory.checkpoint_rows[checkpoint_index[step][kind]] < rows) begin
       repeat (256) @(posedge clk);
     end
-    $display("CHECK s%0d_%s: %0d rows checked at cycle %0d", step, kind_name(kind), u_memory.checkpoint_rows[checkpoint_index[step][kind]], cycle);
+    $display("CHECK s%0d_%s: %0d rows checked at cycle %0d, %0d mismatching", step, kind_name(kind), u_memory.checkpoint_rows[checkpoint_index[step][kind]], cycle,
+      u_memory.checkpoint_mismatches[checkpoint_index[step][kind]]);
   endtask
 
   task automatic wait_done(input int count);
@@ -2063,6 +2066,55 @@ module asp_top_tb;
     wait_rows(1, KIND_B, rows_to_check);
   endtask
 
+  // Run one step beyond C = 1/4, then one at a fine pitch, each through the first rows of phase B
+  // At the first geometry the band limit is 1, and the bins next to DC in row 0 of B need
+  // coef_c above 2**32. At the second, rows with abs(k2) from 342 to 511, such as rows 5 and
+  // 6 (k2 = -384 and 384), hold evanescent bins inside the square band, which must be zeroed.
+  // A clk reset ends the first frame in phase B.
+  task automatic test_wide_c_fine();
+    string cases [2];
+    cases = '{"step1_wide_c", "step1_fine"};
+    cycle_limit = 1400000;
+    if (rows_to_check == 0) begin
+      rows_to_check = 64;
+    end
+    u_memory.fill_images(12'h002);
+    set_regions(12'h002);
+    start_bench();
+    for (int index = 0; index < 2; index++) begin
+      case_name = cases[index];
+      $display("CASE %s from cycle %0d", case_name, cycle);
+      program_settings(12'h002);
+      check_registers();
+      setup_checkpoints(12'h002, KIND_B, 1);
+      stall_watch = 1;
+      poll_enable = 1;
+      pulse_frame_sync();
+      wait_rows(1, KIND_B, rows_to_check);
+      if (index == 0) begin
+        end_frame();
+      end
+    end
+  endtask
+
+  // End the running frame with a clk reset while the bus is idle
+  task automatic end_frame();
+    stall_watch = 0;
+    poll_enable = 0;
+    u_ahb.acquire();
+    frame_checked = 0;
+    u_memory.tracking = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    u_ahb.release_bus();
+    reset_register_model();
+    status_busy = 0;
+    status_key = 0;
+    repeat (40) @(negedge clk);
+  endtask
+
   task automatic test_frame3();
     cycle_limit = 4200000;
     u_memory.fill_images(12'h888);
@@ -2095,6 +2147,7 @@ module asp_top_tb;
         "frame3": case_name = "frame3";
         "traffic": case_name = "step1_divide";
         "far": case_name = "step1_far";
+        "wide_c_fine": case_name = "step1_wide_c";
         default: case_name = "step1";
       endcase
     end
@@ -2112,6 +2165,7 @@ module asp_top_tb;
       "held_lock": test_held_lock();
       "regs": test_regs();
       "far": test_far();
+      "wide_c_fine": test_wide_c_fine();
       "frame3": test_frame3();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
