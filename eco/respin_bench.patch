@@ -295,7 +295,7 @@ Respin bench: saturation flag and read-credit tests
    localparam logic [31:0] ID_VALUE = 32'h41535031;
  
    // Bench memory map in beats
-@@ -63,6 +66,7 @@
+@@ -73,6 +76,7 @@
    localparam int LATENCY_FIXED1 = 1;
    localparam int LATENCY_RANDOM = 2;
    localparam int LATENCY_BURST = 3;
@@ -455,7 +455,7 @@ Respin bench: saturation flag and read-credit tests
    endtask
  
    task automatic expect_write(input logic [11:0] offset, input logic [31:0] value);
-@@ -1542,7 +1546,7 @@
+@@ -1844,7 +1848,7 @@
      // reset values
      check_registers();
      expect_read(REGISTER_STATUS, {21'h0, 3'(PHASE_IDLE), 8'h00}, 32'h0000_0707);
@@ -464,7 +464,7 @@ Respin bench: saturation flag and read-credit tests
  
      // every setting holds exactly its fields
      for (int word = 0; word < register_words; word++) begin
-@@ -1777,6 +1781,575 @@
+@@ -2132,6 +2136,578 @@
      expect_status(0, 0, 0);
    endtask
  
@@ -892,14 +892,17 @@ Respin bench: saturation flag and read-credit tests
 +      unchanged = data;
 +    end
 +
-+    // a clearing write with the reset 10 ps before the end of its START cycle takes effect
++    // a clearing write with the reset 10 ps into its START cycle has no effect
 +    lane = highest_flag(unchanged[3:0]);
 +    if (lane < 0) begin
 +      abort_bench($sformatf("no flag left to clear in a START cycle, SATURATION %08h", unchanged));
 +      return;
 +    end
 +    written = 32'h1 << lane;
-+    start_cycle_reset(REGISTER_SATURATION, written, unchanged & ~written, 1, data);
++    start_cycle_reset(REGISTER_SATURATION, written, unchanged, unchanged & ~written, 0, data);
++
++    // one with the reset 10 ps before the end of that cycle clears the flag or leaves it
++    start_cycle_reset(REGISTER_SATURATION, written, unchanged, unchanged & ~written, 1, data);
 +    unchanged = data;
 +
 +    // a read in the first hclk cycle after the reset gives the flags as they stood
@@ -1040,7 +1043,7 @@ Respin bench: saturation flag and read-credit tests
    // Test selection
    initial begin
      // let every block initialise its variables first
-@@ -1790,12 +2363,15 @@
+@@ -2145,13 +2721,16 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        case (test_name)
          "frame3": case_name = "frame3";
@@ -1049,6 +1052,7 @@ Respin bench: saturation flag and read-credit tests
 +        "flag_hclk_reset": case_name = "frame3";
          "traffic": case_name = "step1_divide";
          "far": case_name = "step1_far";
+         "wide_c_fine": case_name = "step1_wide_c";
          default: case_name = "step1";
        endcase
      end
@@ -1057,9 +1061,9 @@ Respin bench: saturation flag and read-credit tests
      case (test_name)
        "workload": test_workload();
        "traffic": test_traffic();
-@@ -1810,6 +2386,11 @@
-       "regs": test_regs();
+@@ -2167,6 +2746,11 @@
        "far": test_far();
+       "wide_c_fine": test_wide_c_fine();
        "frame3": test_frame3();
 +      "workload_respin": test_workload_respin();
 +      "flags": test_flags();
