@@ -499,7 +499,7 @@ view of the clk reset clears, and the first transfer served then reads SATURATIO
 0x80000000, with every flag clear. After ``hresetn`` alone, a read whose address phase is
 sampled at the first ``hclk`` edge after ``hresetn`` rises is served normally. It returns the
 flags as they stood before the reset, less those cleared by a clearing write that the reset
-ended after its start cycle had begun, with any events that came since.
+ended after its start cycle, with any events that came since.
 
 Read credits
 ~~~~~~~~~~~~

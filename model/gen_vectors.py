@@ -40,7 +40,7 @@ FAR_GEOMETRY = {"DZ1": 2_190_047_353}
 WIDE_C_GEOMETRY = {"PITCH": 16000, "DZ1": 800_000_000}
 
 # Geometry of the top bench's fine-pitch run
-# At 319.2 nm and 532 nm the bins with K above 377455 are evanescent, which takes in the
+# At 319.2 nm and 532 nm the bins with K above 377457 are evanescent, which takes in the
 # corners of the square band of k_limit 511.
 FINE_GEOMETRY = {"PITCH": 5107, "DZ1": 40_000}
 
