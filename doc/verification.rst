@@ -169,7 +169,14 @@ clk_reset_16, clk_reset_1  clk resets alone in mid-traffic at latency 16 and 1, 
                            cycle) or 1 to 20 cycles later, must start its frame when the
                            20-cycle window ends, one cycle before the frame of a frame_sync
                            21 cycles after the reset. A frame_sync high only during the
-                           reset, or held high through it, must start none.
+                           reset, or held high through it, must start none. Then a write
+                           of PITCH waits across each of 40 more clk resets, which fall
+                           0.1 or 2.1 ns after its request rises and rise at five points
+                           of an hclk cycle. It must get ERROR and take effect. A write
+                           of DZ2 sampled at the third hclk edge after the rise must get
+                           ERROR and have no effect, and one at the fourth to sixth edge,
+                           where the first request can still be high, must get OKAY
+                           after six or more wait states and take effect.
 hclk_reset                 hclk resets alone during writes while idle and during a frame,
                            each followed by a transfer in the first hclk cycle after it.
                            First, 48 writes of random values to random settings, each from

@@ -1178,6 +1178,138 @@ module asp_top_tb;
     $display("SYNC %0d frame_syncs held through clk reset windows, expected first read request %0d cycles after each reset", held_cases, held_read);
   endtask
 
+  // Write a setting whose request waits across a clk reset, then another one in the first hclk cycles after
+  // The first write's request rises at the hclk edge that ends its START cycle, and rst_n
+  // falls fall_delay ns later, before its S. The write gets ERROR, and the register file
+  // takes it after the reset. rst_n rises release_offset ns after hclk edge E, and the
+  // second write's address phase is sampled at edge E + edges, when the first request can
+  // still be high with its acknowledge not yet seen on hclk. The second write must then wait
+  // for that handshake to end and take effect, or get ERROR and have none before edge E + 4.
+  task automatic waiting_write_reset(input int length, input real fall_delay, input real release_offset, input int edges,
+    input logic [31:0] first_value, input logic [31:0] second_value);
+    logic [11:0] first_offset;
+    logic [11:0] second_offset;
+    logic [31:0] unused;
+    logic [31:0] data;
+    int first_response;
+    int second_response;
+    int read_response;
+    int second_waits;
+    bit served;
+    longint address_edge;
+    longint access_cycle;
+    longint fall_cycle;
+    longint release_edge;
+    string described;
+    first_offset = REGISTER_PITCH;
+    second_offset = REGISTER_DZ0 + 12'h008;
+    served = edges >= 4;
+    described = $sformatf("rst_n low %0.1f ns after the request, %0.1f ns after an hclk edge E for %0d cycles", fall_delay, release_offset, length);
+    u_ahb.acquire();
+    repeat (4) @(negedge hclk);
+    address_edge = u_ahb.edge_count + 1;
+    access_cycle = register_cycle(address_edge);
+
+    // write the first setting and reset clk once its request has risen
+    fork
+      u_ahb.run_transfer(1, 1, first_offset, first_value, 3'd2, 1, unused, first_response);
+      begin
+        wait (u_ahb.slave_data_phase);
+        if (u_ahb.edge_count != address_edge) begin
+          report_error($sformatf("address phase to %03h at hclk edge %0d, not %0d", first_offset, u_ahb.edge_count, address_edge));
+        end
+        @(posedge hclk);
+        #(fall_delay);
+        rst_n = 1'b0;
+        fall_cycle = cycle;
+      end
+    join
+    if (fall_cycle >= access_cycle) begin
+      report_error($sformatf("rst_n fell in cycle %0d, not before S = %0d of the write to %03h", fall_cycle, access_cycle, first_offset));
+    end
+    if (first_response != RESPONSE_ERROR) begin
+      report_error($sformatf("write to %03h waiting across a clk reset (%s) got response %0d instead of ERROR", first_offset, described, first_response));
+    end
+
+    // hold the reset, then release it off the clock edges
+    while (cycle < fall_cycle + length) begin
+      @(negedge clk);
+    end
+    @(posedge hclk);
+    #(release_offset);
+    rst_n = 1'b1;
+    release_edge = u_ahb.edge_count;
+    reset_register_model();
+    register_model[first_offset / 4] = first_value & register_mask(first_offset);
+    status_busy = 0;
+    status_key = 0;
+
+    // write the second setting with its address phase at edge E + edges
+    while (u_ahb.edge_count < release_edge + edges - 1) begin
+      @(negedge hclk);
+    end
+    fork
+      u_ahb.run_transfer(1, 1, second_offset, second_value, 3'd2, 1, unused, second_response);
+      begin
+        wait (u_ahb.slave_data_phase);
+        if (u_ahb.edge_count != release_edge + edges) begin
+          report_error($sformatf("address phase to %03h at hclk edge E + %0d, not E + %0d", second_offset, u_ahb.edge_count - release_edge, edges));
+        end
+      end
+    join
+    second_waits = u_ahb.last_wait_states;
+    u_ahb.release_bus();
+    $display("RESET clk across a write to %03h (%s): write to %03h at hclk edge E + %0d got response %0d after %0d wait states",
+      first_offset, described, second_offset, edges, second_response, second_waits);
+    if (served && second_response != RESPONSE_OKAY) begin
+      report_error($sformatf("write to %03h at hclk edge E + %0d after a clk reset (%s) got response %0d instead of OKAY", second_offset, edges, described, second_response));
+    end
+    if (served && second_response == RESPONSE_OKAY && second_waits < HANDSHAKE_WAITS) begin
+      report_error($sformatf("write to %03h at hclk edge E + %0d after a clk reset (%s) got OKAY after %0d wait states, fewer than a handshake takes",
+        second_offset, edges, described, second_waits));
+    end
+    if (!served && second_response != RESPONSE_ERROR) begin
+      report_error($sformatf("write to %03h at hclk edge E + %0d after a clk reset (%s) got response %0d instead of ERROR", second_offset, edges, described, second_response));
+    end
+    if (served && second_response == RESPONSE_OKAY) begin
+      register_model[second_offset / 4] = second_value & register_mask(second_offset);
+    end
+
+    // read both settings back once the handshakes have ended
+    repeat (4) @(negedge hclk);
+    u_ahb.read(first_offset, data, read_response);
+    if (read_response != RESPONSE_OKAY || data != register_model[first_offset / 4]) begin
+      report_error($sformatf("%03h reads %08h (response %0d) after its write waited across a clk reset (%s) and a write at E + %0d, expected %08h",
+        first_offset, data, read_response, described, edges, register_model[first_offset / 4]));
+    end
+    u_ahb.read(second_offset, data, read_response);
+    if (read_response != RESPONSE_OKAY || data != register_model[second_offset / 4]) begin
+      report_error($sformatf("%03h reads %08h (response %0d) after its write at hclk edge E + %0d behind a write that waited across a clk reset (%s), expected %08h",
+        second_offset, data, read_response, edges, described, register_model[second_offset / 4]));
+    end
+  endtask
+
+  // Sweep the second write over the first hclk edges after the reset and the release over the hclk cycle
+  // Only a release late in the hclk cycle leaves the first request high, with its acknowledge
+  // not yet seen, when a second write sampled at edge E + 4 ends its START cycle.
+  task automatic waiting_write_reset_cases();
+    real fall_delays [2];
+    real release_offsets [5];
+    int count;
+    fall_delays = '{0.1, 2.1};
+    release_offsets = '{0.3, 0.8, 1.3, 1.8, 2.3};
+    count = 0;
+    for (int fall = 0; fall < 2; fall++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        for (int edges = 3; edges <= 6; edges++) begin
+          count++;
+          waiting_write_reset(6, fall_delays[fall], release_offsets[phase], edges, 32'h000A_0000 + count, 32'hB000_0000 + count);
+        end
+      end
+    end
+    $display("RESET %0d writes after clk resets that a write waited across, at hclk edges E + 3 to E + 6", count);
+  endtask
+
   task automatic test_clk_reset(input bit short_latency);
     cycle_limit = 800000;
     if (short_latency) begin
@@ -1186,6 +1318,7 @@ module asp_top_tb;
     u_memory.fill_images(12'h002);
     start_bench();
     first_cycle_sync_cases();
+    waiting_write_reset_cases();
     set_regions(12'h002);
     program_settings(12'h002);
     poll_enable = 1;
