@@ -99,7 +99,8 @@ def check_phase(wavelength, dz, pitch_register=PITCH):
     exact = exact_phase(k1.astype(float), k2.astype(float), wavelength, dz, pitch_register)
     error = np.where(propagating, ph / 2.0**16 - np.nan_to_num(exact), 0.0)
     error = np.abs(error - np.round(error)).max()
-    name = "phase %d nm %d mm pitch %d" % (wavelength // 16, dz // 1_000_000, pitch_register)
+    distance = "%d mm" % (dz // 1_000_000) if dz >= 1_000_000 else "%d um" % (dz // 1000)
+    name = "phase %d nm %s pitch %d" % (wavelength // 16, distance, pitch_register)
     report(name, error <= PHASE_LIMIT, "max error %.3g cycle (%.4f of 2**-8) over %d bins, k_limit %d" % (error, error / PHASE_LIMIT, band.size**2, limit))
 
 
