@@ -441,3 +441,15 @@ the stage that measures them.
      - 52,471 synthesized
      - not measured
      - :doc:`r31_top_mended_rtl`
+   * - r32
+     - 6e3d0d5
+     - asp_lane
+     - signed off (6_final), 34-bit ``coef_c`` and evanescent bins zeroed
+     - +26.1 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 132,261
+     - 15,128.8
+     - :doc:`r32_lane_wide_coef_c`

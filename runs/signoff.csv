@@ -1,17 +1,17 @@
 name,figure,value
 asp_lane,bench_lane_latency_cycles,1058
-asp_lane,cell_area_um2,15079.4
+asp_lane,cell_area_um2,15128.8
 asp_lane,core_area_um2,28804.2
 asp_lane,die_area_um2,29589.2
 asp_lane,excepted_endpoints,0
 asp_lane,exceptions,1
-asp_lane,hold_slack_ns,0.008213
+asp_lane,hold_slack_ns,0.003111
 asp_lane,period_ns,1
-asp_lane,power_mw,73.993
-asp_lane,setup_slack_ns,0.025338
-asp_lane,synth_cells,123433
-asp_lane,timed_endpoints,38092
-asp_lane,wire_length_um,389214
+asp_lane,power_mw,73.9428
+asp_lane,setup_slack_ns,0.026077
+asp_lane,synth_cells,123882
+asp_lane,timed_endpoints,38122
+asp_lane,wire_length_um,391294
 asp_lane_respin,bench_lane_latency_cycles,1058
 asp_lane_respin,cell_area_um2,15079.4
 asp_lane_respin,core_area_um2,28804.2
