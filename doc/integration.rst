@@ -184,16 +184,12 @@ Open items
 The block is not signed off. Each open item stands in ``signoff/pending`` with its figure
 and run, and the README's table of targets gives the latest figures. In short:
 
-- The lane signs off in both revisions (runs r29 and r30), with ``scan_en`` timed in the
+- The lane signs off (run r32), with the 34-bit ``coef_c`` and ``scan_en`` timed in the
   shift mode. The top has not been judged on that lane yet (``asp_top:levels``).
-- The top's RTL was mended after its last routed build (run r23), whose sign-off missed
+- The top's RTL changed after its last routed build (run r23), whose sign-off missed
   hold at SS, TT and FF, had port registers off their clock's mean arrival, and had clock
   and signal slew over the limits (``asp_top:slack``, ``asp_top:clocks``,
-  ``asp_top:electrical``, ``flat_timing``). The mended RTL has reached global route (run
-  r31).
-- From DZ = 2**18 * pitch**2 / wavelength on (0.49 m at 1 um and 532 nm), the phase of the
-  8 bins next to DC is up to 1/4 cycle off, because the lane's ``coef_c`` saturates (the
-  interface specification, "Per-step constants").
+  ``asp_top:electrical``, ``flat_timing``). Run r33 lays out the changed RTL on r32's lane.
 - The top's respin needs a routed top, so its views, its spare map and its XOR report do
   not exist yet, and ``make handoff`` lists every missing respin file and stops. The lane's
   respin views, spare map and XOR report are built by the same rules.

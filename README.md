@@ -21,41 +21,39 @@ in `runs/asp_lane_final.png` (run r25).
 ## Targets and results
 
 The design is **not signed off**. The lane signs off: its full `signoff run` gives SIGNOFF
-PASS (run r29, with `scan_en` now timed in the shift mode), and every one of the project's
-own scripts passes on it. Its respin signs off too (run r30: SIGNOFF PASS with the frozen
-check and equivalence, no cell added or moved, XOR of every layer below M1 clean). The top's
-RTL was mended after its last layout (commit 63bf825: frame_sync in the first cycle after a
-reset, the settings lock, the asynchronous resets in the register handshake, the band limit
-at far distances), so the top's figures below come from r23, an earlier layout of the
-unmended RTL on an earlier lane, and the top is being laid out again (run r31, to global
-route). Figures are from the runs named in the last column (records in `runs/`).
+PASS (run r32, with the 34-bit `coef_c` and `scan_en` timed in the shift mode), and every one
+of the project's own scripts passes on it. The top's RTL changed after its last routed build
+(the mends of frame_sync after a reset, the settings lock, the resets of the register
+handshake, the band limit at far distances and a start-cycle hclk reset, and the wider
+`coef_c`), so the top's figures below come from r23, an earlier layout of the unmended RTL
+on an earlier lane, and the top is being laid out again (run r33). Figures are from the runs
+named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane signed off: setup +25.3 ps at SS, hold +8.2 ps at FF and +21.4 ps at SS, both modes; top after its post-route repair, before the RTL mends: setup +14.7 ps at SS, hold -13.2 ps at SS and -15.8 ps at FF (1 and 9 endpoints) | r29, r23 |
-| `scan_en` to every scan flip-flop and clock gate, shift mode | 5 ns, half of 10 ns | lane: setup +1,807 ps at SS, the mode's hold +8.2 ps at FF; top: not yet timed on a layout | r29 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane signed off: setup +26.1 ps at SS, hold +3.1 ps at FF and +28.0 ps at SS, both modes; top after its post-route repair, before the RTL mends: setup +14.7 ps at SS, hold -13.2 ps at SS and -15.8 ps at FF (1 and 9 endpoints) | r32, r23 |
+| `scan_en` to every scan flip-flop and clock gate, shift mode | 5 ns, half of 10 ns | lane: setup +2,002 ps at SS, the mode's hold +3.1 ps at FF; top: not yet timed on a layout | r32 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (base); 1,195,899 in the respin, 1,236,313 at latency 24 | top bench `+test=workload` and respin bench at commit 9c08711 |
-| lane latency, first sample in to first out | at most 1,100 cycles | 1,058 | lane bench, r29 |
-| phase accuracy of the rotation | 2^-8 cycle | 2.1e-5 cycle worst over the bench geometries and DZ up to 4.29 m at 3.74 um; not met once `coef_c` saturates (DZ of at least 2^18 pitch^2 / wavelength, 0.49 m at 1 um and 532 nm), see Open | `make model-check` |
-| cells in the synthesized netlist | 1.5 times the cell settings of 102,000 (lane) and 100,000 (top), themselves twice the planned sizes: at most 153,000 and 150,000 | lane 120,272 logic cells, passing sign-off's `size`; top 52,471 on the mended RTL | r29, r31 |
-| SLVT share per level | at most 28% | lane 0.12%; top 19.74% | r29, r23 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.35% of cell area, farthest point 22.3 um; top 2.30%, farthest point 23.3 um | r29, r23 |
-| power | | lane 74.0 mW at TT under the lane bench; top 386.1 mW at TT on the workload (estimates: SRAMs at 2 mW) | r29, r23 |
+| lane latency, first sample in to first out | at most 1,100 cycles | 1,058 | lane bench, r32 |
+| phase accuracy of the rotation | 2^-8 cycle | 4.1e-4 cycle worst over the model's geometries (2.1e-5 at the bench's pitch of 3.74 um, 4.1e-4 at 319.2 nm), DZ up to 4.29 m, C up to 0.41 | `make model-check` at commit 5fc6751 |
+| cells in the synthesized netlist | 1.5 times the cell settings of 102,000 (lane) and 100,000 (top), themselves twice the planned sizes: at most 153,000 and 150,000 | lane 123,882 cells, passing sign-off's `size`; top 52,471 on the RTL of 63bf825 | r32, r31 |
+| SLVT share per level | at most 28% | lane 0.11%; top 19.74% | r32, r23 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.3 um; top 2.30%, farthest point 23.3 um | r32, r23 |
+| power | | lane 73.9 mW at TT under the lane bench; top 386.1 mW at TT on the workload (estimates: SRAMs at 2 mW) | r32, r23 |
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um | frozen at 43d545d |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.364%; top 1.96% on VDD, 2.02% on VSS | r29, r23 |
-| DRC and LVS | clean | lane and top: sign-off `drc` (0 violations on the windows that it samples) and `lvs` pass | r29, r23 |
-| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% | r29, commit 9c08711 |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 18 (the three survivors shown equivalent in `doc/verification.rst`) | r29, commit 9c08711 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.378%; top 1.96% on VDD, 2.02% on VSS | r32, r23 |
+| DRC and LVS | clean | lane and top: sign-off `drc` (0 violations on the windows that it samples) and `lvs` pass | r32, r23 |
+| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% | r32, commit 9c08711 |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 47 caught, 1 equivalent, 3 survivors (shown equivalent in `doc/verification.rst`) | r32, commit 2219ed3 |
 
 ## Status
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
-both levels (the lane's frozen with the outline at commit 43d545d, the top's as mended at
-63bf825), both benches with coverage and mutants at their bars, the constraints of both
+both levels, both benches with coverage and mutants at their bars, the constraints of both
 modes, with `scan_en` timed in the shift mode, the floorplan of both levels, and the lane
-and its respin from synthesis to GDS with SIGNOFF PASS (runs r29 and r30). CI checks the
-lane's global placement against the floorplan and scan targets, an SRAM off its grid and an
-open supply pin among them.
+from synthesis to GDS with SIGNOFF PASS (run r32). CI checks the lane's global placement
+against the floorplan and scan targets, an SRAM off its grid and an open supply pin among
+them.
 
 Open:
 
@@ -65,26 +63,16 @@ Open:
   slew at 19 pins. Every such miss stands in `signoff/pending` with its figure. The flow
   has since gained the fixes for each (the tree hook counts the port registers as sign-off
   does, clock repeaters at far registers, hold repair of the SRAM inputs at global route,
-  and a second repair round that reads extracted parasitics). Run r31 lays out the mended
-  RTL on r29's lane and has reached global route; the detailed route, the post-route repair
-  and the top's sign-off, with `scan_en` in the shift mode, are not run.
+  and a second repair round that reads extracted parasitics). Run r33 lays out the RTL of
+  this commit on r32's lane; the top's sign-off, with `scan_en` in the shift mode, is not
+  run.
 - Flat timing, the scan flush of the top and the top's own checks wait for that layout.
-- The respin of the top. Its RTL patches apply to the mended RTL and its bench passes
+- The respin of the top. Its RTL patches apply to the changed RTL and its bench passes
   there, but `respin_top.tcl`, its sign-off and XOR, the hand-off views and release 1.0
-  need the routed top. No ECO or metal-change script became unneeded with the mends.
-- Two defects of the register handshake found by the design review of the mends
-  (`doc/design_review.rst`, M1 and M2): a write that waits across a clk reset of 2 to 3 ns
-  inside an hclk reset is carried out after both resets, and `hreadyout` is low during an
-  hclk reset that follows a caught transfer. Both are stated in the interface
-  specification and not yet mended.
-- The phase of far distances. The lane's 32-bit `coef_c` saturates once C = dz x
-  wavelength / (2^20 x pitch^2) reaches 1/4, so for DZ of at least 2^18 pitch^2 /
-  wavelength (0.49 m at 1 um and 532 nm, beyond the 4.29 m range of DZ at 3.74 um) the 8
-  bins next to DC, the only ones then left in the band, are up to 1/4 cycle off. Mending it
-  needs a wider `coef_c` port, which is a change of the lane's RTL.
+  need the routed top. No ECO or metal-change script became unneeded with the changes.
 
 A full `make signoff` takes more than a working day on this machine: about 2 hours for
-the lane with its sign-off (r29: 90 min to GDS at 8 threads, 29 min of sign-off at 4), 1.5
+the lane with its sign-off (r32: 96 min to GDS at 8 threads, 30 min of sign-off at 4), 1.5
 hours for the top to global route (r31), at least 2 hours more for its detailed route and
 post-route repair, 1 to 2 hours for its sign-off, and the respin after them. Its stages are
 keyed on content, so it resumes from the stages already built when `build/` is kept.
