@@ -16,7 +16,7 @@ The picture is the routed top of run r23 (`scripts/layout_picture.py`, fill and 
 left out): the four lanes (dark blocks) over a band of 125.8 um, with the staging macros
 and the eight corner-turn banks in its SRAM row, the top's cells colored by unit, most of
 them in the strip along the pins, and the spare cells in red. The routed lane is
-in `runs/asp_lane_final.png` (run r25).
+in `runs/asp_lane_final.png` (run r32).
 
 ## Targets and results
 
