@@ -277,8 +277,8 @@ Surviving mutants
 
 Sign-off's mutant check draws its mutants from the RTL, so the survivors change with the
 code. The runs at commits a3de196 and 43d545d (29 of 30 and 16 of 20 caught) left the same
-five survivors, and the run at commit 9c08711 (29 of 30 and 18 of 20) left the first three,
-at lines 44, 280 and 123. Each was traced from the mutated register to every port, and none
+five survivors, and the runs at commits 9c08711 and 475d1ed (29 of 30 and 18 of 20) left
+the first three, at lines 44, 280 and 123. Each was traced from the mutated register to every port, and none
 of them can change a port:
 
 =================================  ==========================================================

@@ -43,8 +43,8 @@ named in the last column (records in `runs/`).
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um | frozen at 43d545d |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.378%; top 1.96% on VDD, 2.02% on VSS | r32, r23 |
 | DRC and LVS | clean | lane and top: sign-off `drc` (0 violations on the windows that it samples) and `lvs` pass | r32, r23 |
-| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.1% | r32, commit 9c08711 |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 47 caught, 1 equivalent, 3 survivors (shown equivalent in `doc/verification.rst`) | r32, commit 2219ed3 |
+| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.2% | r32, commit 475d1ed |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 18 (the three survivors shown equivalent in `doc/verification.rst`) | r32, commit 475d1ed |
 
 ## Status
 
