@@ -453,3 +453,15 @@ the stage that measures them.
      - 132,261
      - 15,128.8
      - :doc:`r32_lane_wide_coef_c`
+   * - r34
+     - 5fc6751
+     - asp_lane respin
+     - signed off, XOR clean, on r32's routed lane
+     - +26.1 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 132,261
+     - 15,128.8
+     - :doc:`r34_lane_respin`

@@ -13,15 +13,15 @@ asp_lane,synth_cells,123882
 asp_lane,timed_endpoints,38122
 asp_lane,wire_length_um,391294
 asp_lane_respin,bench_lane_latency_cycles,1058
-asp_lane_respin,cell_area_um2,15079.4
+asp_lane_respin,cell_area_um2,15128.8
 asp_lane_respin,core_area_um2,28804.2
 asp_lane_respin,die_area_um2,29589.2
 asp_lane_respin,excepted_endpoints,0
 asp_lane_respin,exceptions,1
-asp_lane_respin,hold_slack_ns,0.007135
+asp_lane_respin,hold_slack_ns,0.003134
 asp_lane_respin,period_ns,1
-asp_lane_respin,power_mw,73.8819
-asp_lane_respin,setup_slack_ns,0.02603
-asp_lane_respin,synth_cells,123402
-asp_lane_respin,timed_endpoints,38096
-asp_lane_respin,wire_length_um,389712
+asp_lane_respin,power_mw,73.8296
+asp_lane_respin,setup_slack_ns,0.026074
+asp_lane_respin,synth_cells,123878
+asp_lane_respin,timed_endpoints,38126
+asp_lane_respin,wire_length_um,391773
