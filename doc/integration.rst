@@ -184,8 +184,8 @@ Open items
 The block is not signed off. Each open item stands in ``signoff/pending`` with its figure
 and run, and the README's table of targets gives the latest figures. In short:
 
-- The lane signs off (run r32), with the 34-bit ``coef_c`` and ``scan_en`` timed in the
-  shift mode. The top has not been judged on that lane yet (``asp_top:levels``).
+- The lane signs off in both revisions (runs r32 and r34), with the 34-bit ``coef_c`` and
+  ``scan_en`` timed in the shift mode. The top has not been judged on that lane yet (``asp_top:levels``).
 - The top's RTL changed after its last routed build (run r23), whose sign-off missed
   hold at SS, TT and FF, had port registers off their clock's mean arrival, and had clock
   and signal slew over the limits (``asp_top:slack``, ``asp_top:clocks``,

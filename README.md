@@ -22,7 +22,9 @@ in `runs/asp_lane_final.png` (run r32).
 
 The design is **not signed off**. The lane signs off: its full `signoff run` gives SIGNOFF
 PASS (run r32, with the 34-bit `coef_c` and `scan_en` timed in the shift mode), and every one
-of the project's own scripts passes on it. The top's RTL changed after its last routed build
+of the project's own scripts passes on it. Its respin signs off too (run r34: SIGNOFF PASS
+with the frozen check and equivalence, no cell added or moved, XOR of every layer below M1
+clean). The top's RTL changed after its last routed build
 (the mends of frame_sync after a reset, the settings lock, the resets of the register
 handshake, the band limit at far distances and a start-cycle hclk reset, and the wider
 `coef_c`), so the top's figures below come from r23, an earlier layout of the unmended RTL
@@ -51,7 +53,7 @@ named in the last column (records in `runs/`).
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
 both levels, both benches with coverage and mutants at their bars, the constraints of both
 modes, with `scan_en` timed in the shift mode, the floorplan of both levels, and the lane
-from synthesis to GDS with SIGNOFF PASS (run r32). CI checks the lane's global placement
+and its respin from synthesis to GDS with SIGNOFF PASS (runs r32 and r34). CI checks the lane's global placement
 against the floorplan and scan targets, an SRAM off its grid and an open supply pin among
 them.
 
