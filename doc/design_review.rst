@@ -406,8 +406,8 @@ the review and are mended.
        evanescent bins inside the square band are rotated with ``S = 0`` instead of zeroed.
      - The lane zeroes a bin whose ``2**50 - coef_b * K`` is negative, as one outside the
        band (the lane arithmetic, "Rotation and band limit").
-     - Lane bench case ``rot_fine`` and the top bench's fine-pitch run (PITCH 5107, DZ1
-       40 um), and the model's one-step check against the exact transfer function at
+     - Lane bench case ``rot_fine``, case ``step1_fine`` (PITCH 5107, DZ1 40 um) of the
+       run ``top:wide_c_fine``, and the model's one-step check against the exact transfer function at
        319.2 nm (0.227 relative rms before, 0.0033 after).
    * - M4
      - minor
@@ -432,8 +432,8 @@ the review and are mended.
        reset, in 48 of 48 writes.
      - The request rises only while the asynchronous reset view is still high at that
        edge, so the write has no effect. The six wait states are kept.
-     - Top bench run ``hclk_reset``, 48 writes whose ``hwdata`` changes as ``hresetn`` falls
-       in the start cycle.
+     - Top bench run ``top:hclk_reset``, 48 writes whose ``hwdata`` changes as ``hresetn``
+       falls in the start cycle (all 48 took the reset-time value before the fix).
    * - M7
      - serious
      - PITCH 16000 (1 um), 532 nm and DZ1 of 700 to 950 mm. ``coef_c`` saturated at
@@ -441,7 +441,7 @@ the review and are mended.
        0.53 to 0.68 in relative rms.
      - ``coef_c`` is 34 bits from the derivation to the lane's port. Wherever ``k_limit``
        is 1 or more, C is at most 1/2, so it saturates only where the band keeps DC alone.
-     - Lane bench cases ``rot_wide_c`` and ``rot_top_c``, the top bench's wide-C run
-       (PITCH 16000, DZ1 800 mm), and the model's phase checks at 700 to 950 mm and
+     - Lane bench cases ``rot_wide_c`` and ``rot_top_c``, case ``step1_wide_c`` (PITCH
+       16000, DZ1 800 mm) of the run ``top:wide_c_fine``, and the model's phase checks at 700 to 950 mm and
        one-step check against the exact transfer function (0.53 relative rms before,
        0.037 after).

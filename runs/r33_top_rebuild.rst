@@ -1,0 +1,53 @@
+r33: the top laid out on the changed RTL and r32's lane
+=======================================================
+
+The top's RTL changed after r31 (the start-cycle hclk reset and the 34-bit ``coef_c``,
+commit 6e3d0d5), and so did the lane that it holds (r32). The top was built again from
+synthesis at commit 5fc6751 on r32's routed lane views, at 8 threads with ``make
+VIEW_SOURCE=6_final top-grt`` (100 min wall), with the flow as it built r31.
+
+Synthesis gives 52,441 cells (r31: 52,471). Placement took 28:02, its global placement
+24:15 of it, with the lane's sign-off and respin beside it. The tree hook found 6 of 796
+port registers more than 50 ps from the mean after its four rounds (r31: 11) and put 12
+clock repeaters on 3 nets. The tree stage's hold repair inserted 10,333 buffers (r31:
+6,276)::
+
+    [INFO FLW-0784] Clock clk: block pins at 375.1 ps, their registers at 668.6 ps, the top's at 666.7 ps.
+    [INFO FLW-0797] Port clock round 3: 6 of 796 port registers more than 50 ps from the mean.
+    [INFO RSZ-0032] Inserted 10333 hold buffers.
+
+Global route took 48:18 with 0 overflow (919,274 um). The hook repaired slew (732 buffers)
+and setup from -134.1 ps, mended hold for six rounds (2,700 buffers) and buffered the SRAM
+inputs (635 buffers), and then read::
+
+    [INFO FLW-0783] Hold mend round 5: 217 pins.
+    [INFO FLW-0787] SRAM hold mend inserted 635 buffers.
+    worst slack max -41.05
+    worst slack min -2.90
+    tns max -165.1
+
+    clkbuf_leaf_25_clk_regs/A             320.0  491.2 -171.2 (VIOLATED)
+    clkbuf_leaf_8_clk_regs/A              320.0  456.6 -136.6 (VIOLATED)
+    place12822/A                          320.0  350.9  -30.9 (VIOLATED)
+
+==================================  ==================  ==================
+figure (top, global route)          r31                 r33
+==================================  ==================  ==================
+synthesized cells                   52,471              52,441
+port registers over 50 ps (tree)    11 of 796           6 of 796
+hold buffers of the tree stage      6,276               10,333
+overflow                            0                   0
+worst setup, SS, after the hook     -13.85 ps           -41.05 ps
+setup TNS after the hook            -21.2 ps            -165.1 ps
+worst hold, after the hook          -22.37 ps           -2.90 ps
+stage time of global route          38 min              48 min
+==================================  ==================  ==================
+
+The hook's hold mend now converged within its six rounds (217 pins in the last), so hold
+after the stage reads -2.90 ps, but the legalization of its 3,335 buffers after the setup
+repair took setup from the repair's end to -41.05 ps. Five leaf buffers of clk on one trunk
+net read 457 to 491 ps of input slew on the estimate, the same cause as in r31, which the
+post-route repair's clock repeaters take up. With no overflow, and with the post-route
+repair set to mend setup and hold on the extracted route, the detailed route was started
+(``make NUM_CORES=10 VIEW_SOURCE=6_final top-final``, the route, both post-route repair
+rounds and the finish).
