@@ -453,6 +453,18 @@ the stage that measures them.
      - 132,261
      - 15,128.8
      - :doc:`r32_lane_wide_coef_c`
+   * - r33
+     - 5fc6751
+     - asp_top
+     - global route on the changed RTL and r32's lane views; detailed route and post-route repair started
+     - -41.05 (global route)
+     - -0.165
+     - -2.90 (global route)
+     - 0
+     - not run
+     - 52,441 synthesized
+     - not measured
+     - :doc:`r33_top_rebuild`
    * - r34
      - 5fc6751
      - asp_lane respin
