@@ -251,8 +251,9 @@ asynchronous at its pin and synchronized in its own domain, and the logic behind
 synchronizer takes the reset at a clock edge. A reset must hold its pin low over at least
 one rising edge of its clock. At power-up ``hresetn`` must be held low over at least three
 ``hclk`` edges, and once it has risen it must stay high over at least four. A reset pin that
-changes within the setup time of a clock edge can count as changing after that edge. Below, cycle ``F`` is the first ``clk`` cycle after
-``rst_n`` rises, the one that begins at the first ``clk`` edge after the rise.
+changes within the setup time of a clock edge can count as changing after that edge. Below,
+cycle ``F`` is the first ``clk`` cycle after ``rst_n`` rises, the one that begins at the
+first ``clk`` edge after the rise.
 
 Reset of ``clk`` alone. All traffic ends. From the first ``clk`` edge after ``rst_n``
 falls, ``fmr_req_valid``, ``fmw_valid`` and ``done`` are low, so a request or write that has
@@ -293,10 +294,10 @@ synchronizer that resolves late can move each boundary of the table by one cycle
 transfer after the signal clears is served normally.
 
 Reset of ``hclk`` alone. From the moment ``hresetn`` falls, ``hreadyout`` is high and
-``hresp`` is OKAY (at power-up from the third ``hclk`` edge of the reset), so the transfer in progress ends with OKAY at the next ``hclk`` edge, an
-ERROR response included. The slave's own logic takes the reset only from the edge after
-that one, so what the transfer leaves behind depends on the cycle in which ``hresetn``
-falls:
+``hresp`` is OKAY (at power-up from the third ``hclk`` edge of the reset), so the transfer
+in progress ends with OKAY at the next ``hclk`` edge, an ERROR response included. The
+slave's own logic takes the reset only from the edge after that one, so what the transfer
+leaves behind depends on the cycle in which ``hresetn`` falls:
 
 =========================================  ==================================================
 ``hresetn`` falls in                       outcome
