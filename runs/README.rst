@@ -456,12 +456,12 @@ the stage that measures them.
    * - r33
      - 5fc6751
      - asp_top
-     - global route on the changed RTL and r32's lane views; detailed route and post-route repair started
-     - -41.05 (global route)
-     - -0.165
-     - -2.90 (global route)
+     - detailed route on the changed RTL and r32's lane views; the post-route repair under way
+     - -82.65 (extracted route, before repair)
+     - -0.524
+     - -27.23 (extracted route, before repair)
      - 0
-     - not run
+     - 0 (router)
      - 52,441 synthesized
      - not measured
      - :doc:`r33_top_rebuild`

@@ -51,3 +51,21 @@ post-route repair's clock repeaters take up. With no overflow, and with the post
 repair set to mend setup and hold on the extracted route, the detailed route was started
 (``make NUM_CORES=10 VIEW_SOURCE=6_final top-final``, the route, both post-route repair
 rounds and the finish).
+
+The detailed route took 62:29 at 10 threads (peak 22.2 GB) and converged to 0 violations
+after 27,868 in its first pass, with 807,428 um of wire. The first post-route repair round
+read the extracted route at::
+
+    worst slack max -82.65
+    worst slack min -27.23
+    tns max -523.5
+
+so setup lost 42 ps from the global route's estimate to the extracted route, where r16 to
+r23 had lost up to 35 ps. The round put 6 clock repeaters on 2 clock nets (332.4 ps of slew
+on ``clknet_1_0_2_clk_regs``, the trunk net of the global route's slew misses), 83 slew
+buffers, 993 hold buffers, and repaired setup on 27 endpoints, to +10.07 ps and +10.01 ps on
+its own estimate, and then routed all 73,879 signal nets again. That route, the second
+round, the finish and the top's sign-off were still to run when this record was written.
+
+Not run on r33: the top's sign-off (with ``scan_en`` in the shift mode), flat timing with
+r32's lane, the scan flush of the top, the top's own checks and the top respin.
