@@ -65,18 +65,20 @@ Open:
   slew at 19 pins. Every such miss stands in `signoff/pending` with its figure. The flow
   has since gained the fixes for each (the tree hook counts the port registers as sign-off
   does, clock repeaters at far registers, hold repair of the SRAM inputs at global route,
-  and a second repair round that reads extracted parasitics). Run r33 lays out the RTL of
-  this commit on r32's lane; the top's sign-off, with `scan_en` in the shift mode, is not
-  run.
+  and a second repair round that reads extracted parasitics). Run r33 lays out the
+  changed RTL on r32's lane: its detailed route has 0 violations, and its extracted route
+  read setup -82.65 ps and hold -27.23 ps before the post-route repair, whose rounds, the
+  finish and the top's sign-off, with `scan_en` in the shift mode, have not completed.
 - Flat timing, the scan flush of the top and the top's own checks wait for that layout.
 - The respin of the top. Its RTL patches apply to the changed RTL and its bench passes
   there, but `respin_top.tcl`, its sign-off and XOR, the hand-off views and release 1.0
   need the routed top. No ECO or metal-change script became unneeded with the changes.
 
 A full `make signoff` takes more than a working day on this machine: about 2 hours for
-the lane with its sign-off (r32: 96 min to GDS at 8 threads, 30 min of sign-off at 4), 1.5
-hours for the top to global route (r31), at least 2 hours more for its detailed route and
-post-route repair, 1 to 2 hours for its sign-off, and the respin after them. Its stages are
+the lane with its sign-off (r32: 96 min to GDS at 8 threads, 30 min of sign-off at 4), 1.7
+hours for the top to global route (r33, 8 threads), 1 hour for its detailed route at 10
+threads, more than 1.5 hours for its two post-route repair rounds, 1 to 2 hours for its
+sign-off, and the respin after them. Its stages are
 keyed on content, so it resumes from the stages already built when `build/` is kept.
 
 ## Using the repository
