@@ -67,5 +67,19 @@ buffers, 993 hold buffers, and repaired setup on 27 endpoints, to +10.07 ps and 
 its own estimate, and then routed all 73,879 signal nets again. That route, the second
 round, the finish and the top's sign-off were still to run when this record was written.
 
+OpenSTA on the routed database with the extracted parasitics (SS, functional constraints)
+gives the worst path as a read-engine return register into a corner-turn bank's write data::
+
+    780.4   u_read_engine/return_data[53]$_DFF_P_/CLK (clock network delay)
+    1042.2  after six BUFx2 hold buffers, hold26369 to hold20886, on its Q net
+    1372.8  after place12370, place12369 and place12368 across the band
+    1694.2  u_corner_turn/bank_write_data[245]$_DFF_P_/D, clock at 645.1, slack -82.7 ps
+
+Three causes add up there: the launching register is clocked 135 ps after the capturing
+one, six hold buffers of 29 to 37 ps each sit on the driver's side of the net, where they
+delay the setup path as well as the hold path that they were put in for, and the band
+crossing takes 310 ps. The next 11 endpoints (-48.4 to -18.9 ps) are corner-turn write data,
+one frame-memory write register and the scan heads behind the west edge's scan inputs.
+
 Not run on r33: the top's sign-off (with ``scan_en`` in the shift mode), flat timing with
 r32's lane, the scan flush of the top, the top's own checks and the top respin.
