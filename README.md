@@ -24,21 +24,21 @@ The design is **not signed off**. The lane signs off: its full `signoff run` giv
 PASS (run r32, with the 34-bit `coef_c` and `scan_en` timed in the shift mode), and every one
 of the project's own scripts passes on it. Its respin signs off too (run r34: SIGNOFF PASS
 with the frozen check and equivalence, no cell added or moved, XOR of every layer below M1
-clean). The top's RTL changed after its last routed build
-(the mends of frame_sync after a reset, the settings lock, the resets of the register
-handshake, the band limit at far distances and a start-cycle hclk reset, and the wider
-`coef_c`), so the top's figures below come from r23, an earlier layout of the unmended RTL
-on an earlier lane, and the top is being laid out again (run r33). Figures are from the runs
+clean). The top's RTL changed after its last routed build (the mends of frame_sync after a
+reset, the settings lock, the resets of the register handshake, the band limit at far
+distances and a start-cycle hclk reset, and the wider `coef_c`), so the top's figures below
+come from r23, an earlier layout of the unmended RTL on an earlier lane, and the top is
+being laid out again (run r33, through its detailed route). Figures are from the runs
 named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane signed off: setup +26.1 ps at SS, hold +3.1 ps at FF and +28.0 ps at SS, both modes; top after its post-route repair, before the RTL mends: setup +14.7 ps at SS, hold -13.2 ps at SS and -15.8 ps at FF (1 and 9 endpoints) | r32, r23 |
 | `scan_en` to every scan flip-flop and clock gate, shift mode | 5 ns, half of 10 ns | lane: setup +2,002 ps at SS, the mode's hold +3.1 ps at FF; top: not yet timed on a layout | r32 |
-| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (base); 1,195,899 in the respin, 1,236,313 at latency 24 | top bench `+test=workload` and respin bench at commit 9c08711 |
+| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (base); 1,195,899 in the respin, 1,236,313 at latency 24 | top bench `+test=workload` at commit 475d1ed, respin bench at commit 9c08711 |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 | lane bench, r32 |
 | phase accuracy of the rotation | 2^-8 cycle | 4.1e-4 cycle worst over the model's geometries (2.1e-5 at the bench's pitch of 3.74 um, 4.1e-4 at 319.2 nm), DZ up to 4.29 m, C up to 0.41 | `make model-check` at commit 5fc6751 |
-| cells in the synthesized netlist | 1.5 times the cell settings of 102,000 (lane) and 100,000 (top), themselves twice the planned sizes: at most 153,000 and 150,000 | lane 123,882 cells, passing sign-off's `size`; top 52,471 on the RTL of 63bf825 | r32, r31 |
+| cells in the synthesized netlist | 1.5 times the cell settings of 102,000 (lane) and 100,000 (top), themselves twice the planned sizes: at most 153,000 and 150,000 | lane 123,882 cells, passing sign-off's `size`; top 52,441 | r32, r33 |
 | SLVT share per level | at most 28% | lane 0.11%; top 19.74% | r32, r23 |
 | spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.3 um; top 2.30%, farthest point 23.3 um | r32, r23 |
 | power | | lane 73.9 mW at TT under the lane bench; top 386.1 mW at TT on the workload (estimates: SRAMs at 2 mW) | r32, r23 |
@@ -53,9 +53,9 @@ named in the last column (records in `runs/`).
 Closed: the specification (`doc/`), the bit-exact reference model, the full-size RTL of
 both levels, both benches with coverage and mutants at their bars, the constraints of both
 modes, with `scan_en` timed in the shift mode, the floorplan of both levels, and the lane
-and its respin from synthesis to GDS with SIGNOFF PASS (runs r32 and r34). CI checks the lane's global placement
-against the floorplan and scan targets, an SRAM off its grid and an open supply pin among
-them.
+and its respin from synthesis to GDS with SIGNOFF PASS (runs r32 and r34). CI checks the
+lane's global placement against the floorplan and scan targets, an SRAM off its grid and an
+open supply pin among them.
 
 Open:
 
