@@ -456,7 +456,7 @@ the stage that measures them.
    * - r33
      - 5fc6751
      - asp_top
-     - detailed route on the changed RTL and r32's lane views; the post-route repair under way
+     - first post-route repair round routed (0 violations) on the changed RTL and r32's lane views; figures from the extracted route before it
      - -82.65 (extracted route, before repair)
      - -0.524
      - -27.23 (extracted route, before repair)

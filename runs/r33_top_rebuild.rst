@@ -64,8 +64,10 @@ so setup lost 42 ps from the global route's estimate to the extracted route, whe
 r23 had lost up to 35 ps. The round put 6 clock repeaters on 2 clock nets (332.4 ps of slew
 on ``clknet_1_0_2_clk_regs``, the trunk net of the global route's slew misses), 83 slew
 buffers, 993 hold buffers, and repaired setup on 27 endpoints, to +10.07 ps and +10.01 ps on
-its own estimate, and then routed all 73,879 signal nets again. That route, the second
-round, the finish and the top's sign-off were still to run when this record was written.
+its own estimate, and then routed all 73,879 signal nets again, to 0 violations and 0
+antenna violations (58 min, database ``5_4_eco.odb``). The second round, which extracts
+that route and repairs what is left, the finish and the top's sign-off were still to run
+when this record was written.
 
 OpenSTA on the routed database with the extracted parasitics (SS, functional constraints)
 gives the worst path as a read-engine return register into a corner-turn bank's write data::

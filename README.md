@@ -67,8 +67,9 @@ Open:
   does, clock repeaters at far registers, hold repair of the SRAM inputs at global route,
   and a second repair round that reads extracted parasitics). Run r33 lays out the
   changed RTL on r32's lane: its detailed route has 0 violations, and its extracted route
-  read setup -82.65 ps and hold -27.23 ps before the post-route repair, whose rounds, the
-  finish and the top's sign-off, with `scan_en` in the shift mode, have not completed.
+  read setup -82.65 ps and hold -27.23 ps before the post-route repair. Its first repair
+  round is routed with 0 violations; the second round, the finish and the top's sign-off,
+  with `scan_en` in the shift mode, have not run.
 - Flat timing, the scan flush of the top and the top's own checks wait for that layout.
 - The respin of the top. Its RTL patches apply to the changed RTL and its bench passes
   there, but `respin_top.tcl`, its sign-off and XOR, the hand-off views and release 1.0
