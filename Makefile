@@ -90,8 +90,20 @@ top-route: top-grt
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' route
 
 # Repair the routed top before its finish
+# The first round of repair adds and resizes cells and routes every net again. The misses
+# that it leaves are mended by threshold-voltage swaps alone, on its extracted route, so that
+# no wire moves. The result stands in for 5_route.odb. The flow's second round (eco2), which
+# adds cells again, is left out: on r33 its route of the changed nets stopped on a pin
+# without access point, and its route of every net stalled at 1,418 violations.
+TOP_SWAP = $(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_INPUT=5_4_eco.odb ECO_SPEF=5_6_swap_routed.spef ECO_NAME=5_6_swap
 top-eco: top-route
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' eco2
+	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' eco
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_6_swap.odb
+
+$(TOP_RESULTS)/5_6_swap.odb: $(TOP_RESULTS)/5_4_eco.odb $(ROOT)/flow/scripts/post_route_swap.tcl
+	$(TOP_SWAP) RUN_SCRIPT=$(ROOT)/flow/scripts/post_route_extract.tcl RUN_LOG_NAME_STEM=5_6_swap_extract run
+	$(TOP_SWAP) RUN_SCRIPT=$(ROOT)/flow/scripts/post_route_swap.tcl RUN_LOG_NAME_STEM=5_6_swap run
+	cp $(TOP_RESULTS)/5_6_swap.odb $(TOP_RESULTS)/5_route.odb
 
 top-final: top-eco
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' finish

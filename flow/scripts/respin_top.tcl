@@ -172,7 +172,23 @@ asp::rewire [$mark_register findITerm D] [asp::drive $mark_gate saturation_mark]
 lappend reports saturation_mark
 
 # Route the changed nets and write the views
-set nets [asp::route_changed]
+# The detailed router computes access points only for the pins of unrouted nets, so a
+# routed net that it rips up near the changed nets can stop it with DRT-1231 (on the r33
+# base, the scan enable of lane[2].u_staging/layer_hold[94]). Such a net is routed again
+# whole, from new guides, and the route is tried again, at most three times.
+set attempt 1
+while {[catch {asp::route_changed} nets]} {
+  set log [read [set handle [open $::env(LOG_DIR)/6_respin_route.log]]]
+  close $handle
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> name pin]} {
+    utl::error FLW 888 "The respin's detailed route failed: $nets"
+  }
+  set iterm [[$block findInst $name] findITerm $pin]
+  set net [$iterm getNet]
+  utl::warn FLW 889 "Pin $name/$pin has no access point, so net [$net getName] is routed again (attempt [incr attempt])."
+  global_route -start_incremental
+  lappend asp::changed $net
+}
 asp::write_respin $::env(RESPIN_BASE)
 asp::report_respin $reports
 utl::info FLW 877 "Top respin written to $::env(RESULTS_DIR)."
