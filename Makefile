@@ -60,7 +60,13 @@ lane-grt: lane-cts
 lane-route: lane-grt
 	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' route
 
+# ORFS merges the GDS again on every call of its finish (its rule depends on the phony
+# check-klayout), so a later call would leave sign-off's report on an older file of the same
+# layout. The finish therefore runs only when the route or the final report's hook is newer.
 lane-final: lane-route
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb $(ROOT)/flow/scripts/pre_final_report.tcl
 	$(LANE_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' finish
 
 lane-check: lane-place
@@ -106,6 +112,9 @@ $(TOP_RESULTS)/5_6_swap.odb: $(TOP_RESULTS)/5_4_eco.odb $(ROOT)/flow/scripts/pos
 	cp $(TOP_RESULTS)/5_6_swap.odb $(TOP_RESULTS)/5_route.odb
 
 top-final: top-eco
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds $(ROOT)/flow/scripts/pre_final_report.tcl
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_CELLS)' finish
 
 # Write the top's abstract and timing views for chip integration
@@ -161,6 +170,9 @@ script-faults:
 	python3 tests/cases/scripts/gds_moved.py --out build/script-faults/gds_xor
 	python3 scripts/gds_xor.py build/script-faults/gds_xor/base.gds build/script-faults/gds_xor/moved.gds --report build/script-faults/gds_xor/xor.rpt; test $$? -eq 1
 	! python3 scripts/spare_map.py --level asp_lane --odb build/script-faults/absent.odb --out build/script-faults/spare_map.csv
+	python3 tests/cases/scripts/drc_markers_case.py --out build/script-faults/drc_markers
+	python3 scripts/drc_markers_on_cell.py --gds build/script-faults/drc_markers/case.gds --violations build/script-faults/drc_markers/good.txt --rule M4.W.3 --cell VIA_case --layer 40/0
+	! python3 scripts/drc_markers_on_cell.py --gds build/script-faults/drc_markers/case.gds --violations build/script-faults/drc_markers/bad.txt --rule M4.W.3 --cell VIA_case --layer 40/0
 
 # Restore the inputs' dates alone, for a rule whose prerequisites are read before any ORFS call
 .PHONY: input-dates
@@ -248,11 +260,17 @@ SIGNOFF_FULL = $(ROOT)/build/signoff-full
 LANE_FINAL = $(LANE_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
 
+# At the top, sign-off's drc does not take the SRAMs inside the lane's GDS as their LEF pins,
+# so the lane's via4_5 enclosures on their M4 pins break M4.W.3 there (signoff/pending). The
+# markers of that rule must all lie on that via cell.
+lane_via_markers = python3 scripts/drc_markers_on_cell.py --gds $(1) --violations $(2)/drc/violations.txt --rule M4.W.3 --cell VIA_via4_5_216_96_2_1_250_58 --layer 40/0
+
 signoff:
 	$(MAKE) VIEW_SOURCE=6_final lane-final lane-views top-final
 	status=0; \
 	signoff run signoff/asp_lane.toml --record --out $(SIGNOFF_FULL)/asp_lane || status=1; \
 	signoff run signoff/asp_top.toml --record --out $(SIGNOFF_FULL)/asp_top || status=1; \
+	$(call lane_via_markers,$(TOP_FINAL).gds,$(SIGNOFF_FULL)/asp_top) || status=1; \
 	python3 scripts/scan_flush.py --level asp_lane --odb $(LANE_FINAL).odb --scratch $(SIGNOFF_FULL)/scan_lane || status=1; \
 	python3 scripts/scan_flush.py --level asp_top --odb $(TOP_FINAL).odb --lane-odb $(LANE_FINAL).odb --scratch $(SIGNOFF_FULL)/scan_top || status=1; \
 	for corner in slow fast; do for mode in func shift; do \
@@ -268,6 +286,7 @@ signoff:
 	$(MAKE) respin-bench respin-synth lane-respin lane-respin-views top-respin || status=1; \
 	signoff run signoff/asp_lane_respin.toml --record --out $(SIGNOFF_FULL)/asp_lane_respin || status=1; \
 	signoff run signoff/asp_top_respin.toml --record --out $(SIGNOFF_FULL)/asp_top_respin || status=1; \
+	$(call lane_via_markers,$(TOP_RESPIN_RESULTS)/6_final.gds,$(SIGNOFF_FULL)/asp_top_respin) || status=1; \
 	python3 scripts/gds_xor.py $(LANE_FINAL).gds $(LANE_RESPIN_RESULTS)/6_final.gds --report $(SIGNOFF_FULL)/asp_lane_xor.rpt || status=1; \
 	python3 scripts/gds_xor.py $(TOP_FINAL).gds $(TOP_RESPIN_RESULTS)/6_final.gds --report $(SIGNOFF_FULL)/asp_top_xor.rpt || status=1; \
 	exit $$status

@@ -74,11 +74,14 @@ TOP_RESPIN_RESULTS = $(TOP_RESPIN_HOME)/results/asap7/asp_top/base
 RESPIN_SEGMENT ?= 60
 RESPIN_MARGIN ?= 10
 RESPIN_ROUTE_ITERATIONS ?= 5
+# The top's changed nets run up to 260 um across the band, and its first pass left 843
+# violations (the lane's 83), so its route gets more rounds.
+TOP_RESPIN_ROUTE_ITERATIONS ?= 8
 
 RESPIN_SETTINGS = RESPIN_SEGMENT=$(RESPIN_SEGMENT) RESPIN_MARGIN=$(RESPIN_MARGIN) RESPIN_ROUTE_ITERATIONS=$(RESPIN_ROUTE_ITERATIONS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 RESPIN_SCRIPTS = $(ROOT)/flow/scripts/respin_spares.tcl $(ROOT)/flow/scripts/respin_route.tcl $(ROOT)/flow/scripts/design_query.tcl
 LANE_RESPIN_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/asp_lane/config.mk WORK_HOME=$(LANE_RESPIN_HOME) $(RESPIN_SETTINGS)
-TOP_RESPIN_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/asp_top/config.mk WORK_HOME=$(TOP_RESPIN_HOME) LANE_VIEWS=$(LANE_RESPIN_RESULTS) $(RESPIN_SETTINGS)
+TOP_RESPIN_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/asp_top/config.mk WORK_HOME=$(TOP_RESPIN_HOME) LANE_VIEWS=$(LANE_RESPIN_RESULTS) $(RESPIN_SETTINGS) RESPIN_ROUTE_ITERATIONS=$(TOP_RESPIN_ROUTE_ITERATIONS)
 
 .PHONY: lane-respin lane-respin-views top-respin
 

@@ -65,9 +65,64 @@ r23 had lost up to 35 ps. The round put 6 clock repeaters on 2 clock nets (332.4
 on ``clknet_1_0_2_clk_regs``, the trunk net of the global route's slew misses), 83 slew
 buffers, 993 hold buffers, and repaired setup on 27 endpoints, to +10.07 ps and +10.01 ps on
 its own estimate, and then routed all 73,879 signal nets again, to 0 violations and 0
-antenna violations (58 min, database ``5_4_eco.odb``). The second round, which extracts
-that route and repairs what is left, the finish and the top's sign-off were still to run
-when this record was written.
+antenna violations (58 min, database ``5_4_eco.odb``).
+
+The second round (eco2, 10 threads, commit 345a4ae) read that route at::
+
+    worst slack max -50.11
+    worst slack min -15.55
+    tns max -257.6
+
+and repaired it to +10.45 / +10.00 ps on its estimate with 29 resized cells and 285 hold
+buffers, 304 new cells and 347 nets to route. Its route of the changed nets stopped half
+way through its first pass on a net that the repair had not touched::
+
+    [ERROR DRT-1231] Pin lane\[2\].u_staging/layer_hold\[94\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0788] The route of the changed nets stopped (DRT-1231), so every net is routed again.
+
+The router computes access points only for the pins of the nets that it has to route (4,388
+pins in the respin's trial on the same database, below), and here it ripped up the routed
+scan enable net ``net13976`` (51 pins) near the changed nets. The route of every net that
+followed stalled: 22,320 violations after its first pass, 1,433 after the fifth, and 1,418
+from there to its 64th pass (62 min), 738 of them shorts, about half within 40 um of (200, 0), the
+register block and the AHB pins in the south middle, where the round had put its hold
+buffers. That database was not used.
+
+The misses of the first round are mended instead by threshold-voltage swaps alone
+(``flow/scripts/post_route_swap.tcl``, commit 687dff4, ``make top-eco``), on the first
+round's extracted route. An LVT, RVT and SLVT cell share outline and pins, so no wire moves
+and the extraction stays valid. The resizer's own swap move crashed on its first endpoint
+(signal 11 in ``VTSwapSpeedMove``), so the script swaps one cell at a time and keeps a swap
+only if the endpoint gains and no pin of the cell falls below the margins. It swapped 43
+cells for setup and 341 for hold (379 cells in all, none moved)::
+
+    [INFO FLW-0792] Flavor swaps for max: 43 cells changed.
+    [INFO FLW-0792] Flavor swaps for min: 341 cells changed.
+    [INFO FLW-0798] 379 cells changed their threshold voltage, none moved.
+
+The session's incremental timing after the swaps of registers read -1,483.78 ps of setup,
+while the same database loaded again reads +10.44 ps, and so does the finish's report, so
+the script's last figures are not used. The finish's report (``6_finish.rpt``, extracted
+route, both corners) gives::
+
+    tns max 0.00
+    worst slack max 10.44
+    -4.45   slack (VIOLATED)   lane[0].u_collect/packing[125]$_DFF_P_/SI, hold at FF
+    max slew violation count 0
+
+=======================================  ==================  ==================
+figure (top, extracted route)            first round         after the swaps
+=======================================  ==================  ==================
+worst setup, SS                          -50.11 ps           +10.44 ps
+setup TNS                                -257.6 ps           0
+worst hold                               -15.55 ps           -4.45 ps
+endpoints under 10 ps of hold (script)  273                 27
+=======================================  ==================  ==================
+
+The hold misses left are scan paths from a register's QN straight into the next SI, with
+no cell between them, where the capturing register is clocked 40 to 65 ps after the
+launching one (``packing[124]``: launch at 411.8 ps, capture at 475.3 ps, on a leaf of the
+``lane[0].u_collect`` shift gate behind a 190 ps slew).
 
 OpenSTA on the routed database with the extracted parasitics (SS, functional constraints)
 gives the worst path as a read-engine return register into a corner-turn bank's write data::
