@@ -142,17 +142,17 @@ through the lanes, chains ``4k`` to ``4k + 3`` through lane ``k``, and every cha
 and ends at a scan flip-flop beside its pin. ``scan_en`` must settle within 5 ns of the
 clock edge, half the shift period, which the shift constraints of both levels time to every
 scan flip-flop and clock-gate test enable. The counts below are those of the routed
-databases of run r23 and move with each rebuild.
+databases of run r33 and move with each rebuild.
 
 ===========  =======  =========================================================
 chains       clock    scan flip-flops
 ===========  =======  =========================================================
-0 to 15      clk      2 at the top and one lane chain of 1,892 or 1,893
-16 to 18     clk      3,306, 3,307 and 3,307
-19           hclk     120
+0 to 15      clk      2 at the top and one lane chain of 1,894 or 1,895
+16 to 18     clk      3,309 each
+19           hclk     125
 ===========  =======  =========================================================
 
-That makes 40,356 scan flip-flops in all. Spare flip-flops are part of the chains, and the
+That makes 40,392 scan flip-flops in all. Spare flip-flops are part of the chains, and the
 spare map gives each one's chain and position, so you can check that a respin keeps every
 chain's length and order.
 

@@ -454,16 +454,16 @@ the stage that measures them.
      - 15,128.8
      - :doc:`r32_lane_wide_coef_c`
    * - r33
-     - 5fc6751
+     - 5fc6751, 687dff4
      - asp_top
-     - first post-route repair round routed (0 violations) on the changed RTL and r32's lane views; figures from the extracted route before it
-     - -82.65 (extracted route, before repair)
-     - -0.524
-     - -27.23 (extracted route, before repair)
+     - sign-off run (6_final) on the changed RTL and r32's lane, after one post-route repair round and flavor swaps; not signed off (``scan_en`` in the shift mode, hold at FF, port skew, one clock pin's slew, gatesim of the synthesized netlist, drc M4.W.3 on the lane's vias)
+     - +10.4 (sign-off, func); -3,104 (shift, ``scan_en``)
+     - 0 (func)
+     - -4.3 (sign-off, FF)
      - 0
-     - 0 (router)
-     - 52,441 synthesized
-     - not measured
+     - 2,764 (M4.W.3, on the lane's vias)
+     - 52,457 synthesized
+     - 9,493
      - :doc:`r33_top_rebuild`
    * - r34
      - 5fc6751

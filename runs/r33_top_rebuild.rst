@@ -67,6 +67,20 @@ buffers, 993 hold buffers, and repaired setup on 27 endpoints, to +10.07 ps and 
 its own estimate, and then routed all 73,879 signal nets again, to 0 violations and 0
 antenna violations (58 min, database ``5_4_eco.odb``).
 
+Before the repair, OpenSTA on the routed database with the extracted parasitics (SS,
+functional constraints) gives the worst path as a read-engine return register into a corner-turn bank's write data::
+
+    780.4   u_read_engine/return_data[53]$_DFF_P_/CLK (clock network delay)
+    1042.2  after six BUFx2 hold buffers, hold26369 to hold20886, on its Q net
+    1372.8  after place12370, place12369 and place12368 across the band
+    1694.2  u_corner_turn/bank_write_data[245]$_DFF_P_/D, clock at 645.1, slack -82.7 ps
+
+Three causes add up there: the launching register is clocked 135 ps after the capturing
+one, six hold buffers of 29 to 37 ps each sit on the driver's side of the net, where they
+delay the setup path as well as the hold path that they were put in for, and the band
+crossing takes 310 ps. The next 11 endpoints (-48.4 to -18.9 ps) are corner-turn write data,
+one frame-memory write register and the scan heads behind the west edge's scan inputs.
+
 The second round (eco2, 10 threads, commit 345a4ae) read that route at::
 
     worst slack max -50.11
@@ -124,19 +138,52 @@ no cell between them, where the capturing register is clocked 40 to 65 ps after 
 launching one (``packing[124]``: launch at 411.8 ps, capture at 475.3 ps, on a leaf of the
 ``lane[0].u_collect`` shift gate behind a 190 ps slew).
 
-OpenSTA on the routed database with the extracted parasitics (SS, functional constraints)
-gives the worst path as a read-engine return register into a corner-turn bank's write data::
+Sign-off
+--------
 
-    780.4   u_read_engine/return_data[53]$_DFF_P_/CLK (clock network delay)
-    1042.2  after six BUFx2 hold buffers, hold26369 to hold20886, on its Q net
-    1372.8  after place12370, place12369 and place12368 across the band
-    1694.2  u_corner_turn/bank_write_data[245]$_DFF_P_/D, clock at 645.1, slack -82.7 ps
+``signoff run signoff/asp_top.toml --record -j 8`` on the finished database (commit
+687dff4, 70 min) gave SIGNOFF FAIL, with 23 checks passed, among them equiv (9,956
+registers), crossings, lvs, grid, ir (2.49% on VSS, 1.20% on VDD), electrical slew and
+capacitance in every corner, coverage and mutants (29 of 30, 18 of 20)::
 
-Three causes add up there: the launching register is clocked 135 ps after the capturing
-one, six hold buffers of 29 to 37 ps each sit on the driver's side of the net, where they
-delay the setup path as well as the hold path that they were put in for, and the band
-crossing takes 310 ps. The next 11 endpoints (-48.4 to -18.9 ps) are corner-turn write data,
-one frame-memory write register and the scan heads behind the west edge's scan inputs.
+    fail setup/shift/SS: -3.1042 ns (at least 0), scan_en to lane[3].u_lane/scan_en; 1069 of 32107 endpoints miss
+    fail hold/func/FF: -0.004259 ns (at least 0), u_corner_turn/output_address[0][9]$_DFFE_PP_/QN to lane[0].u_collect/packing[125]$_DFF_P_/SI; 3 of 21997 endpoints miss
+    fail port_skew/func/SS/clk: 0.073095 ns (at most 0.05), u_read_engine/return_data[5]$_DFF_P_/CLK at 0.619, mean 0.6921; 20 of 692 port registers over
+    fail slew/func/TT: 68.817 ps (at most 60), spare_36_flop_0/CLK; 1 of 10090 pins over
+    fail synth/test=regs: fails from seed2: BENCH FAIL (1 errors)
+    fail rule/M4.W.3: 2764 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    fail asp_lane: no run of its own has judged this GDS
 
-Not run on r33: the top's sign-off (with ``scan_en`` in the shift mode), flat timing with
-r32's lane, the scan flush of the top, the top's own checks and the top respin.
+``scan_en`` reaches the lanes through a chain of 53 buffers (30 of them BUFx5 with about 50
+loads each), 5.2 ns from the pin to ``lane[3]``, whose Liberty view asks for it 2,486 ps
+before the lane's clock. The placement's repair built the chain, and no later stage timed it,
+since the flow leaves the setup of ``scan_en`` to the shift mode. The lane met the same
+budget with 1.8 ns to spare (r29), so a buffer tree of a few levels at the top's placement is
+the mend.
+
+Every run of the synthesized netlist fails from seed 2 on one check: the early-phase
+flip-flops of ``asp_ahb_slave`` have no reset and clear only by the third edge of a power-up
+reset, so with random power-up values ``hreadyout`` can be low when the bench samples it at
+the third edge, where the interface states it high. The routed netlist passes from every
+seed. The RTL must clear those flip-flops sooner, which needs a new layout.
+
+All 2,764 M4.W.3 markers lie on the 18,236 placements of the lane's via cell
+``VIA_via4_5_216_96_2_1_250_58`` (``scripts/drc_markers_on_cell.py``). In the lane's own run,
+the SRAMs inside it are taken as their LEF pins, and those vias sit on the pins; at the top,
+only the top's own SRAMs are, so the vias stand alone on M4. The lane's GDS had also been
+merged again by the top's finish after the lane's sign-off, so ``levels`` found no run of the
+lane on that file. The Makefile now runs a level's finish only when its route is newer, and
+the lane's sign-off was run again on that file.
+
+The project's scripts on the same database: the scan flush passes (20 chains, 40,392 scan
+flip-flops), the four-state check passes (5 of 5), SLVT is 0.75% of the cells, spare coverage
+passes (farthest point 22.7 um, 2.34% of the cell area), and the floorplan check fails on
+three staging SRAMs off the site columns (their origin follows their lane's edge, and the
+lanes stand where their M5 pins meet the tracks). Flat timing with r32's routed lanes::
+
+    slow func   setup +5.6 ps, hold +3.6 ps, 17 of 1,108 port registers off their mean arrival
+    slow shift  setup -3,291.6 ps (scan_en, 16,291 endpoints inside the lanes)
+    fast func   setup +228.0 ps, hold -4.3 ps (3 endpoints)
+    fast shift  setup -69.3 ps (scan_en, 189 endpoints), hold -4.3 ps
+
+Each miss stands in ``signoff/pending`` with its figure.

@@ -10,9 +10,9 @@ turn transposes it between the row and column transforms. The top level (`asp_to
 the lanes, the read engine, the staging and corner-turn memories, the step sequencer and an
 AHB-Lite register block.
 
-<img src="runs/asp_top_final.png" width="480" alt="Routed top level of run r23: four lanes side by side over a band with a row of staging and corner-turn macros, top cells colored by unit along the south edge">
+<img src="runs/asp_top_final.png" width="480" alt="Routed top level of run r33: four lanes side by side over a band with a row of staging and corner-turn macros, top cells colored by unit along the south edge">
 
-The picture is the routed top of run r23 (`scripts/layout_picture.py`, fill and tap cells
+The picture is the routed top of run r33 (`scripts/layout_picture.py`, fill and tap cells
 left out): the four lanes (dark blocks) over a band of 125.8 um, with the staging macros
 and the eight corner-turn banks in its SRAM row, the top's cells colored by unit, most of
 them in the strip along the pins, and the spare cells in red. The routed lane is
@@ -24,29 +24,28 @@ The design is **not signed off**. The lane signs off: its full `signoff run` giv
 PASS (run r32, with the 34-bit `coef_c` and `scan_en` timed in the shift mode), and every one
 of the project's own scripts passes on it. Its respin signs off too (run r34: SIGNOFF PASS
 with the frozen check and equivalence, no cell added or moved, XOR of every layer below M1
-clean). The top's RTL changed after its last routed build (the mends of frame_sync after a
-reset, the settings lock, the resets of the register handshake, the band limit at far
-distances and a start-cycle hclk reset, and the wider `coef_c`), so the top's figures below
-come from r23, an earlier layout of the unmended RTL on an earlier lane, and the top is
-being laid out again (run r33, through its detailed route). Figures are from the runs
+clean). The top is laid out on the current RTL and r32's lane (run r33) and misses sign-off
+on `scan_en` in the shift mode, on hold at FF by 4.3 ps, on port skew and one clock pin's
+slew, on the simulation of its synthesized netlist at power-up, and on its floorplan check.
+Each miss stands in `signoff/pending` with its figure and cause. Figures are from the runs
 named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane signed off: setup +26.1 ps at SS, hold +3.1 ps at FF and +28.0 ps at SS, both modes; top after its post-route repair, before the RTL mends: setup +14.7 ps at SS, hold -13.2 ps at SS and -15.8 ps at FF (1 and 9 endpoints) | r32, r23 |
-| `scan_en` to every scan flip-flop and clock gate, shift mode | 5 ns, half of 10 ns | lane: setup +2,002 ps at SS, the mode's hold +3.1 ps at FF; top: not yet timed on a layout | r32 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane signed off: setup +26.1 ps at SS, hold +3.1 ps at FF and +28.0 ps at SS, both modes; top: setup +10.4 ps at SS, hold +3.6 ps at SS and -4.3 ps at FF (3 scan endpoints); flat over both levels: setup +5.6 ps at SS, hold -4.3 ps at FF | r32, r33 |
+| `scan_en` to every scan flip-flop and clock gate, shift mode | 5 ns, half of 10 ns | lane: setup +2,002 ps at SS, the mode's hold +3.1 ps at FF; top: setup -3,104 ps at SS (a chain of 53 buffers to the lanes' pins), -960 ps at TT | r32, r33 |
 | cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (base); 1,195,899 in the respin, 1,236,313 at latency 24 | top bench `+test=workload` at commit 475d1ed, respin bench at commit 9c08711 |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 | lane bench, r32 |
 | phase accuracy of the rotation | 2^-8 cycle | 4.1e-4 cycle worst over the model's geometries (2.1e-5 at the bench's pitch of 3.74 um, 4.1e-4 at 319.2 nm), DZ up to 4.29 m, C up to 0.41 | `make model-check` at commit 5fc6751 |
-| cells in the synthesized netlist | 1.5 times the cell settings of 102,000 (lane) and 100,000 (top), themselves twice the planned sizes: at most 153,000 and 150,000 | lane 123,882 cells, passing sign-off's `size`; top 52,441 | r32, r33 |
-| SLVT share per level | at most 28% | lane 0.11%; top 19.74% | r32, r23 |
-| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.3 um; top 2.30%, farthest point 23.3 um | r32, r23 |
-| power | | lane 73.9 mW at TT under the lane bench; top 386.1 mW at TT on the workload (estimates: SRAMs at 2 mW) | r32, r23 |
+| cells in the synthesized netlist | 1.5 times the cell settings of 102,000 (lane) and 100,000 (top), themselves twice the planned sizes: at most 153,000 and 150,000 | lane 123,882 cells, passing sign-off's `size`; top 52,457 | r32, r33 |
+| SLVT share per level | at most 28% | lane 0.11%; top 0.75% | r32, r33 |
+| spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.3 um; top 2.34%, farthest point 22.7 um | r32, r33 |
+| power | | lane 73.9 mW at TT under the lane bench; top 91.6 mW at TT on the workload, the lanes and SRAMs counted only as their Liberty views give (estimates: SRAMs at 2 mW) | r32, r33 |
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um | frozen at 43d545d |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.378%; top 1.96% on VDD, 2.02% on VSS | r32, r23 |
-| DRC and LVS | clean | lane and top: sign-off `drc` (0 violations on the windows that it samples) and `lvs` pass | r32, r23 |
-| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.2% | r32, commit 475d1ed |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 18 (the three survivors shown equivalent in `doc/verification.rst`) | r32, commit 475d1ed |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.378%; top 1.20% on VDD, 2.49% on VSS | r32, r33 |
+| DRC and LVS | clean | lane: sign-off `drc` (0 violations on the windows that it samples) and `lvs` pass; top: `lvs` passes, `drc` has 2,764 markers of M4.W.3, all on the lane's vias over its SRAM pins, which the top's run does not take as pins (a `tool:` row, `scripts/drc_markers_on_cell.py` stands in) | r32, r33 |
+| coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.2% | r32, r33 |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 18 (the three survivors shown equivalent in `doc/verification.rst`) | r32, r33 |
 
 ## Status
 
@@ -57,30 +56,38 @@ and its respin from synthesis to GDS with SIGNOFF PASS (runs r32 and r34). CI ch
 lane's global placement against the floorplan and scan targets, an SRAM off its grid and an
 open supply pin among them.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The top. Its RTL changed after its last routed build (r23, on r19's lane), whose sign-off
-  failed on hold (-13.2 ps at SS, -15.8 ps at FF), on 16 of 692 port registers over 50 ps
-  from their mean arrival, on clock slew at four registers (83.3 ps at TT) and on signal
-  slew at 19 pins. Every such miss stands in `signoff/pending` with its figure. The flow
-  has since gained the fixes for each (the tree hook counts the port registers as sign-off
-  does, clock repeaters at far registers, hold repair of the SRAM inputs at global route,
-  and a second repair round that reads extracted parasitics). Run r33 lays out the
-  changed RTL on r32's lane: its detailed route has 0 violations, and its extracted route
-  read setup -82.65 ps and hold -27.23 ps before the post-route repair. Its first repair
-  round is routed with 0 violations; the second round, the finish and the top's sign-off,
-  with `scan_en` in the shift mode, have not run.
-- Flat timing, the scan flush of the top and the top's own checks wait for that layout.
-- The respin of the top. Its RTL patches apply to the changed RTL and its bench passes
-  there, but `respin_top.tcl`, its sign-off and XOR, the hand-off views and release 1.0
-  need the routed top. No ECO or metal-change script became unneeded with the changes.
+- The top's layout (r33) on the current RTL. Its post-route repair is one round of buffers
+  and sizing, routed again in full, and then threshold-voltage swaps alone
+  (`flow/scripts/post_route_swap.tcl`), which keep every wire. Its sign-off misses
+  `scan_en` in the shift mode by 3.1 ns at SS, because the placement buffered `scan_en` as a
+  chain of 53 buffers that no stage times; hold at FF by 4.3 ps on three scan paths with no
+  cell between the registers; port skew at SS (20 of 692 registers, 73.1 ps); and one spare
+  flip-flop's clock slew at TT (68.8 ps). Flat timing with the routed lanes shows the same
+  misses, and 17 of 1,108 port registers off their clock's mean arrival.
+- The top's synthesized netlist fails every bench run from one seed of random power-up
+  values: the early-phase flip-flops of the AHB slave have no reset, so `hreadyout` can be
+  low at the third hclk edge of a power-up reset, where the interface states it high. The
+  routed netlist passes. The mend is in the RTL and needs a new layout.
+- The top's floorplan check: three staging SRAMs stand off the site columns, because
+  `asp_top_macros.tcl` aligns them to their lanes' edges.
+- `drc` at the top reports 2,764 markers of M4.W.3, every one on the lane's via cell over
+  the SRAM pins inside the lane, which the top's run does not take as pins. This is a
+  `tool:` row. `scripts/drc_markers_on_cell.py` stands in for it, in `make signoff`, and
+  holds every marker of that rule to that cell.
+
+The second post-route round of the flow (`eco2` in `flow/asp_top/config.mk`, which adds
+cells again and routes their nets) is no longer part of `make top-eco`. On r33 it ran at
+commit 345a4ae and did not route: its route of the changed nets stopped on a pin without
+access point, and its route of every net stalled at 1,418 violations.
 
 A full `make signoff` takes more than a working day on this machine: about 2 hours for
 the lane with its sign-off (r32: 96 min to GDS at 8 threads, 30 min of sign-off at 4), 1.7
 hours for the top to global route (r33, 8 threads), 1 hour for its detailed route at 10
-threads, more than 1.5 hours for its two post-route repair rounds, 1 to 2 hours for its
-sign-off, and the respin after them. Its stages are
-keyed on content, so it resumes from the stages already built when `build/` is kept.
+threads, 1 hour for its post-route repair and 15 minutes for the swaps and finish, 70
+minutes for its sign-off at 8 threads, and the respin after them. Its stages are keyed on
+content, so it resumes from the stages already built when `build/` is kept.
 
 ## Using the repository
 
