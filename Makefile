@@ -283,7 +283,7 @@ signoff:
 	  python3 scripts/slvt_share.py --odb $(ROOT)/build/$$level/results/asap7/$$level/base/6_final.odb || status=1; \
 	  python3 scripts/spare_coverage.py --odb $(ROOT)/build/$$level/results/asap7/$$level/base/6_final.odb --level $$level || status=1; \
 	done; \
-	$(MAKE) respin-bench respin-synth lane-respin lane-respin-views top-respin || status=1; \
+	$(MAKE) respin-bench respin-synth lane-respin lane-respin-views top-respin top-respin-views || status=1; \
 	signoff run signoff/asp_lane_respin.toml --record --out $(SIGNOFF_FULL)/asp_lane_respin || status=1; \
 	signoff run signoff/asp_top_respin.toml --record --out $(SIGNOFF_FULL)/asp_top_respin || status=1; \
 	$(call lane_via_markers,$(TOP_RESPIN_RESULTS)/6_final.gds,$(SIGNOFF_FULL)/asp_top_respin) || status=1; \
@@ -303,7 +303,7 @@ HANDOFF = $(ROOT)/build/handoff
 LANE_RESPIN_RESULTS ?= $(ROOT)/build/asp_lane_respin/results/asap7/asp_lane/base
 TOP_RESPIN_RESULTS ?= $(ROOT)/build/asp_top_respin/results/asap7/asp_top/base
 LANE_RESPIN_VIEWS = $(addprefix $(LANE_RESPIN_RESULTS)/,6_final.gds 6_final.v 6_final.spef asp_lane.lef asp_lane_slow.lib asp_lane_typical.lib asp_lane_fast.lib)
-TOP_RESPIN_VIEWS = $(addprefix $(TOP_RESPIN_RESULTS)/,6_final.gds 6_final.v 6_final.spef)
+TOP_RESPIN_VIEWS = $(addprefix $(TOP_RESPIN_RESULTS)/,6_final.gds 6_final.v 6_final.spef asp_top.lef asp_top_slow.lib asp_top_typical.lib asp_top_fast.lib)
 handoff:
 	$(MAKE) VIEW_SOURCE=6_final lane-final lane-views top-final top-views
 	mkdir -p $(HANDOFF)/asp_lane $(HANDOFF)/asp_top

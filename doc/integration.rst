@@ -185,11 +185,16 @@ The block is not signed off. Each open item stands in ``signoff/pending`` with i
 and run, and the README's table of targets gives the latest figures. In short:
 
 - The lane signs off in both revisions (runs r32 and r34), with the 34-bit ``coef_c`` and
-  ``scan_en`` timed in the shift mode. The top has not been judged on that lane yet (``asp_top:levels``).
-- The top's RTL changed after its last routed build (run r23), whose sign-off missed
-  hold at SS, TT and FF, had port registers off their clock's mean arrival, and had clock
-  and signal slew over the limits (``asp_top:slack``, ``asp_top:clocks``,
-  ``asp_top:electrical``, ``flat_timing``). Run r33 lays out the changed RTL on r32's lane.
-- The top's respin needs a routed top, so its views, its spare map and its XOR report do
-  not exist yet, and ``make handoff`` lists every missing respin file and stops. The lane's
-  respin views, spare map and XOR report are built by the same rules.
+  ``scan_en`` timed in the shift mode.
+- The top (run r33) misses ``scan_en`` in the shift mode by 3.1 ns at SS, so until it is
+  rebuffered you must drive ``scan_en`` within 1.9 ns of the shift clock's edge, where the
+  specification allows 5 ns. It also misses hold at FF by 4.3 ps on three scan paths,
+  port skew at SS on 20 of 692 registers (73.1 ps) and the clock slew of one spare
+  flip-flop at TT (68.8 ps). Flat timing with the lanes shows the same misses.
+- At power-up, ``hreadyout`` can be low at the third ``hclk`` edge of the reset, one edge
+  later than the interface states, when the AHB slave's early-phase flip-flops power up
+  set. Hold ``hresetn`` low over at least four edges and do not sample the slave before
+  the fourth.
+- The top respin (run r35) carries the base's misses, and lane 3's saturation clear misses
+  setup by 9.6 ps at SS inside the block. Its XOR of every layer below M1 is clean.
+- The hand-off views of both revisions are built from these layouts by ``make handoff``.

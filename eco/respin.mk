@@ -83,7 +83,7 @@ RESPIN_SCRIPTS = $(ROOT)/flow/scripts/respin_spares.tcl $(ROOT)/flow/scripts/res
 LANE_RESPIN_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/asp_lane/config.mk WORK_HOME=$(LANE_RESPIN_HOME) $(RESPIN_SETTINGS)
 TOP_RESPIN_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/asp_top/config.mk WORK_HOME=$(TOP_RESPIN_HOME) LANE_VIEWS=$(LANE_RESPIN_RESULTS) $(RESPIN_SETTINGS) RESPIN_ROUTE_ITERATIONS=$(TOP_RESPIN_ROUTE_ITERATIONS)
 
-.PHONY: lane-respin lane-respin-views top-respin
+.PHONY: lane-respin lane-respin-views top-respin top-respin-views
 
 lane-respin: $(LANE_RESPIN_RESULTS)/6_final.gds
 
@@ -106,6 +106,12 @@ $(TOP_RESPIN_RESULTS)/6_final.odb: $(TOP_RESPIN_BASE) $(LANE_RESPIN_RESULTS)/asp
 
 $(TOP_RESPIN_RESULTS)/6_final.gds: $(TOP_RESPIN_RESULTS)/6_final.odb $(LANE_RESPIN_RESULTS)/6_final.gds
 	$(TOP_RESPIN_FLOW) do-gds
+
+# Write the respin top's abstract and timing views, one session a corner
+top-respin-views: $(TOP_RESPIN_RESULTS)/asp_top_fast.lib
+
+$(TOP_RESPIN_RESULTS)/asp_top_fast.lib: $(TOP_RESPIN_RESULTS)/6_final.odb $(ROOT)/flow/scripts/level_views.tcl $(ROOT)/constraints/asp_top.sdc
+	$(TOP_RESPIN_FLOW) VIEW_SOURCE=6_final do-views
 
 # Respin bench and its vectors
 # The frozen tb/ stays as it is. Its copy under build/respin/tb takes the bench patch, which

@@ -477,3 +477,15 @@ the stage that measures them.
      - 132,261
      - 15,128.8
      - :doc:`r34_lane_respin`
+   * - r35
+     - b835a89
+     - asp_top respin
+     - respin on r33's routed top (74 spares, 141 nets routed again), XOR of 36 layers below M1 clean; not signed off (the base's misses, and lane 3's saturation clear by 9.6 ps at SS)
+     - -9.6 (sign-off, func); -3,106 (shift, ``scan_en``)
+     - -0.010 (func)
+     - -4.2 (sign-off, FF)
+     - 0
+     - 123 (router, kept wires)
+     - 52,457 synthesized (base)
+     - 9,493 (base)
+     - :doc:`r35_top_respin`
