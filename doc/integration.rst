@@ -97,12 +97,10 @@ lane's cells see the top's drop at the lane's M6 pins plus the lane's own drop b
 =====  =====  =================  ================================  ================================
 level  share  measured from      load                              last figures (run)
 =====  =====  =================  ================================  ================================
-lane   0.5%   its M6 pins        its cells, each SRAM at 2 mW      0.60% VDD, 0.54% VSS (r19);
-                                                                   0.36% with wider SRAM straps on
-                                                                   a copy of its grid (r24)
-top    2.5%   the M9 feeds       its cells and SRAMs, and each     1.96% VDD, 2.02% VSS at lane
-                                 lane's 73.5 mW at TT (r19) drawn  0's supply pins (r23)
-                                 at the lane's M6 pins
+lane   0.5%   its M6 pins        its cells, each SRAM at 2 mW      0.378% (r32)
+top    2.5%   the M9 feeds       its cells and SRAMs, and each     1.20% VDD, 2.5006% VSS in the
+                                 lane's power from its own run     band under the SRAM row (r33)
+                                 drawn at the lane's M6 pins
 =====  =====  =================  ================================  ================================
 
 Any drop of your grid before the M9 feed points comes on top of these. Powers are estimates,

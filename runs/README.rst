@@ -456,7 +456,7 @@ the stage that measures them.
    * - r33
      - 5fc6751, 687dff4
      - asp_top
-     - sign-off run (6_final) on the changed RTL and r32's lane, after one post-route repair round and flavor swaps; not signed off (``scan_en`` in the shift mode, hold at FF, port skew, one clock pin's slew, gatesim of the synthesized netlist, drc M4.W.3 on the lane's vias)
+     - sign-off run (6_final) on the changed RTL and r32's lane, after one post-route repair round and flavor swaps; not signed off (``scan_en`` in the shift mode, hold at FF, port skew, one clock pin's slew, IR drop on VSS 2.5006%, gatesim of the synthesized netlist, drc M4.W.3 on the lane's vias)
      - +10.4 (sign-off, func); -3,104 (shift, ``scan_en``)
      - 0 (func)
      - -4.3 (sign-off, FF)

@@ -186,4 +186,16 @@ lanes stand where their M5 pins meet the tracks). Flat timing with r32's routed 
     fast func   setup +228.0 ps, hold -4.3 ps (3 endpoints)
     fast shift  setup -69.3 ps (scan_en, 189 endpoints), hold -4.3 ps
 
+The lane's sign-off was run again on its GDS as the top's finish had merged it (SIGNOFF
+PASS, every figure as before), and the top's whole sign-off again with the pending rows
+above (commit b835a89, 68 min at 8 threads beside the respin's): ``levels`` passes, and with
+each lane now drawing its own run's power the top reads 387.4 mW at TT and the static drop
+on VSS rises over its share::
+
+    fail drop/VSS: 2.5006 % (at most 2.5), 17.5 mV at clkbuf_3_7_1_clk_regs (410.13, 35.1)
+    SIGNOFF FAIL asp_top (not signed off): 24 passed; failed: ir; open: gatesim, drc, slack, clocks
+
+Every other miss is now open under its row. The drop's row was added to ``signoff/pending``
+after that run, which had read the file at its start; no run has read the final file.
+
 Each miss stands in ``signoff/pending`` with its figure.

@@ -25,3 +25,17 @@ asp_lane_respin,setup_slack_ns,0.026074
 asp_lane_respin,synth_cells,123878
 asp_lane_respin,timed_endpoints,38126
 asp_lane_respin,wire_length_um,391773
+asp_top,bench_step_cycles,1.25527e+06
+asp_top,cell_area_um2,9492.97
+asp_top,core_area_um2,192456
+asp_top,die_area_um2,194383
+asp_top,excepted_endpoints,336
+asp_top,exceptions,21
+asp_top,hold_slack_ns,-0.004259
+asp_top,max_delays_ns,1
+asp_top,period_ns,1
+asp_top,power_mw,387.375
+asp_top,setup_slack_ns,-3.1042
+asp_top,synth_cells,52457
+asp_top,timed_endpoints,54839
+asp_top,wire_length_um,808591

@@ -26,23 +26,29 @@ of the project's own scripts passes on it. Its respin signs off too (run r34: SI
 with the frozen check and equivalence, no cell added or moved, XOR of every layer below M1
 clean). The top is laid out on the current RTL and r32's lane (run r33) and misses sign-off
 on `scan_en` in the shift mode, on hold at FF by 4.3 ps, on port skew and one clock pin's
-slew, on the simulation of its synthesized netlist at power-up, and on its floorplan check.
-Each miss stands in `signoff/pending` with its figure and cause. Figures are from the runs
-named in the last column (records in `runs/`).
+slew, on the IR drop on VSS by 0.0006 points, on the simulation of its synthesized netlist at
+power-up, and on its floorplan check.
+Its respin (run r35) rewires 74 spare cells with no cell added or moved, its XOR of every
+layer below M1 against the base is clean, and it carries the base's misses and one of its
+own (lane 3's saturation clear, 9.6 ps of setup at SS). Each miss stands in `signoff/pending`
+with its figure and cause. The hand-off views of both levels and revisions are built from
+these layouts (`make handoff`). Figures are from the runs named in the last column (records
+in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | lane signed off: setup +26.1 ps at SS, hold +3.1 ps at FF and +28.0 ps at SS, both modes; top: setup +10.4 ps at SS, hold +3.6 ps at SS and -4.3 ps at FF (3 scan endpoints); flat over both levels: setup +5.6 ps at SS, hold -4.3 ps at FF | r32, r33 |
 | `scan_en` to every scan flip-flop and clock gate, shift mode | 5 ns, half of 10 ns | lane: setup +2,002 ps at SS, the mode's hold +3.1 ps at FF; top: setup -3,104 ps at SS (a chain of 53 buffers to the lanes' pins), -960 ps at TT | r32, r33 |
-| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (base); 1,195,899 in the respin, 1,236,313 at latency 24 | top bench `+test=workload` at commit 475d1ed, respin bench at commit 9c08711 |
+| respin, every layer below M1 against the base | XOR clean | lane: 36 layers clean; top: 36 layers clean | r34, r35 |
+| cycles of one step, memory latency 16 | at most 1,350,000 | 1,255,266 (base); 1,195,899 in the respin, 1,236,313 at latency 24 | top bench `+test=workload` in r33's sign-off, respin bench at commit 9c08711 |
 | lane latency, first sample in to first out | at most 1,100 cycles | 1,058 | lane bench, r32 |
 | phase accuracy of the rotation | 2^-8 cycle | 4.1e-4 cycle worst over the model's geometries (2.1e-5 at the bench's pitch of 3.74 um, 4.1e-4 at 319.2 nm), DZ up to 4.29 m, C up to 0.41 | `make model-check` at commit 5fc6751 |
 | cells in the synthesized netlist | 1.5 times the cell settings of 102,000 (lane) and 100,000 (top), themselves twice the planned sizes: at most 153,000 and 150,000 | lane 123,882 cells, passing sign-off's `size`; top 52,457 | r32, r33 |
 | SLVT share per level | at most 28% | lane 0.11%; top 0.75% | r32, r33 |
 | spare cells per level | 2 to 3% of cell area, every point within 25 um of each type | lane 2.34% of cell area, farthest point 22.3 um; top 2.34%, farthest point 22.7 um | r32, r33 |
-| power | | lane 73.9 mW at TT under the lane bench; top 91.6 mW at TT on the workload, the lanes and SRAMs counted only as their Liberty views give (estimates: SRAMs at 2 mW) | r32, r33 |
+| power | | lane 73.9 mW at TT under the lane bench; top 387.4 mW at TT on the workload, each lane with its own run's power (estimates: SRAMs at 2 mW) | r32, r33 |
 | outline | 1.4:1 | top die 521.694 x 372.6 um (1.4001:1); lane 120.96 x 244.62 um, channels 11.856 um | frozen at 43d545d |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.378%; top 1.20% on VDD, 2.49% on VSS | r32, r33 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.378%; top 1.20% on VDD, 2.5006% on VSS (over by 0.0006 points; 2.5054% in the respin) | r32, r33, r35 |
 | DRC and LVS | clean | lane: sign-off `drc` (0 violations on the windows that it samples) and `lvs` pass; top: `lvs` passes, `drc` has 2,764 markers of M4.W.3, all on the lane's vias over its SRAM pins, which the top's run does not take as pins (a `tool:` row, `scripts/drc_markers_on_cell.py` stands in) | r32, r33 |
 | coverage of lines and branches | 90% | lane 99.5% / 98.6%, top 99.3% / 97.2% | r32, r33 |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 / 20; top 29 / 18 (the three survivors shown equivalent in `doc/verification.rst`) | r32, r33 |
@@ -63,15 +69,20 @@ Open, each with its figure in `signoff/pending`:
   (`flow/scripts/post_route_swap.tcl`), which keep every wire. Its sign-off misses
   `scan_en` in the shift mode by 3.1 ns at SS, because the placement buffered `scan_en` as a
   chain of 53 buffers that no stage times; hold at FF by 4.3 ps on three scan paths with no
-  cell between the registers; port skew at SS (20 of 692 registers, 73.1 ps); and one spare
-  flip-flop's clock slew at TT (68.8 ps). Flat timing with the routed lanes shows the same
-  misses, and 17 of 1,108 port registers off their clock's mean arrival.
+  cell between the registers; port skew at SS (20 of 692 registers, 73.1 ps); one spare
+  flip-flop's clock slew at TT (68.8 ps); and the static IR drop on VSS, 2.5006% of the
+  2.5% share, in the band's strip under the SRAM row. Flat timing with the routed lanes
+  shows the same timing misses, and 17 of 1,108 port registers off their clock's mean
+  arrival.
 - The top's synthesized netlist fails every bench run from one seed of random power-up
   values: the early-phase flip-flops of the AHB slave have no reset, so `hreadyout` can be
   low at the third hclk edge of a power-up reset, where the interface states it high. The
   routed netlist passes. The mend is in the RTL and needs a new layout.
 - The top's floorplan check: three staging SRAMs stand off the site columns, because
   `asp_top_macros.tcl` aligns them to their lanes' edges.
+- The top respin (r35): the base's misses, and lane 3's saturation clear, whose pipeline
+  flop stands halfway to the lane although the register block's decode makes the first half
+  the longer, misses setup by 9.6 ps at SS.
 - `drc` at the top reports 2,764 markers of M4.W.3, every one on the lane's via cell over
   the SRAM pins inside the lane, which the top's run does not take as pins. This is a
   `tool:` row. `scripts/drc_markers_on_cell.py` stands in for it, in `make signoff`, and
