@@ -118,7 +118,7 @@ with NumPy.
 | `make lane-final`, `make top-final` | the flow on to clock tree, routing and GDS; the top's includes `make top-eco`, the post-route repair |
 | `make signoff` | every level from the lane's routed views up, `signoff run` in full at each level, and the project's own scripts, then the respin of both levels from the base's routed databases with its sign-off and XOR |
 | `make respin-bench`, `make respin-synth` | the respin's patched RTL and bench under `build/respin/`, and its synthesis for the equivalence check |
-| `make lane-respin`, `make top-respin` | the respin scripts on each level's routed base database, to a database and GDS of their own |
+| `make lane-respin`, `make top-respin` | the respin scripts on each level's routed base database, to a database and GDS of their own (`make lane-respin-views` and `make top-respin-views` write their LEF and Liberty views) |
 | `make handoff` | copies GDS, netlist, SPEF, SDC, LEF and Liberty views of both levels into `build/handoff/` |
 | `make lane-check`, `make top-check` | the floorplan and scan check of a placed level (`make lane-check-global-place` runs it on the lane's global placement, as CI does) |
 | `make early` | `signoff run --early` on the lane's global placement and on the top's synthesized netlist |
