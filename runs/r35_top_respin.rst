@@ -42,3 +42,33 @@ longer one, and the second half, from the flop to lane 3, has 489.3 ps of setup 
 flop nearer the clear gate would balance the halves.
 
 ``scripts/gds_xor.py`` on the two GDS files: all 36 layers below M1 match (148 s).
+
+Sign-off
+--------
+
+``signoff run signoff/asp_top_respin.toml --record -j 6`` (beside the top's second run)
+passed ``frozen`` (placement, layers below M1, pins, pin order and outline against r33),
+``equiv`` against the respin's synthesized netlist, lvs, the respin bench (16 of 16), its
+gatesim (24 of 24), coverage and mutants. It missed what the base misses (``scan_en`` in the
+shift mode by 3,106 ps at SS, hold by 4.17 ps at FF, port skew on 20 of 692 registers, one
+clock pin's slew at TT, the drop on VSS at 2.5054%) and lane 3's clear::
+
+    fail setup/func/SS: -0.009592 ns (at least 0), u_regs.u_reg_file/address_word[5]$_SDFFE_PN0P_/QN to spare_54_flop_0/D; 1 of 22010 endpoints miss
+    SIGNOFF FAIL asp_top_respin (not signed off): 26 passed; failed: ir, drc, slack, clocks
+
+drc reports the base's 2,764 M4.W.3 markers, all on the lane's via cell
+(``scripts/drc_markers_on_cell.py``). The run took 92 min at 6 threads beside the top's. Its
+rows were not yet in ``signoff/pending`` when it began, so every miss counts as failed; they
+are there now, and no run has read them.
+
+==================================  ==================  ==================
+figure (top, sign-off)              r33 (base)          r35 (respin)
+==================================  ==================  ==================
+setup, func, SS                     +10.4 ps            -9.6 ps
+setup, shift, SS (``scan_en``)      -3,104 ps           -3,106 ps
+hold, FF                            -4.26 ps            -4.17 ps
+static drop on VSS                  2.5006%             2.5054%
+power at TT, workload               387.4 mW            387.3 mW
+step cycles (bench)                 1,255,266           1,195,899
+wire length                         808,591 um          811,611 um
+==================================  ==================  ==================

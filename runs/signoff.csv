@@ -39,3 +39,18 @@ asp_top,setup_slack_ns,-3.1042
 asp_top,synth_cells,52457
 asp_top,timed_endpoints,54839
 asp_top,wire_length_um,808591
+asp_top_respin,bench_step_cycles,1.1959e+06
+asp_top_respin,bench_step_cycles_latency24,1.23631e+06
+asp_top_respin,cell_area_um2,9492.97
+asp_top_respin,core_area_um2,192456
+asp_top_respin,die_area_um2,194383
+asp_top_respin,excepted_endpoints,336
+asp_top_respin,exceptions,21
+asp_top_respin,hold_slack_ns,-0.004167
+asp_top_respin,max_delays_ns,1
+asp_top_respin,period_ns,1
+asp_top_respin,power_mw,387.323
+asp_top_respin,setup_slack_ns,-3.10621
+asp_top_respin,synth_cells,52403
+asp_top_respin,timed_endpoints,54863
+asp_top_respin,wire_length_um,811611
